@@ -48,7 +48,7 @@ test-model:
 	python3 -m pytest -q tests
 
 test-bench:
-	signoff run signoff/gce.toml --only lock,design,bench,mutants --out build/signoff/ci-bench
+	signoff run signoff/gce.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-bench
 
 # what continuous integration runs
 ci: test ci-flow

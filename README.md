@@ -64,7 +64,7 @@ and the `signoff` command, which is the project's sign-off. Only a
 ## Building and testing
 
 The test command is `make ci`. It runs the model tests, the testbench through
-`signoff run signoff/gce.toml --only lock,design,bench,mutants`, and the flow through
+`signoff run signoff/gce.toml --only lock,design,bench,coverage,mutants`, and the flow through
 global placement followed by `signoff run --early` on the placed database and
 the floorplan check. `.ci/run` installs what is missing and calls it.
 
