@@ -859,8 +859,7 @@ Pins
 Pixel inputs are on the west edge and pixel outputs on the east edge below the
 notch, each spread in bit order over the band of the pixel path in the south
 three fifths. The ring, both resets and both clocks are at the south centre,
-and ``scan_en`` and the scan ports of each chain lie on the south edge under
-the strip of flops that the chain takes. No pin is placed on the north edge or on
+and ``scan_en`` and the scan ports lie on the south edge in chain order. No pin is placed on the north edge or on
 either notch edge. Pins are on M4 (west and east) and M5 (south).
 
 Macros
@@ -891,14 +890,16 @@ channel they multiply.
 Power grid
 ~~~~~~~~~~
 
-M1 and M2 carry the followpins. M5 and M6 straps run at a 5.4 um pitch, M7
-straps at 21.6 um, and M8 and M9 form a mesh at a 10.8 um pitch with the
-block's supply pins on M9. The M8 and M9 straps are 2.0 um wide over the macro
-row and the macro columns and 1.0 um elsewhere. Each macro has its own M5 to M7
-straps at 1.08 to 2.7 um with vias up to M8, since the macro row draws about
-5 W/mm2 from its 3 mW a macro. Signals route on M1 to M7. The static drop is
-analysed with the SoC's grid modelled as 16 um bumps every 50 um on each rail,
-placed on the M9 straps, and must stay at or under 3% of each rail.
+M1 and M2 carry the followpins. M5 straps run at a 2.7 um pitch and M6 straps
+at 5.4 um, because the followpins reach M5 through single-cut via stacks and
+the distance between stacks sets most of the drop near a bump. M7 straps at
+10.8 um lift the current to a mesh of 2.0 um M8 and M9 straps at a 7.2 um pitch,
+which covers more than half of M9, with the block's supply pins on M9. Each
+macro has its own M5 to M7 straps at 1.08 to 2.7 um with vias up to M8, since
+the macro row draws about 5 W/mm2 from its 3 mW a macro. Signals route on M1
+to M7. The static drop is analysed with the SoC's grid modelled as 16 um bumps
+every 50 um on each rail, placed on the M9 straps, and must stay at or under 3%
+of each rail.
 
 Timing budget
 -------------

@@ -21,23 +21,25 @@ foreach inst [$block getInsts] {
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+# The followpins reach the M5 straps through single-cut via stacks, so the M5 pitch sets the drop in the rails.
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
-# The M7 straps only lift the current from M6 to the M8 and M9 mesh, so they are kept sparse to leave M7 to signals.
-set mesh_pitch 10.8
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 21.6 -offset 2.0
+# The M7 straps only lift the current from M6 to the M8 and M9 mesh, so they are kept sparser than M5 and M6
+# to leave most of M7 to signals.
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0
 
-# M8 and M9 mesh. Over the macro row the straps are twice as wide (the layer maximum), because the macros draw about five times
-# the current density of the logic.
+# M8 and M9 mesh at the layers' maximum width. M9 is thin and carries no signal, so its straps cover more than half
+# of the layer.
+set mesh_pitch 7.2
 set band [expr {$north - $row_bottom}]
 set south_straps [expr {int(($row_bottom - $south) / $mesh_pitch)}]
-add_pdn_stripe -grid core -layer M8 -width 1.0 -spacing 1.6 -pitch $mesh_pitch -offset 1.0 -number_of_straps $south_straps
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.6 -pitch $mesh_pitch -offset 1.0 -number_of_straps $south_straps
 add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.6 -pitch $mesh_pitch \
   -offset [expr {$row_bottom - $south + 1.0}] -number_of_straps [expr {max(1, int($band / $mesh_pitch))}]
 set macro_columns [expr {int(($notch_x - $west) / $mesh_pitch)}]
 add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.6 -pitch $mesh_pitch -offset 1.0 -number_of_straps $macro_columns
-add_pdn_stripe -grid core -layer M9 -width 1.0 -spacing 1.6 -pitch $mesh_pitch \
+add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.6 -pitch $mesh_pitch \
   -offset [expr {$macro_columns * $mesh_pitch + 1.0}] -number_of_straps [expr {int(($east - $notch_x) / $mesh_pitch)}]
 
 # Cut pitches above M6 keep the via arrays within the kit's cut spacing.

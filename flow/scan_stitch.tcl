@@ -1,6 +1,8 @@
-# Scan chains by location. Chains 0 to 14 take the clk_pix flops in vertical strips, west to east, and chain 15
-# the clk_ring flops, so no chain changes clock. Each strip is walked north in its west half and back south in
-# its east half, so that both ends lie near the south edge, where the scan pins go.
+# Scan chains by clock branch and location. The clk_pix flops are grouped by the clock net they sit on (a clock
+# gate's output or the root), the groups are taken west to east by their centre, and the sequence is cut into
+# chains 0 to 14. Chain 15 takes the clk_ring flops, so no chain changes clock. A hop between two branches is
+# a hold path across the skew of two gates, so each branch is walked whole where the cut allows: north in its
+# west half and back south in its east half.
 
 set block [ord::get_db_block]
 set chains $::env(GCE_SCAN_CHAINS)
@@ -124,16 +126,74 @@ proc walk {flops} {
   return [concat $north $south]
 }
 
-# strips
-set pixel [lsort -command by_x [dict get $domains clk_pix]]
+proc centre_x {flops} {
+  set sum 0
+  foreach flop $flops {
+    incr sum [lindex [centre $flop] 0]
+  }
+  return [expr {$sum / [llength $flops]}]
+}
+
+# branches, west to east
+set branches [dict create]
+foreach flop [dict get $domains clk_pix] {
+  dict lappend branches [[[$flop findITerm CLK] getNet] getName] $flop
+}
+set order {}
+dict for {name flops} $branches {
+  lappend order [list [centre_x $flops] $name]
+}
+set pixel {}
+foreach entry [lsort -integer -index 0 $order] {
+  set pixel [concat $pixel [walk [dict get $branches [lindex $entry 1]]]]
+}
+
+# chains
 set strips {}
 set count [llength $pixel]
 for {set i 0} {$i < $chains - 1} {incr i} {
   set first [expr {$i * $count / ($chains - 1)}]
   set last [expr {($i + 1) * $count / ($chains - 1) - 1}]
-  lappend strips [walk [lrange $pixel $first $last]]
+  lappend strips [lrange $pixel $first $last]
 }
 lappend strips [walk [dict get $domains clk_ring]]
+
+# A chain made only of gated branches holds no reset flop, so it takes the nearest one that another chain can spare.
+proc distance {a b} {
+  lassign [centre $a] xa ya
+  lassign [centre $b] xb yb
+  return [expr {abs($xa - $xb) + abs($ya - $yb)}]
+}
+
+set ends {}
+foreach chain $strips {
+  lappend ends [lmap flop $chain {if {[chain_end $flop $clock_of]} {set flop} else continue}]
+}
+for {set i 0} {$i < $chains - 1} {incr i} {
+  if {[llength [lindex $ends $i]]} {
+    continue
+  }
+  set last [lindex [lindex $strips $i] end]
+  set best ""
+  for {set j 0} {$j < $chains - 1} {incr j} {
+    if {[llength [lindex $ends $j]] < 2} {
+      continue
+    }
+    foreach flop [lindex $ends $j] {
+      if {$best eq "" || [distance $flop $last] < [distance $best $last]} {
+        set best $flop
+        set donor $j
+      }
+    }
+  }
+  if {$best eq ""} {
+    utl::error FLW 924 "scan chain $i holds no flop with a synchronous reset, and no other chain can spare one"
+  }
+  lset strips $donor [lsearch -all -inline -not -exact [lindex $strips $donor] $best]
+  lset ends $donor [lsearch -all -inline -not -exact [lindex $ends $donor] $best]
+  lset strips $i [concat [lindex $strips $i] [list $best]]
+  lset ends $i [list $best]
+}
 
 set report [open $::env(REPORTS_DIR)/scan_chains.txt w]
 for {set i 0} {$i < $chains} {incr i} {
@@ -179,10 +239,16 @@ for {set i 0} {$i < $chains} {incr i} {
   }
   $output connect $previous
 
-  puts $report "chain $i [dict get $clock_of [lindex $chain 0]] $length"
+  set hops 0
+  for {set k 1} {$k < $length} {incr k} {
+    if {[[[lindex $chain $k] findITerm CLK] getNet] ne [[[lindex $chain [expr {$k - 1}]] findITerm CLK] getNet]} {
+      incr hops
+    }
+  }
+  puts $report "chain $i [dict get $clock_of [lindex $chain 0]] $length flops, $hops branch changes"
   foreach flop $chain {
     puts $report "  [$flop getName]"
   }
 }
 close $report
-utl::info FLW 922 "$chains scan chains stitched, [llength $pixel] clk_pix and [llength [dict get $domains clk_ring]] clk_ring flops"
+utl::info FLW 922 "$chains scan chains stitched, [llength $pixel] clk_pix flops on [dict size $branches] branches and [llength [dict get $domains clk_ring]] clk_ring flops"
