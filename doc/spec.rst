@@ -887,6 +887,30 @@ registers and the ring reset tree at the south centre next to their pins, and
 the active coefficient copies 16 um inside the west edge at the height of the
 channel they multiply.
 
+Clock trees and scan
+~~~~~~~~~~~~~~~~~~~~
+
+Both clocks enter at the south centre. The flow's tree builder builds each tree
+with its clock wires estimated on M5, LVT buffers, and its non-default rule
+(double spacing) on the root nets. The clk_pix tree drives about 100 clock
+gates and the ungated registers. The macros' clock pins are taken off the
+clock before the tree is built, because the builder would otherwise put them
+on the tree of the clock gates, well ahead of the registers. After the tree is
+built each macro is joined through a BUFx12 to the register-tree net that
+brings its arrival nearest to the median register arrival. The constraints
+are then read again, so that the port budgets count from the built tree, and
+setup and hold are repaired.
+
+There are 16 scan chains. Chain 15 holds the clk_ring flops and chains 0 to 14
+hold the clk_pix flops, about 400 each. The clk_pix flops are grouped by the
+clock branch that they sit on, the branches are taken from west to east, and
+the sequence is cut into the 15 chains, so a chain changes branch only a few
+times and few shift paths cross the skew between two clock gates. Each chain
+ends on a flop with a synchronous reset, never on a first synchronizer stage,
+so that ``scan_out`` is known after reset. The scan flop (SDFH) has only an
+inverted output, so the data invert at every flop. ``scan_en`` is buffered at
+its pin and distributed by a buffer tree that repair builds.
+
 Power grid
 ~~~~~~~~~~
 
