@@ -175,15 +175,19 @@ model's test file.
      - The hold cancels an access that has not reached the table or a macro,
        without an acknowledge. One that has finishes inside the hold.
      - bench ``test=resets`` (ring reset and pixel reset while a histogram
-       access waits, then a table read) (to be added)
+       access waits for a counted frame, then a table read that must finish
+       within its bound and return the table value, and the cut histogram
+       write must not land)
    * - DR-22
      - A commit written after a short pixel reset but before the hold rose was
        applied at the next SOF, while the ring reported it dropped.
      - medium
      - After a pixel reset the pixel end ignores requests until it has seen the
        hold.
-     - bench ``test=resets`` (commit and access in each ring cycle after a
-       minimum pixel reset) (to be added)
+     - bench ``test=resets`` (commit and load command in each of the first
+       14 ring cycles after a minimum pixel reset, the first two at every
+       ``clk_pix`` phase of the reset, with two-pixel frames running. Each is
+       applied or reported in ``reset_refused``, never both)
    * - DR-23
      - A load command was refused during a clear-only run but acknowledged at
        once during a counted frame, and the documents disagreed on both.
@@ -191,8 +195,10 @@ model's test file.
      - A load command is refused only with the solver enabled. It completes at
        once, and the load-only run waits until the solver is idle and no
        frame is counted.
-     - bench ``test=pixels`` (load command during a clear-only run and a
-       counted frame) (to be added)
+     - bench ``test=pixels`` (load command while a frame is counted and during
+       the clear-only run after it, each done within its bound and not
+       refused, ``table_ready`` low while the frame is counted, and the next
+       SOF swaps the bank in)
    * - DR-24
      - With no vertical blank, a commit that cleared ``solver_enable`` after a
        counted frame ended let a table write land that the pending solve then
@@ -200,8 +206,10 @@ model's test file.
      - low
      - A table write is refused from the end of a counted frame until its run
        starts.
-     - bench ``test=solver`` (table write between the last counted EOL and the
-       solve) (to be added)
+     - bench ``test=solver`` (table writes applied 3 to 14 ``clk_pix`` edges
+       after the last counted EOL, with a commit that clears
+       ``solver_enable`` at the SOF right behind it. Each is refused, and the
+       knee written by the solve stays)
    * - DR-25
      - Software could not tell held bins from bins not yet counted, and the
        interface gave the reset delay as five edges against six in the
@@ -209,8 +217,11 @@ model's test file.
      - low
      - ``hist_held`` is bit 6 of ``STATUS``, and the interface gives the sixth
        edge, or the seventh when the first synchronizer stage resolves late.
-     - bench ``test=solver`` (``STATUS`` during a hold), bench ``test=resets``
-       (reset delay) (to be added)
+     - bench ``test=solver`` (``STATUS`` while the bins are held and after the
+       release), bench ``test=resets``, ``test=pixels`` and
+       ``test=histogram`` at every pixel reset (outputs unchanged to the 5th
+       ``clk_pix`` edge after the fall and zero from the 7th, pixels presented
+       at the 1st to 5th edge after the rise lost and from the 7th taken)
    * - DR-26
      - A counted frame with ``solver_enable`` at 0 and ``hist_hold`` set. One
        rule in the specification cleared the bins and the other held them, so
@@ -219,8 +230,8 @@ model's test file.
      - With ``hist_hold`` set the run skips the clear and sets ``hist_held``
        whether or not the solver is enabled. The RTL already did so, and the
        specification now states it once.
-     - bench ``test=solver`` (hold with the solver disabled, bins read back)
-       (to be added)
+     - bench ``test=histogram`` (hold with the solver disabled,
+       ``hist_held`` set and the held bins read back against the model)
    * - DR-27
      - The sector rule of the pixel pipeline counted multiples of 1024
        reached by ``q8 * SECTORS`` in both directions. Going down that is a
@@ -231,8 +242,10 @@ model's test file.
      - The specification gives the compares that the RTL makes: strict
        compares going down, and the wrap of ``k = 4`` to sector 0. The RTL was
        already right for every ``phi`` at 16 to 32 sectors.
-     - bench ``test=pixels`` (sector and nearest sector of every pixel
-       against the model), with angles at the sector edges (to be added)
+     - bench ``test=pixels`` (every pixel against the model, and pixels at
+       each sector edge and each nearest-sector tie and one angle step either
+       side, under a table that alternates between sectors, with their held
+       bins read back)
    * - DR-28
      - Each bit of the one-hot sector select drives 72 loads of the table
        read. Three copies gave 24 loads each, and the scan input of the next
@@ -249,8 +262,8 @@ model's test file.
      - low
      - Only a write made while no frame is held is counted with the next
        counted frame. A write to held bins lasts until the release.
-     - bench ``test=solver`` (write while held, then release and read)
-       (to be added)
+     - bench ``test=solver`` (write while held and read back, then release
+       and read)
    * - DR-30
      - The specification said that the length of a solve does not depend on
        the counts, but a sector takes 91 or 115 cycles depending on
@@ -258,8 +271,9 @@ model's test file.
      - low
      - Only the worst case, 1,840 cycles at 16 sectors, is given as
        independent of the counts.
-     - bench ``test=solver`` (longest solve against the shortest vertical
-       blank) (to be added)
+     - bench ``test=solver`` (every sector on the long path and the next SOF
+       1,850 cycles after the last counted EOL. That frame is counted and
+       swaps in the solved bank)
    * - DR-31
      - The specification let a histogram access start in the cycle of
        ``solve_start``, where the solver is still idle. Its read would meet
@@ -268,8 +282,10 @@ model's test file.
      - No access starts while a counted frame waits for its run, so never in
        the cycle of ``solve_start`` or ``clear_start``. The RTL already
        waited for that, and the specification now states it.
-     - bench ``test=solver`` (request held through the start of a solve and of
-       a clear) (to be added)
+     - bench ``test=solver`` (histogram reads applied 4 to 20 ``clk_pix``
+       edges after the last counted EOL and after a late SOF. Each waits for
+       the solve or clear and returns the cleared count, and the sector read
+       is solved as the model solves it)
    * - DR-32
      - The 18-stage cut met the 55% rule only in its pre-placement estimate:
        stage 11 was estimated at 492 ps against 500 ps, and stages 13 and 15

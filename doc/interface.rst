@@ -468,12 +468,24 @@ run starts. A table write is refused then as well, because the run uses the
 ``solver_enable`` of the frame's SOF and would overwrite the bank.
 
 A table access and a load command complete within 10 ``clk_pix`` cycles of the
-``clk_ring`` edge that applies the ``ACCESS_GO`` write. The load-only run that
-a load command starts waits until the solver is idle and no counted frame is
-in progress, and ``table_ready`` rises when it has run. A pixel reset drops a
-load-only run that still waits. A histogram access waits until the solver and
-the histogram update pipeline are idle and no counted frame is in progress.
-``access_busy`` clears within 4 ``clk_ring`` cycles of the completion.
+``clk_ring`` edge that applies the ``ACCESS_GO`` write, whether or not the
+load-only run has to wait. The load-only run waits until the solver is idle and
+no counted frame is in progress, and ``table_ready`` rises when it has run. When
+nothing holds the run back, ``table_ready`` rises within 8 ``clk_pix`` cycles of
+that ``clk_ring`` edge. Counting the ``clk_pix`` edges after it, a SOF sampled at
+the 1st edge or later then swaps the written bank in. A SOF sampled at the last
+``clk_pix`` edge before the ``clk_ring`` edge can take the swap or leave it to
+the next SOF, and an earlier one does not. A pixel reset drops a load-only run
+that still waits. A histogram access waits until the solver and the histogram
+update pipeline are idle and no counted frame is in progress. ``access_busy``
+clears within 4 ``clk_ring`` cycles of the completion.
+
+A pixel reset starts a clear of every histogram bin, which counts as a solver
+run, so ``solver_busy`` is set while it runs. The clear takes 128 ``clk_pix``
+cycles from the edge at which the pixel logic leaves reset, so it ends by the
+134th ``clk_pix`` edge after ``rst_pix_n`` rises. Table reads are served during
+the clear, and a load command completes with its load-only run following the
+clear.
 
 Requests that meet
 ------------------
@@ -503,6 +515,9 @@ as follows.
        before the swapping SOF enters the table stage (order free)
    * - table write while the solver is enabled, busy or due to solve
      - refused, ``access_refused`` set, the table unchanged
+   * - table write during the clear that follows a pixel reset
+     - refused, ``access_refused`` set, the table unchanged. After a pixel
+       reset the table is written once ``solver_busy`` reads clear
    * - load command while the solver is enabled
      - refused, ``access_refused`` set, ``table_ready`` unchanged
    * - load command while the solver is busy or a frame is counted
@@ -587,6 +602,11 @@ shows this state in the ring domain.
      - Outcome
    * - ``COMMIT`` or ``ACCESS_GO`` written while ``reset_hold`` is set
      - refused, ``reset_refused`` set, nothing is sent
+   * - ``COMMIT`` or ``ACCESS_GO`` in a packet whose header is sampled up to
+       the 6th ``clk_ring`` edge after ``rst_ring_n`` rises
+     - dropped with its packet up to the 5th edge, with no status bit set, and
+       dropped or accepted at the 6th (order free). From the 7th edge the
+       request is accepted
    * - pixel reset while a commit is pending
      - the commit is dropped, ``commit_pending`` clears, ``reset_refused`` is
        set. The active configuration takes its reset values
@@ -605,9 +625,10 @@ shows this state in the ring domain.
      - an access that has reached the table or a histogram macro completes
        within 8 ``clk_pix`` cycles, before ``reset_hold`` clears, and its read
        data are discarded. Any other is dropped, including a histogram access
-       that waits for the solver or a counted frame. Either way the ring
-       registers return to their reset values, and a histogram write or table
-       write may or may not have landed (order free)
+       that waits for the solver or a counted frame, and such a write never
+       lands. Either way the ring registers return to their reset values, and
+       a write that has reached the table or a macro may or may not have
+       landed (order free)
    * - ``COMMIT`` or ``ACCESS_GO`` written after a pixel reset and before
        ``reset_hold`` rises
      - dropped as if it had been pending at the reset. The pixel domain

@@ -551,8 +551,9 @@ a shadow bank written through the indirect access is swapped in at the next SOF.
 It is taken when the solver is idle and no counted frame is in progress, and
 waits until then.
 
-A pixel reset starts a clear run at once. No frame is counted and no access is
-served until it ends, 128 cycles after the reset.
+A pixel reset starts a clear run at once. No frame is counted and no histogram
+access is served until it ends, 128 cycles after the reset. Table reads and
+load commands are served during the clear.
 
 Every indirect histogram access is served, none is refused, and it waits as
 follows.

@@ -121,6 +121,8 @@ module gce_tb;
   int frame_seen;
   longint input_unknown_from;
   longint input_known_from;
+  longint lost_from;
+  longint lost_to;
 
   // latency and throughput
   longint first_in_cycle;
@@ -361,6 +363,7 @@ module gce_tb;
   bit solver_running;
   longint solver_earliest_done;
   longint solver_latest_done;
+  longint count_end_cycle;
   int solves_expected;
   int discards_expected;
   frame_setting_t solved_bank;
@@ -399,6 +402,7 @@ module gce_tb;
 
   function automatic void end_of_count();
     int cycles;
+    count_end_cycle = pix_cycle;
     frame_counting = 1'b0;
     if (count_setting.hist_hold) counting_blocked = 1'b1;
     if (!count_setting.solver_enable) begin
@@ -549,6 +553,17 @@ module gce_tb;
     index = int'(pix_cycle % HISTORY);
     driven_word[index] = word;
     driven_known[index] = known;
+
+    // lost, as the logic is still in reset
+    if (!word.de && pix_cycle >= lost_from && pix_cycle <= lost_to) begin
+      driven_known[index] = 1'b1;
+      word = make_pixel(random_pixel(PIXEL_UNIFORM), 1'b0, 1'($urandom));
+      pix_in_de = word.de;
+      pix_in_eol = word.eol;
+      pix_in_rgb = word.rgb;
+      known = 1'b0;
+    end
+
     if (known && word.de && word.sof) begin
       frame_driven++;
       start_frame(frame_driven);
@@ -847,6 +862,7 @@ module gce_tb;
   localparam int STATUS_SOLVER_BUSY = 3;
   localparam int STATUS_TABLE_READY = 4;
   localparam int STATUS_FRAME_COUNTED = 5;
+  localparam int STATUS_HIST_HELD = 6;
   localparam int STATUS_WRITE_IGNORED = 8;
   localparam int STATUS_RESET_REFUSED = 9;
   localparam int STATUS_ACCESS_REFUSED = 10;
@@ -863,6 +879,9 @@ module gce_tb;
   localparam int COMMIT_NEVER_EDGE = 3;
   localparam int COMMIT_SURE_EDGE = 6;
   localparam int TABLE_ACCESS_EDGES = 8;
+  localparam int TABLE_DONE_EDGES = 10;
+  localparam int LOAD_NEVER_EDGE = -1;
+  localparam int LOAD_SURE_EDGE = 1;
   localparam int ACCESS_CLEAR_RING = 4;
   localparam int STATUS_AGE_RING = 4;
 
@@ -873,6 +892,8 @@ module gce_tb;
   localparam int RESET_ACCEPT_EDGE = 7;
   localparam int HOLD_SET_RING = 5;
   localparam int HOLD_CLEAR_RING = 9;
+
+  localparam real PI = 3.14159265358979323846;
 
   // run lengths from the last counted EOL
   localparam int SECTOR_CYCLES = 91;
@@ -993,6 +1014,13 @@ module gce_tb;
       wait_ring(ACCESS_CLEAR_RING);
       return;
     end
+    access_wait($sformatf("access target %0d sector %0d", target, sector), target == TARGET_HIST, rdata);
+  endtask
+
+  task automatic access_wait(string where, bit high, output logic [31:0] rdata);
+    logic [15:0] data;
+    int waited;
+    rdata = 32'h0000_0000;
     waited = 0;
     reg_read(REG_ACCESS_GO, data);
     while (data[0] && waited < 4000) begin
@@ -1000,14 +1028,41 @@ module gce_tb;
       waited += 9;
       reg_read(REG_ACCESS_GO, data);
     end
-    if (data[0]) fail($sformatf("access target %0d sector %0d still busy after %0d ring cycles", target, sector,
-                                waited));
+    if (data[0]) fail($sformatf("%s: still busy after %0d ring cycles", where, waited));
     reg_read(REG_ACCESS_RDATA_LO, data);
     rdata[15:0] = data;
-    if (target == TARGET_HIST) begin
+    if (high) begin
       reg_read(REG_ACCESS_RDATA_HI, data);
       rdata[31:16] = data;
     end
+  endtask
+
+  // access done within its bound
+  task automatic access_bounded(int target, bit write, int sector, int param, int bank, logic [15:0] wdata,
+                                string where, output logic [15:0] rdata, output longint go_edge);
+    reg_write(REG_ACCESS_ADDR, {2'b00, 1'(bank), 2'(param), 6'd0, 5'(sector)});
+    if (write) reg_write(REG_ACCESS_WDATA_LO, wdata);
+    reg_write(REG_ACCESS_GO, {13'h0000, 2'(target), write});
+    go_edge = ring_apply_edge;
+    while (pix_edge < go_edge + TABLE_DONE_EDGES) @(negedge clk_pix);
+    wait_ring(ACCESS_CLEAR_RING);
+    expect_register(REG_ACCESS_GO, 16'h0000, $sformatf("%s: access_busy after its bound", where));
+    reg_read(REG_ACCESS_RDATA_LO, rdata);
+  endtask
+
+  // packet with the held queue head sampled at an offset from its apply edge
+  task automatic send_and_release(int address, logic [15:0] data, int offset, output int actual);
+    int tag;
+    int started;
+    longint expected_apply;
+    ring_wait_idle();
+    started = ring_started;
+    ring_send_change(1'b1, 0, address, data, 1'b0, -1, 1'b0, tag);
+    while (ring_started <= started) @(ring_start);
+    expected_apply = expected_start_edge + ring_apply_delay;
+    pixel_release = expected_apply + offset - 1;
+    while (ring_requests_sent <= tag) @(ring_sent);
+    actual = int'(pixel_release + 1 - ring_apply_edge);
   endtask
 
 
@@ -1059,7 +1114,18 @@ module gce_tb;
     logic [31:0] rdata;
     access(TARGET_LOAD, 1'b1, 0, 0, 0, 0, 32'h0, 1'b1, rdata);
     if (swap_change >= 0) drop_change(swap_change);
-    id = post_change(CHANGE_SWAP, shadow_bank, ring_apply_edge - 11, ring_apply_edge + TABLE_ACCESS_EDGES);
+    id = post_change(CHANGE_SWAP, shadow_bank, ring_apply_edge + LOAD_NEVER_EDGE,
+                     ring_apply_edge + LOAD_SURE_EDGE - 1);
+    swap_change = id;
+  endtask
+
+  // load command whose run may wait
+  task automatic load_command_waiting(string where, output int id, output longint go_edge);
+    logic [15:0] rdata;
+    access_bounded(TARGET_LOAD, 1'b1, 0, 0, 0, 16'h0000, where, rdata, go_edge);
+    check_sticky(16'h0600, 16'h0000, where);
+    if (swap_change >= 0) drop_change(swap_change);
+    id = post_change(CHANGE_SWAP, shadow_bank, go_edge + LOAD_NEVER_EDGE, NEVER);
     swap_change = id;
   endtask
 
@@ -1078,6 +1144,7 @@ module gce_tb;
   // resets
   longint zero_from;
   longint pixel_rise_ring_cycle;
+  longint pixel_rise_edge;
   bit release_after_reset;
   longint zero_to;
   longint ring_quiet_from;
@@ -1092,7 +1159,7 @@ module gce_tb;
     end
   end
 
-  function automatic void model_pixel_reset();
+  function automatic void model_pixel_reset(longint fall);
     resolve_before(frame_driven + 1);
     pending_changes.delete();
     swap_change = -1;
@@ -1105,7 +1172,11 @@ module gce_tb;
     solver_running = 1'b0;
     solved_bank_valid = 1'b0;
     hist_model_valid = 1'b1;
-    for (int i = 0; i < HISTORY; i++) driven_known[i] = 1'b0;
+
+    // Pixels that leave by the 5th edge after the fall are still checked, because the logic is held from the
+    // 6th edge at the earliest.
+    for (longint c = fall - (SPEC_LATENCY - RESET_HELD_EDGE + 1); c <= fall; c++)
+      if (c >= 0) driven_known[c % HISTORY] = 1'b0;
     frame_driven++;
     start_frame(frame_driven);
   endfunction
@@ -1114,19 +1185,22 @@ module gce_tb;
   task automatic pixel_reset(int cycles);
     longint fall;
     @(negedge clk_pix);
-    fall = pix_cycle;
+    fall = pix_edge;
     rst_pix_n = 1'b0;
     hold_known = 1'b0;
     input_unknown_from = fall;
     input_known_from = 64'h7fff_ffff_ffff_ffff;
-    model_pixel_reset();
+    model_pixel_reset(fall);
     zero_from = fall + RESET_HELD_EDGE;
     zero_to = NEVER;
     wait_pix(cycles);
     rst_pix_n = 1'b1;
-    zero_to = pix_cycle + RESET_ACCEPT_EDGE - 2;
+    zero_to = pix_edge + RESET_ACCEPT_EDGE - 2;
     pixel_rise_ring_cycle = ring_cycle;
-    input_known_from = pix_cycle + RESET_ACCEPT_EDGE - 1;
+    pixel_rise_edge = pix_edge;
+    input_known_from = pix_edge + RESET_ACCEPT_EDGE - 1;
+    lost_from = pix_edge;
+    lost_to = pix_edge + RESET_ACCEPT_EDGE - 3;
     if (release_after_reset) pixel_release = input_known_from;
     release_after_reset = 1'b0;
     start_run(CLEAR_CYCLES + RESET_ACCEPT_EDGE + 2);
@@ -1377,6 +1451,143 @@ module gce_tb;
     identity_expected = 1'b0;
     if (reference_checked != reference_queued)
       fail($sformatf("bench: %0d case pixels queued, %0d compared", reference_queued, reference_checked));
+
+    pixels_at_sector_edges();
+    pixel_reset(PIX_RESET_MIN);
+    loads_while_busy();
+  endtask
+
+  // pixel at an exact hue angle
+  function automatic bit pixel_at_angle(frame_setting_t setting, int angle, value_t min_chroma,
+                                        output logic [35:0] rgb);
+    pixel_result_t result;
+    real theta;
+    real magnitude;
+    real luma;
+    real a;
+    real b;
+    real channel[3];
+    bit in_range;
+    rgb = '0;
+    for (int attempt = 0; attempt < 4000; attempt++) begin
+      theta = (real'(angle) + real'(random_range(-1000, 1000)) / 1000.0) * 2.0 * PI / 1024.0;
+      magnitude = real'(random_range(1300, 1900));
+      luma = real'(random_range(1200, 2900));
+      a = magnitude * $cos(theta);
+      b = magnitude * $sin(theta);
+      channel[0] = luma + 1.25 * a + 0.5 * b;
+      channel[1] = luma - 0.75 * a + 0.5 * b;
+      channel[2] = luma + 0.25 * a - 1.5 * b;
+      in_range = 1'b1;
+      for (int col = 0; col < 3; col++) if (channel[col] < 0.0 || channel[col] > 4095.0) in_range = 1'b0;
+      if (in_range) begin
+        rgb = {12'(int'(channel[0])), 12'(int'(channel[1])), 12'(int'(channel[2]))};
+        result = pixel(setting, value_t'(rgb));
+        if (result.angle == angle && result.chroma >= min_chroma) return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // sector edges and nearest-sector ties, one step either side
+  task automatic pixels_at_sector_edges();
+    frame_setting_t setting;
+    logic [35:0] rgb;
+    logic [35:0] edge_rgb[$];
+    pixel_result_t result;
+    bit compared[int];
+    int span;
+    int angle;
+    int width;
+    int last;
+
+    span = 1024 / SECTORS;
+    setting = reset_setting();
+    for (int s = 0; s < SECTORS; s++) begin
+      setting.knee[s] = s % 2 ? 700 : 400;
+      setting.slope[s] = s % 2 ? 1600 : 600;
+      setting.boundary[s] = s % 2 ? 1100 : 800;
+    end
+    setting.stats_enable = 1'b1;
+    setting.hist_hold = 1'b1;
+    for (int k = 0; k < SECTORS; k++) begin
+      for (int step = -1; step <= 1; step++) begin
+        for (int tie = 0; tie < 2; tie++) begin
+          angle = (k * span + tie * span / 2 + step + 1024) % 1024;
+          if (pixel_at_angle(setting, angle, 1200, rgb)) edge_rgb.push_back(rgb);
+          else fail($sformatf("bench: no pixel found at hue angle %0d", angle));
+        end
+      end
+    end
+
+    width = 16;
+    last = edge_rgb.size() - 1;
+    setting.line_count = (last + width) / width;
+    install_setting(setting);
+    wait_ring(2);
+    foreach (edge_rgb[i]) pixel_queue.push_back(make_pixel(edge_rgb[i], i == 0, i % width == width - 1 || i == last));
+    for (int x = 0; x < 60; x++) pixel_queue.push_back(idle_word());
+    drain_pixels();
+    foreach (edge_rgb[i]) begin
+      result = pixel(setting, value_t'(edge_rgb[i]));
+      if (!compared.exists(result.sector_near * BINS + result.bin)) begin
+        compared[result.sector_near * BINS + result.bin] = 1'b1;
+        hist_compare(result.sector_near, result.bin, $sformatf("nearest sector at hue angle %0d", result.angle));
+      end
+    end
+  endtask
+
+  // load commands while busy
+  task automatic loads_while_busy();
+    frame_setting_t setting;
+    int id;
+    longint go_edge;
+    int sector;
+    int bin;
+    logic [15:0] status;
+
+    setting = compressing_setting();
+    install_setting(setting);
+    queue_frame(64, 2, 0, 40, PIXEL_VIVID);
+    drain_pixels();
+    load_shadow(compressing_setting());
+    setting.stats_enable = 1'b1;
+    setting.line_count = 6;
+    write_staging(setting);
+    commit(id);
+    wait_ring(2);
+
+    // while a frame is counted
+    queue_frame(128, 6, 0, 300, PIXEL_VIVID);
+    while (!frame_counting) @(negedge clk_pix);
+    wait_pix(40);
+    load_command_waiting("load command while a frame is counted", id, go_edge);
+    read_status(status);
+    if (!status[STATUS_FRAME_COUNTED] || status[STATUS_TABLE_READY])
+      fail($sformatf("load command while a frame is counted: status %04h, expected the frame counted and no table_ready",
+                     status));
+    while (frame_counting) @(negedge clk_pix);
+    change_certain_cycle[id] = solver_latest_done + 1;
+
+    // during the clear-only run after the next frame
+    queue_frame(256, 6, 0, 300, PIXEL_VIVID);
+    while (!frame_counting) @(negedge clk_pix);
+    wait_pix(30);
+    for (int s = 0; s < SECTORS; s += 4) table_write(PARAM_KNEE, s, value_t'(random_range(200, 600)), 1'b1);
+    if (!frame_counting) fail("bench: the counted frame ended before its table writes");
+    while (frame_counting) @(negedge clk_pix);
+    load_command_waiting("load command during a clear-only run", id, go_edge);
+    if (go_edge < count_end_cycle + RUN_START_CYCLES + RUN_MARGIN ||
+        go_edge + TABLE_DONE_EDGES > count_end_cycle + RUN_START_CYCLES + CLEAR_CYCLES - RUN_MARGIN)
+      fail($sformatf("bench: load command applied %0d clk_pix edges after the last counted EOL, outside the clear",
+                     go_edge - count_end_cycle));
+    change_certain_cycle[id] = solver_latest_done + 1;
+    queue_frame(64, 6, 0, 40, PIXEL_VIVID);
+    busiest_bin(setting, sector, bin);
+    drain_pixels();
+    check_sticky(16'h1f00, 16'h1000, "load commands while busy");
+    wait_run_done();
+    hist_compare(sector, bin, "bins after a clear-only run");
   endtask
 
   // pixel for a given bin, near a seed colour
@@ -1465,6 +1676,9 @@ module gce_tb;
     while (position < width * setting.line_count) queue_hit(target_rgb[position % 4], position, width);
     for (int x = 0; x < 200; x++) pixel_queue.push_back(idle_word());
     drain_pixels();
+    read_status(status);
+    if (!status[STATUS_HIST_HELD] || status[STATUS_FRAME_COUNTED] || status[STATUS_SOLVER_BUSY])
+      fail($sformatf("hold with the solver disabled: status %04h, expected hist_held alone", status));
 
     for (int t = 0; t < 4; t++) begin
       hist_compare(target_sector[t], target_bin[t], "distance hits");
@@ -1532,6 +1746,23 @@ module gce_tb;
     pixel_reset(PIX_RESET_MIN);
     hist_compare(target_sector[0], target_bin[0], "after pixel reset");
     hist_compare(target_sector[1], target_bin[1], "after pixel reset");
+
+    // one counted line whose only pixel is the SOF
+    setting.line_count = 1;
+    write_staging(setting);
+    commit(id);
+    wait_ring(2);
+    wait_run_done();
+    pixel_queue.push_back(make_pixel(target_rgb[2], 1'b1, 1'b1));
+    for (int x = 0; x < 16; x++) pixel_queue.push_back(make_pixel(partner_rgb[3], 1'b0, x == 15));
+    for (int x = 0; x < 40; x++) pixel_queue.push_back(idle_word());
+    drain_pixels();
+    read_status(status);
+    if (!status[STATUS_HIST_HELD]) fail($sformatf("frame of one counted pixel: status %04h, expected hist_held", status));
+    result = pixel(setting, value_t'(target_rgb[2]));
+    hist_compare(result.sector_near, result.bin, "frame of one counted pixel");
+    result = pixel(setting, value_t'(partner_rgb[3]));
+    hist_compare(result.sector_near, result.bin, "line after the counted one");
   endtask
 
   // solver idle, so the pending swap is certain
@@ -1650,6 +1881,11 @@ module gce_tb;
     wait_solver_idle("hold");
     for (int i = 0; i < 4; i++) hist_compare(random_range(0, SECTORS - 1), random_range(1, 20), "held bins");
     shadow_compare("hold");
+    read_status(status);
+    if (!status[STATUS_HIST_HELD] || status[STATUS_FRAME_COUNTED])
+      fail($sformatf("hold: status %04h, expected hist_held and no counted frame", status));
+    hist_write(3, 20, 'h0abc_0123);
+    hist_compare(3, 20, "write to held bins");
 
     // refusals, then a load-only run
     access(TARGET_LOAD, 1'b1, 0, 0, 0, 0, 32'h0, 1'b0, raw);
@@ -1664,6 +1900,9 @@ module gce_tb;
     wait_ring(2);
     queue_frame(case_width, 2, 0, 40, PIXEL_VIVID);
     drain_pixels();
+    hist_compare(3, 20, "held write after the release");
+    read_status(status);
+    if (status[STATUS_HIST_HELD]) fail($sformatf("release: status %04h, hist_held still set", status));
     for (int s = 0; s < SECTORS; s += 5) table_write(PARAM_KNEE, s, value_t'(random_range(200, 900)), 1'b0);
     table_write(PARAM_SLOPE, 7, 600, 1'b0);
     table_read(BANK_SHADOW, PARAM_SLOPE, 7, value);
@@ -1673,6 +1912,194 @@ module gce_tb;
     drain_pixels();
     table_check(BANK_ACTIVE, shadow_bank, "load-only swap");
     check_sticky(16'h1f00, 16'h1000, "load-only");
+
+    solver_wide_bins();
+    solver_reads_at_run_start();
+    solver_writes_before_solve();
+    solver_shortest_blank();
+  endtask
+
+  // solved chroma limited to 4095
+  task automatic solver_wide_bins();
+    frame_setting_t setting;
+    int id;
+    wait_solver_idle("before a wide-bin solve");
+    hist_write(5, 40, 1000000);
+    setting = reset_setting();
+    setting.stats_enable = 1'b1;
+    setting.solver_enable = 1'b1;
+    setting.chroma_shift = 7;
+    setting.percentile = 128;
+    setting.line_count = 2;
+    write_staging(setting);
+    commit(id);
+    wait_ring(2);
+    queue_frame(32, 2, 0, VBLANK_CYCLES, PIXEL_VIVID);
+    drain_pixels();
+    wait_solver_idle("wide-bin solve");
+    if (rnd(iir_state[5], 8) != 4095) fail($sformatf("bench: wide-bin solve of sector 5 modelled at %0d, not 4095",
+                                                      rnd(iir_state[5], 8)));
+    shadow_compare("wide-bin solve");
+  endtask
+
+  // histogram reads around the start of a run
+  task automatic solver_reads_at_run_start();
+    frame_setting_t setting;
+    logic [35:0] spread_rgb[4];
+    int spread_bin[4];
+    int actual;
+    int id;
+    logic [31:0] raw;
+    value_t value;
+    string where;
+
+    setting = reset_setting();
+    setting.stats_enable = 1'b1;
+    setting.solver_enable = 1'b1;
+    setting.line_count = 2;
+    write_staging(setting);
+    commit(id);
+    for (int i = 0; i < 4; i++) begin
+      spread_bin[i] = 8 * (i + 1);
+      spread_rgb[i] = find_pixel(setting, 0, spread_bin[i], random_pixel(PIXEL_VIVID));
+    end
+
+    // around the start of a solve
+    for (int offset = -20; offset <= -4; offset += 2) begin
+      wait_solver_idle("before a read at the start of a solve");
+      reg_write(REG_ACCESS_ADDR, {2'b00, 1'b0, 2'b00, 6'(spread_bin[1]), 5'd0});
+      pixel_release = 0;
+      for (int i = 0; i < 63; i++) pixel_queue.push_back(make_pixel(spread_rgb[i % 4], i == 0, i == 31));
+      while (pixel_queue.size() > 0) @(negedge clk_pix);
+      pixel_release = NEVER;
+      pixel_queue.push_back(make_pixel(spread_rgb[3], 1'b0, 1'b1));
+      for (int x = 0; x < 40; x++) pixel_queue.push_back(idle_word());
+      send_and_release(REG_ACCESS_GO, {13'h0000, 2'(TARGET_HIST), 1'b0}, offset, actual);
+      where = $sformatf("histogram read applied %0d clk_pix edges after the last counted EOL", -actual);
+      access_wait(where, 1'b1, raw);
+      if (value_t'(raw) != hist_counts[0][spread_bin[1]])
+        fail($sformatf("%s: expected %0d seen %0d", where, hist_counts[0][spread_bin[1]], raw));
+      table_read(BANK_SHADOW, PARAM_KNEE, 0, value);
+      if (value != shadow_bank.knee[0]) fail($sformatf("%s: solved knee of sector 0 expected %0d seen %0d", where,
+                                                        shadow_bank.knee[0], value));
+      table_read(BANK_SHADOW, PARAM_SLOPE, 0, value);
+      if (value != shadow_bank.slope[0]) fail($sformatf("%s: solved slope of sector 0 expected %0d seen %0d", where,
+                                                         shadow_bank.slope[0], value));
+    end
+
+    // around the start of the clear after a late SOF
+    for (int offset = -20; offset <= -4; offset += 2) begin
+      wait_solver_idle("before a read at the start of a clear");
+      reg_write(REG_ACCESS_ADDR, {2'b00, 1'b0, 2'b00, 6'(spread_bin[1]), 5'd0});
+      pixel_release = 0;
+      for (int i = 0; i < 32; i++) pixel_queue.push_back(make_pixel(spread_rgb[i % 4], i == 0, i == 31));
+      while (pixel_queue.size() > 0) @(negedge clk_pix);
+      pixel_release = NEVER;
+      for (int i = 0; i < 8; i++) pixel_queue.push_back(make_pixel(spread_rgb[1], i == 0, i == 7));
+      for (int x = 0; x < 200; x++) pixel_queue.push_back(idle_word());
+      send_and_release(REG_ACCESS_GO, {13'h0000, 2'(TARGET_HIST), 1'b0}, offset, actual);
+      where = $sformatf("histogram read applied %0d clk_pix edges after a late SOF", -actual);
+      access_wait(where, 1'b1, raw);
+      if (value_t'(raw) != hist_counts[0][spread_bin[1]])
+        fail($sformatf("%s: expected %0d seen %0d", where, hist_counts[0][spread_bin[1]], raw));
+      check_sticky(16'h0800, 16'h0800, where);
+    end
+    drain_pixels();
+    pixel_release = 0;
+  endtask
+
+  // table writes between the last counted EOL and its solve
+  task automatic solver_writes_before_solve();
+    frame_setting_t setting;
+    int actual;
+    int id;
+    logic [31:0] raw;
+    value_t value;
+    string where;
+
+    setting = reset_setting();
+    setting.stats_enable = 1'b1;
+    setting.solver_enable = 1'b1;
+    setting.line_count = 2;
+    write_staging(setting);
+    for (int offset = -14; offset <= -3; offset++) begin
+      wait_solver_idle("before a table write ahead of a solve");
+      stage_solver_enable(1'b1);
+      commit(id);
+      pixel_release = 0;
+      for (int i = 0; i < 63; i++) pixel_queue.push_back(make_pixel(random_pixel(PIXEL_VIVID), i == 0, i == 31));
+      while (pixel_queue.size() > 0) @(negedge clk_pix);
+      pixel_release = NEVER;
+      wait_commit_done("commit of a counted frame");
+      stage_solver_enable(1'b0);
+      commit(id);
+      reg_write(REG_ACCESS_ADDR, {2'b00, 1'b0, 2'(PARAM_KNEE), 6'd0, 5'd9});
+      reg_write(REG_ACCESS_WDATA_LO, 16'd321);
+      pixel_queue.push_back(make_pixel(random_pixel(PIXEL_VIVID), 1'b0, 1'b1));
+      for (int i = 0; i < 16; i++) pixel_queue.push_back(make_pixel(random_pixel(PIXEL_VIVID), i == 0, i == 15));
+      for (int x = 0; x < 40; x++) pixel_queue.push_back(idle_word());
+      send_and_release(REG_ACCESS_GO, {13'h0000, 2'(TARGET_TABLE), 1'b1}, offset, actual);
+      where = $sformatf("table write applied %0d clk_pix edges after the last counted EOL", -actual);
+      access_wait(where, 1'b0, raw);
+      check_sticky(16'h0400, 16'h0400, where);
+      drain_pixels();
+      wait_solver_idle(where);
+      table_read(BANK_SHADOW, PARAM_KNEE, 9, value);
+      if (value != shadow_bank.knee[9]) fail($sformatf("%s: shadow knee of sector 9 expected %0d seen %0d", where,
+                                                        shadow_bank.knee[9], value));
+    end
+    pixel_release = 0;
+  endtask
+
+  task automatic stage_solver_enable(bit enable);
+    staged.solver_enable = enable;
+    reg_write(REG_CONTROL, control_word(staged));
+  endtask
+
+  // longest solve, shortest vertical blank
+  task automatic solver_shortest_blank();
+    frame_setting_t setting;
+    int id;
+    int solves;
+    longint run_end;
+    logic [15:0] status;
+
+    wait_solver_idle("before the longest solve");
+    setting = reset_setting();
+    for (int s = 0; s < SECTORS; s++) begin
+      setting.knee[s] = 100;
+      setting.slope[s] = 2048;
+      setting.boundary[s] = 100;
+    end
+    install_setting(setting);
+    queue_frame(32, 2, 0, 40, PIXEL_VIVID);
+    drain_pixels();
+    setting.stats_enable = 1'b1;
+    setting.solver_enable = 1'b1;
+    setting.line_count = 2;
+    write_staging(setting);
+    commit(id);
+    wait_ring(2);
+    solves = solves_expected;
+    queue_frame(256, 2, 0, SOLVE_MAX_CYCLES - 1, PIXEL_VIVID);
+    queue_frame(256, 2, 0, 60, PIXEL_VIVID);
+    while (solves_expected == solves) @(negedge clk_pix);
+    run_end = solver_latest_done - RUN_MARGIN;
+    if (run_end != count_end_cycle + SOLVE_MAX_CYCLES)
+      fail($sformatf("bench: the solve before the shortest blank is modelled at %0d cycles, not the longest",
+                     run_end - count_end_cycle));
+    solver_earliest_done = run_end;
+    solver_latest_done = run_end;
+    change_earliest_cycle[swap_change] = run_end;
+    change_certain_cycle[swap_change] = run_end;
+    while (pix_cycle < run_end + 100) @(negedge clk_pix);
+    read_status(status);
+    if (!status[STATUS_FRAME_COUNTED])
+      fail($sformatf("frame after the shortest vertical blank: status %04h, expected it counted", status));
+    drain_pixels();
+    wait_solver_idle("solve after the shortest vertical blank");
+    if (solves_expected != solves + 2) fail($sformatf("bench: %0d solves modelled, expected 2", solves_expected - solves));
+    shadow_compare("solve after the shortest vertical blank");
   endtask
 
   task automatic expect_register(int address, logic [15:0] expected, string where);
@@ -1940,6 +2367,146 @@ module gce_tb;
     drain_pixels();
     wait_commit_done("commit after ring resets");
     if (!change_seen(id)) fail("commit after ring resets never showed");
+
+    requests_after_ring_reset();
+    load_every_offset();
+  endtask
+
+  // requests as the ring logic leaves reset
+  task automatic requests_after_ring_reset();
+    int id;
+    int tag;
+    int header_edge;
+    bit access_step;
+    bit taken;
+    bit edge_seen[int];
+    logic [15:0] status;
+    logic [15:0] data;
+    string where;
+
+    for (int step = 0; step < 20; step++) begin
+      access_step = step >= 10;
+      stage_variant(step % 3 + 1);
+      commit(id);
+      queue_frame(32, 2, 0, 10, PIXEL_VIVID);
+      drain_pixels();
+      wait_commit_done("commit ahead of a ring reset");
+      ring_wait_idle();
+      ring_reset_start(RING_RESET_MIN, 0, ring_period_ns * real'(step % 4) * 0.25);
+      wait (!rst_ring_n);
+      wait (rst_ring_n);
+      wait_ring(1 + step % 10);
+      if (access_step) begin
+        ring_send_change(1'b1, 0, REG_ACCESS_GO, {13'h0000, 2'(TARGET_TABLE), 1'b0}, 1'b0, -1, 1'b0, tag);
+      end else begin
+        id = post_change(CHANGE_COMMIT, staged, NEVER, NEVER);
+        ring_send_change(1'b1, 0, REG_COMMIT, 16'h0001, 1'b0, id, 1'b0, tag);
+      end
+      resets_wait();
+      ring_wait_idle();
+      header_edge = int'(ring_sent_cycle[tag] + 1 - ring_rise_cycle);
+      edge_seen[header_edge * 2 + int'(access_step)] = 1'b1;
+      where = $sformatf(" with its header at edge %0d after a ring reset", header_edge);
+      where = access_step ? {"ACCESS_GO", where} : {"COMMIT", where};
+      read_status(status);
+      if (access_step) begin
+        reg_read(REG_ACCESS_RDATA_LO, data);
+        taken = data == 16'(shadow_bank.knee[0]);
+        if (!taken && data != 16'h0000) fail($sformatf("%s: read data %04h", where, data));
+      end else begin
+        taken = status[STATUS_COMMIT_PENDING];
+      end
+      if (status[STATUS_RESET_REFUSED]) fail($sformatf("%s: reset_refused set", where));
+      if (header_edge < RESET_ACCEPT_EDGE - 1 && taken) fail($sformatf("%s: taken while the ring logic was in reset",
+                                                                       where));
+      if (header_edge >= RESET_ACCEPT_EDGE && !taken) fail($sformatf("%s: lost", where));
+      if (!access_step) begin
+        if (!taken) drop_change(id);
+        queue_frame(32, 2, 0, 10, PIXEL_VIVID);
+        drain_pixels();
+        wait_commit_done(where);
+        if (taken && !change_seen(id)) fail($sformatf("%s: accepted, but never applied", where));
+      end
+      clear_status();
+    end
+    for (int e = RESET_ACCEPT_EDGE - 3; e <= RESET_ACCEPT_EDGE; e++) begin
+      if (!edge_seen.exists(e * 2)) fail($sformatf("bench: no COMMIT header at edge %0d after a ring reset", e));
+      if (!edge_seen.exists(e * 2 + 1)) fail($sformatf("bench: no ACCESS_GO header at edge %0d after a ring reset", e));
+    end
+  endtask
+
+  // random vivid pixel of a sector in first .. last, above the given chroma
+  function automatic logic [35:0] pixel_in_sectors(frame_setting_t setting, int first, int last, value_t min_chroma);
+    pixel_result_t result;
+    logic [35:0] trial;
+    trial = '0;
+    for (int attempt = 0; attempt < 100000; attempt++) begin
+      trial = random_pixel(PIXEL_VIVID);
+      result = pixel(setting, value_t'(trial));
+      if (result.sector >= first && result.sector <= last && result.chroma >= min_chroma) return trial;
+    end
+    fail($sformatf("bench: no pixel found in sectors %0d to %0d", first, last));
+    return trial;
+  endfunction
+
+  task automatic queue_sector_frame(int width, int lines, int vblank, int first, int last);
+    for (int line = 0; line < lines; line++) begin
+      for (int x = 0; x < width; x++)
+        pixel_queue.push_back(make_pixel(pixel_in_sectors(base_setting, first, last, 1000), line == 0 && x == 0,
+                                         x == width - 1));
+    end
+    for (int x = 0; x < vblank; x++) pixel_queue.push_back(idle_word());
+  endtask
+
+  // load command with the SOF at an offset in clk_pix edges from the ACCESS_GO write
+  task automatic load_at_offset(int offset, output int id);
+    int tag;
+    int started;
+    longint expected_apply;
+    pixel_release = NEVER;
+    queue_sector_frame(32, 2, 8, 2, 4);
+    queue_sector_frame(32, 2, 8, 2, 4);
+    commit_frame = frame_driven + 1;
+    if (swap_change >= 0) drop_change(swap_change);
+    id = post_change(CHANGE_SWAP, shadow_bank, NEVER, NEVER);
+    swap_change = id;
+    ring_wait_idle();
+    started = ring_started;
+    ring_send_change(1'b1, 0, REG_ACCESS_GO, {13'h0000, 2'(TARGET_LOAD), 1'b1}, 1'b0, -1, 1'b0, tag);
+    while (ring_started <= started) @(ring_start);
+    expected_apply = expected_start_edge + ring_apply_delay;
+
+    // The SOF may be placed before the write is applied, so the window opens one edge ahead of the expected
+    // edge and stays open. The frames then show which SOF took the swap, and the checks use the offset reached.
+    change_earliest_cycle[id] = expected_apply + LOAD_NEVER_EDGE - 1;
+    pixel_release = expected_apply + offset - 1;
+    while (ring_requests_sent <= tag) @(ring_sent);
+    actual_offset = int'(pixel_release + 1 - ring_apply_edge);
+  endtask
+
+  // load command at every SOF offset
+  // Bypass goes off first, or the frames could not show which bank they used.
+  task automatic load_every_offset();
+    int id;
+    stage_variant(0);
+    commit(id);
+    queue_frame(32, 2, 0, 10, PIXEL_VIVID);
+    drain_pixels();
+    wait_commit_done("bypass off before the load commands");
+    for (int offset = -6; offset <= 6; offset++) begin
+      table_write(PARAM_KNEE, 3, offset & 1 ? 300 : 900, 1'b1);
+      table_write(PARAM_KNEE, 4, offset & 1 ? 300 : 900, 1'b1);
+      load_at_offset(offset, id);
+      drain_pixels();
+      pixel_release = 0;
+      if (!change_seen(id)) fail($sformatf("load command at SOF offset %0d: no frame showed the loaded bank",
+                                           actual_offset));
+      else if (actual_offset >= LOAD_SURE_EDGE && change_frame[id] != commit_frame)
+        fail($sformatf("load command at SOF offset %0d: not taken by that SOF", actual_offset));
+      else if (actual_offset <= LOAD_NEVER_EDGE && change_frame[id] == commit_frame)
+        fail($sformatf("load command at SOF offset %0d: taken by that SOF", actual_offset));
+    end
+    check_sticky(16'h0700, 16'h0000, "load commands at every SOF offset");
   endtask
 
 
@@ -2008,7 +2575,12 @@ module gce_tb;
     int tag;
     value_t value;
     logic [31:0] raw;
+    logic [15:0] data;
     logic [15:0] status;
+    frame_setting_t gap_setting;
+    bit refused;
+    string where;
+    longint go_edge;
 
     // pixel reset alone
     setting = compressing_setting();
@@ -2055,6 +2627,87 @@ module gce_tb;
     drain_pixels();
     wait_commit_done("commit right after reset_hold");
     if (!change_seen(id)) fail("commit right after reset_hold never showed");
+
+    // table write during the clear that follows a pixel reset
+    check_sticky(16'h0600, 16'h0000, "before a table write in the clear");
+    reg_write(REG_ACCESS_ADDR, {2'b00, 1'b0, 2'(PARAM_KNEE), 6'd0, 5'd6});
+    reg_write(REG_ACCESS_WDATA_LO, 16'd777);
+    pixel_reset(PIX_RESET_MIN);
+    while (ring_cycle < pixel_rise_ring_cycle + HOLD_CLEAR_RING - 1) @(negedge clk_ring);
+    reg_write(REG_ACCESS_GO, {13'h0000, 2'(TARGET_TABLE), 1'b1});
+    if (ring_apply_edge + TABLE_DONE_EDGES >= pixel_rise_edge + RESET_ACCEPT_EDGE + CLEAR_CYCLES - 1)
+      fail($sformatf("bench: table write applied %0d clk_pix edges after the rise, after the clear",
+                     ring_apply_edge - pixel_rise_edge));
+    access_wait("table write in the clear after a pixel reset", 1'b0, raw);
+    check_sticky(16'h0600, 16'h0400, "table write in the clear after a pixel reset");
+    table_read(BANK_SHADOW, PARAM_KNEE, 6, value);
+    if (value != 4095) fail($sformatf("table write refused in the clear: shadow knee of sector 6 is %0d", value));
+    wait_status_clear(STATUS_SOLVER_BUSY, 40, "clear after a pixel reset");
+    table_write(PARAM_KNEE, 6, 777, 1'b0);
+    check_sticky(16'h0600, 16'h0000, "table write after the clear");
+    table_read(BANK_SHADOW, PARAM_KNEE, 6, value);
+    if (value != 777) fail($sformatf("table write after the clear: shadow knee of sector 6 is %0d", value));
+
+    // commit and load command in each ring cycle after a minimum pixel reset
+    // A request from the first two ring cycles still waits when the pixel logic leaves reset, so those are
+    // repeated at every clk_pix phase, with two-pixel frames running to take a commit before the hold arrives.
+    gap_setting = staged;
+    gap_setting.stats_enable = 1'b1;
+    gap_setting.hist_hold = 1'b1;
+    gap_setting.solver_enable = 1'b0;
+    gap_setting.line_count = 1;
+    write_staging(gap_setting);
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int trial = 0; trial < 24; trial++) begin
+        int cycle;
+        cycle = trial < 12 ? trial % 2 : trial - 10;
+        where = $sformatf("sent %0d ring cycles after a pixel reset (trial %0d)", cycle, trial);
+        where = pass ? {"load command ", where} : {"commit ", where};
+        ring_wait_idle();
+        clear_status();
+        pixel_reset_start(PIX_RESET_MIN, trial % 12);
+        while (rst_pix_n) @(posedge clk_pix);
+        if (pass == 0) begin
+          pixel_release = NEVER;
+          release_after_reset = 1'b1;
+          for (int f = 0; f < 120; f++) queue_frame(2, 1, 0, 0, PIXEL_VIVID);
+        end
+        wait_ring(cycle);
+        if (pass == 0) begin
+          id = post_change(CHANGE_COMMIT, staged, NEVER, NEVER);
+          change_open[id] = 1'b1;
+          ring_send_change(1'b1, 0, REG_COMMIT, 16'h0001, 1'b0, id, 1'b0, tag);
+        end else begin
+          ring_send_change(1'b1, 0, REG_ACCESS_GO, {13'h0000, 2'(TARGET_LOAD), 1'b1}, 1'b0, -1, 1'b0, tag);
+        end
+        resets_wait();
+        ring_wait_idle();
+        wait_status_clear(STATUS_RESET_HOLD, 20, where);
+        if (pass == 0) begin
+          drain_pixels();
+          wait_run_done();
+          queue_frame(32, 2, 0, 10, PIXEL_VIVID);
+          drain_pixels();
+          wait_commit_done(where);
+        end else begin
+          access_wait(where, 1'b0, raw);
+          wait_status_clear(STATUS_SOLVER_BUSY, 40, where);
+          wait_ring(STATUS_AGE_RING);
+        end
+        read_status(status);
+        refused = status[STATUS_RESET_REFUSED];
+        if (pass == 0) begin
+          if (refused && status[STATUS_HIST_HELD]) fail($sformatf("%s: applied, but reset_refused reports it dropped", where));
+          if (!refused && !status[STATUS_HIST_HELD]) fail($sformatf("%s: accepted, but never applied", where));
+          if (change_pending(id)) drop_change(id);
+        end else begin
+          if (refused && status[STATUS_TABLE_READY]) fail($sformatf("%s: run, but reset_refused reports it dropped", where));
+          if (!refused && !status[STATUS_TABLE_READY]) fail($sformatf("%s: accepted, but table_ready is low", where));
+        end
+      end
+    end
+    pixel_reset(PIX_RESET_MIN);
+    clear_status();
 
     // ring reset alone
     start_traffic(setting);
@@ -2125,6 +2778,11 @@ module gce_tb;
     wait_status_clear(STATUS_ACCESS_BUSY, HOLD_CLEAR_RING + 12, "histogram read cut by a pixel reset");
     check_sticky(16'h0200, 16'h0200, "histogram read cut by a pixel reset");
     expect_register(REG_ACCESS_RDATA_LO, 16'h0800, "read data after a dropped access");
+    status_bit_within(STATUS_RESET_HOLD, 1'b0, HOLD_CLEAR_RING + 6, "reset_hold after a cut histogram read");
+    access_bounded(TARGET_TABLE, 1'b0, 3, PARAM_KNEE, BANK_SHADOW, 16'h0000, "table read after a cut histogram read",
+                   data, go_edge);
+    if (data != 16'(shadow_bank.knee[3]))
+      fail($sformatf("table read after a cut histogram read: expected %0d seen %0d", shadow_bank.knee[3], data));
     wait_run_done();
     commit(id);
     wait_ring(2);
@@ -2143,7 +2801,8 @@ module gce_tb;
     write_staging(setting);
     commit(id);
     wait_run_done();
-    queue_frame(48, 6, 0, 20, PIXEL_VIVID);
+    table_write(PARAM_KNEE, 7, 1234, 1'b0);
+    queue_frame(200, 6, 0, 20, PIXEL_VIVID);
     busiest_bin(setting, busy_sector, busy_bin);
     while (!frame_counting) @(negedge clk_pix);
     wait_pix(60);
@@ -2153,15 +2812,20 @@ module gce_tb;
     reg_write(REG_ACCESS_GO, {13'h0000, 2'(TARGET_HIST), 1'b1});
     ring_reset(RING_RESET_MIN, 0.0);
     staged = apply_config(staged, reset_setting());
+    access_bounded(TARGET_TABLE, 1'b0, 7, PARAM_KNEE, BANK_SHADOW, 16'h0000, "table read after a cut histogram write",
+                   data, go_edge);
+    if (data != 16'(shadow_bank.knee[7]))
+      fail($sformatf("table read after a cut histogram write: expected %0d seen %0d", shadow_bank.knee[7], data));
+    read_status(status);
+    if (!status[STATUS_FRAME_COUNTED]) fail("bench: the counted frame ended before the table read after the ring reset");
     hist_read(busy_sector, busy_bin, value);
     if (value != hist_counts[busy_sector][busy_bin])
       fail($sformatf("histogram read after a ring reset: sector %0d bin %0d expected %0d seen %0d", busy_sector, busy_bin,
                      hist_counts[busy_sector][busy_bin], value));
     hist_read(3, 9, value);
-    if (value != hist_counts[3][9] && value != 'h1234)
-      fail($sformatf("histogram write cut by a ring reset: sector 3 bin 9 holds %0d, expected %0d or %0d", value,
-                     hist_counts[3][9], 'h1234));
-    hist_counts[3][9] = value;
+    if (value != hist_counts[3][9])
+      fail($sformatf("waiting histogram write cut by a ring reset: sector 3 bin 9 holds %0d, expected %0d", value,
+                     hist_counts[3][9]));
     drain_pixels();
     setting = reset_setting();
     write_staging(setting);
@@ -2235,6 +2899,8 @@ module gce_tb;
     hist_model_valid = 1'b1;
     input_unknown_from = 0;
     input_known_from = 64'h7fff_ffff_ffff_ffff;
+    lost_from = 64'h7fff_ffff_ffff_ffff;
+    lost_to = 0;
     zero_from = 64'h7fff_ffff_ffff_ffff;
     zero_to = 0;
     ring_quiet_from = 64'h7fff_ffff_ffff_ffff;

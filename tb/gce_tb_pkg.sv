@@ -23,6 +23,8 @@ package gce_tb_pkg;
 
   typedef struct {
     value_t out_rgb;
+    int angle;
+    int sector;
     int sector_near;
     int bin;
     value_t chroma;
@@ -156,6 +158,8 @@ package gce_tb_pkg;
       o = clamp(opp[0] + rnd(g * d[col], 12), 0, 4095);
       result.out_rgb = (result.out_rgb << 12) | o;
     end
+    result.angle = int'(phi);
+    result.sector = int'(s);
     result.sector_near = int'((s + ((f >> 9) & 1)) % SECTORS);
     result.bin = int'(min2(c >> setting.chroma_shift, 63));
     result.chroma = c;
