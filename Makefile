@@ -38,6 +38,8 @@ ci-flow:
 	openroad -no_splash -exit -python scripts/check_floorplan.py $(PLACED)
 
 include flow/checks.mk
+include flow/views.mk
+include flow/eco.mk
 
 .PHONY: test test-model test-bench ci
 
@@ -52,3 +54,28 @@ test-bench:
 
 # what continuous integration runs
 ci: test ci-flow
+
+.PHONY: signoff
+
+# The flow to the final database and GDS, signoff with every check, then the project's own checks. signoff/gce.toml
+# reads build/gce, so everything is built and checked there. Every own check runs even after another fails, and the
+# target fails at the end with the list of failures.
+SIGNOFF_BUILD := $(CURDIR)/build/gce
+SIGNOFF_OUT := build/signoff/gce
+SIGNOFF_CORES ?= 8
+SIGNOFF_CHECKS := check-scan check-xcheck check-xcheck-netlist check-stage check-fanout check-slvt check-clocks \
+  check-floorplan checks-bad
+
+signoff:
+	$(MAKE) final BUILD=$(SIGNOFF_BUILD)
+	mkdir -p $(dir $(SIGNOFF_OUT))
+	signoff run signoff/gce.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) 2>&1 | tee $(SIGNOFF_OUT).log
+	failed=""; \
+	for check in $(SIGNOFF_CHECKS); do \
+	  $(MAKE) $$check BUILD=$(SIGNOFF_BUILD) || failed="$$failed $$check"; \
+	done; \
+	verdict=$$(grep '^SIGNOFF ' $(SIGNOFF_OUT).log | tail -n 1); \
+	case "$$verdict" in "SIGNOFF PASS"*|"SIGNOFF OPEN"*) ;; *) failed="signoff$$failed" ;; esac; \
+	echo "$${verdict:-no verdict from signoff}"; \
+	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi; \
+	echo "own checks passed: $(SIGNOFF_CHECKS)"

@@ -1,7 +1,7 @@
 # The project's own checks, beside signoff. CHECK_DB defaults to the furthest database of the flow, with the
 # routed design's SPEF when it is the final one. SCAN_NETLIST is the stitched netlist.
 
-CHECKS_RESULTS ?= $(CURDIR)/build/gce/results
+CHECKS_RESULTS ?= $(BUILD)/results
 CHECKS_OUT ?= $(CURDIR)/build/checks
 CHECK_DB ?= $(lastword $(wildcard $(addprefix $(CHECKS_RESULTS)/,1_synth.odb 2_floorplan.odb 3_place.odb 4_cts.odb 5_route.odb 6_final.odb)))
 CHECK_SPEF ?= $(if $(filter %6_final.odb,$(CHECK_DB)),$(wildcard $(CHECKS_RESULTS)/6_final.spef))
@@ -12,10 +12,11 @@ FLOORPLAN_DB ?= $(CHECKS_RESULTS)/3_3_place_gp.odb
 CHECKS_OPENROAD := nice -n 10 openroad -no_splash -exit -threads 2
 CHECKS_BAD := tests/checks
 
-.PHONY: checks check-stage check-fanout check-slvt check-xcheck check-xcheck-netlist check-scan
-.PHONY: checks-bad check-stage-bad check-fanout-bad check-slvt-bad check-xcheck-bad check-scan-bad check-floorplan-bad
+.PHONY: checks check-stage check-fanout check-slvt check-clocks check-floorplan check-xcheck check-xcheck-netlist
+.PHONY: check-scan checks-bad check-stage-bad check-fanout-bad check-slvt-bad check-clocks-bad check-xcheck-bad
+.PHONY: check-scan-bad check-floorplan-bad
 
-checks: check-stage check-fanout check-slvt check-xcheck check-xcheck-netlist check-scan
+checks: check-stage check-fanout check-slvt check-clocks check-floorplan check-xcheck check-xcheck-netlist check-scan
 
 # design checks
 check-stage:
@@ -28,6 +29,18 @@ check-fanout:
 check-slvt:
 	CHECK_DB=$(CHECK_DB) CHECK_REPORT=$(CHECKS_OUT)/slvt_share.txt $(CHECKS_OPENROAD) scripts/slvt_share.tcl
 
+# one session a corner, and every corner reported even after a failure
+check-clocks:
+	status=0; \
+	for corner in slow typical fast; do \
+	  CHECK_CORNER=$$corner CHECK_DB=$(CHECK_DB) CHECK_SPEF=$(CHECK_SPEF) \
+	    CHECK_REPORT=$(CHECKS_OUT)/clock_report_$$corner.txt $(CHECKS_OPENROAD) scripts/clock_report.tcl || status=1; \
+	done; \
+	exit $$status
+
+check-floorplan:
+	$(CHECKS_OPENROAD) -python scripts/check_floorplan.py $(FLOORPLAN_DB)
+
 check-xcheck:
 	nice -n 10 scripts/xcheck --work $(CHECKS_OUT)/xcheck_rtl
 
@@ -38,7 +51,8 @@ check-scan:
 	nice -n 10 scripts/scan_shift $(SCAN_NETLIST) --work $(CHECKS_OUT)/scan_shift
 
 # each check run once on a bad input, where it must report a failure
-checks-bad: check-stage-bad check-fanout-bad check-slvt-bad check-xcheck-bad check-scan-bad check-floorplan-bad
+checks-bad: check-stage-bad check-fanout-bad check-slvt-bad check-clocks-bad check-xcheck-bad check-scan-bad \
+  check-floorplan-bad
 
 check-stage-bad:
 	mkdir -p $(CHECKS_OUT)/bad
@@ -57,6 +71,13 @@ check-slvt-bad:
 	! CHECK_NETLIST=$(CHECKS_BAD)/slvt_bad.v CHECK_TOP=slvt_bad CHECK_REPORT=$(CHECKS_OUT)/bad/slvt_share.txt \
 	  $(CHECKS_OPENROAD) scripts/slvt_share.tcl > $(CHECKS_OUT)/bad/slvt.log 2>&1
 	grep -q "slvt share: FAIL" $(CHECKS_OUT)/bad/slvt_share.txt
+
+check-clocks-bad:
+	mkdir -p $(CHECKS_OUT)/bad
+	! CHECK_DB=$(CHECK_DB) CHECK_SDC=$(CHECKS_BAD)/clock_slew_bad.sdc CHECK_REPORT=$(CHECKS_OUT)/bad/clock_report.txt \
+	  $(CHECKS_OPENROAD) scripts/clock_report.tcl > $(CHECKS_OUT)/bad/clock.log 2>&1
+	grep -q "^clk_pix .* over the timer's limit of 10.0 ps" $(CHECKS_OUT)/bad/clock_report.txt
+	grep -q "clock report: FAIL" $(CHECKS_OUT)/bad/clock_report.txt
 
 check-xcheck-bad:
 	mkdir -p $(CHECKS_OUT)/bad

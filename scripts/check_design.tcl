@@ -1,16 +1,23 @@
-# Loads the design for the project's own checks at the slow corner. CHECK_DB names a database, or CHECK_NETLIST
-# a Verilog netlist that is linked against the kit's LEF. CHECK_SDC and CHECK_SPEF are optional.
+# Loads the design for the project's own checks at one corner, the slow one unless CHECK_CORNER names typical or fast.
+# CHECK_DB names a database, or CHECK_NETLIST a Verilog netlist that is linked against the kit's LEF. CHECK_SDC and
+# CHECK_SPEF are optional.
 
 set root [file normalize [file join [file dirname [info script]] ..]]
 set platform $::env(FLOW_HOME)/platforms/asap7
 
-# slow corner
+# liberty of the corner
+set corner [expr {[info exists ::env(CHECK_CORNER)] && $::env(CHECK_CORNER) ne "" ? $::env(CHECK_CORNER) : "slow"}]
+set corner_libraries {slow SS typical TT fast FF}
+if {![dict exists $corner_libraries $corner]} {
+  error "no corner $corner, only [dict keys $corner_libraries]"
+}
+set lib_corner [dict get $corner_libraries $corner]
 foreach vt {L SL} {
   set lib_vt [dict get {L LVT SL SLVT} $vt]
   foreach group {AO INVBUF OA SIMPLE} {
-    read_liberty [lindex [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${lib_vt}_SS_nldm_*.lib.gz] 0]
+    read_liberty [lindex [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${lib_vt}_${lib_corner}_nldm_*.lib.gz] 0]
   }
-  read_liberty [lindex [glob $platform/lib/NLDM/asap7sc7p5t_SEQ_${lib_vt}_SS_nldm_*.lib] 0]
+  read_liberty [lindex [glob $platform/lib/NLDM/asap7sc7p5t_SEQ_${lib_vt}_${lib_corner}_nldm_*.lib] 0]
 }
 read_liberty $platform/lib/NLDM/fakeregfile_128x64.lib
 

@@ -73,5 +73,8 @@ the floorplan check. `.ci/run` installs what is missing and calls it.
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | flow stages into `build/gce` |
 | `make test` | model tests and the testbench |
 | `make ci-flow` | flow through global placement, early sign-off, floorplan check |
-| `make checks` | stage report, register fanout, SLVT share, four-state run, scan shift |
+| `make checks` | stage report, register fanout, SLVT share, clock report, floorplan check, four-state run, scan shift |
 | `make checks-bad` | each own check on its bad input, where it must fail |
+| `make eco` | timing repair on the routed database with incremental routing, written over `5_route.odb` |
+| `make views` | GDS, L-shaped LEF abstract, SS, TT and FF timing models, netlist, SPEF and SDC of the final database in `build/views` |
+| `make signoff` | flow to the GDS, every signoff check, then every own check and `checks-bad` |
