@@ -75,4 +75,4 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
 # final
-export PRE_FINAL_REPORT_TCL = $(GCE_ROOT)/flow/layer_rc.tcl
+export PRE_FINAL_REPORT_TCL = $(GCE_ROOT)/flow/pre_final.tcl

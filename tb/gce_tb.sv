@@ -1740,6 +1740,14 @@ module gce_tb;
     end
     check_sticky(16'h1f00, 16'h0000, "histogram");
 
+    // every count bit in both word halves
+    for (int swap = 0; swap < 2; swap++) begin
+      hist_write(target_sector[3], target_bin[3] & ~1, swap ? 32'hc3a5_6916 : 32'h3c5a_96e9);
+      hist_write(target_sector[3], target_bin[3] | 1, swap ? 32'h3c5a_96e9 : 32'hc3a5_6916);
+      hist_compare(target_sector[3], target_bin[3] & ~1, "even half of a word");
+      hist_compare(target_sector[3], target_bin[3] | 1, "odd half of a word");
+    end
+
     // refused access and clear after reset
     access(TARGET_HIST, 1'b0, SECTORS, 0, 0, 0, 32'h0, 1'b0, raw);
     check_sticky(16'h0400, 16'h0400, "histogram sector out of range");
