@@ -38,6 +38,11 @@ SECTORS  Cells after synthesis   Cells after global placement
 Placement added 9% and 11% at 24 and 16 sectors, which puts 20 sectors at
 52,800 to 54,000 placed cells (estimate).
 
+The RTL is frozen at ``SECTORS = 16`` and a latency of 18 cycles, together with
+the outline in Floorplan. From the freeze on, a change to the RTL needs a
+reason from a report, a review finding or a failing test, and its commit gives
+that reason.
+
 Notation
 --------
 
@@ -847,12 +852,15 @@ L-shaped core, which gives:
 ==========================  ==================
 Die (bounding box)          161.892 x 101.25 um
 Notch                       53.946 x 40.5 um
-Die area, bounding box      16,392 um2
+Die area, bounding box      16,391.6 um2
+Die area, L shape           14,206.8 um2
 L-shaped core               13,643 um2
 ==========================  ==================
 
-The outline is fixed at RTL freeze. Until then it follows the synthesized
-area.
+The outline is frozen with the RTL. Placement brings the cells to 54.0% of the
+L-shaped core, and the clock tree, hold repair and the scan port buffers bring
+the routed block to about 60%. The outline's figures are goals of the sign-off
+configuration.
 
 Pins
 ~~~~
