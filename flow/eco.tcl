@@ -1,5 +1,9 @@
+# ECO_MODE names the constraints that the repair reads (func or shift)
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_3_fillcell.odb 5_route.sdc
+set mode $::env(ECO_MODE)
+set ::clock_tree_built 1
+file copy -force $::env(GCE_ROOT)/constraints/gce_$mode.sdc $::env(RESULTS_DIR)/5_4_eco_$mode.sdc
+load_design $::env(ECO_INPUT) 5_4_eco_$mode.sdc
 set_propagated_clock [all_clocks]
 source $::env(GCE_ROOT)/flow/layer_rc.tcl
 
@@ -19,14 +23,50 @@ set nets_before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [cell_state $inst]
   dict set nets_before [$inst getName] [lmap iterm [$inst getITerms] {
-    expr {[$iterm getNet] eq "NULL" ? [continue] : [[$iterm getNet] getName]}
+    if {[$iterm getNet] eq "NULL"} continue
+    [$iterm getNet] getName
   }]
 }
 
-# repair
 remove_fillers
 global_route -start_incremental
-repair_timing_helper -setup
+
+# scan port buffers
+# Scan stitching connects the scan ports after the flow has buffered the ports, so each gets its buffer here, next
+# to its pin. The port keeps the old net and the flop side moves to a new one.
+set master [[ord::get_db] findMaster $::env(GCE_SCAN_PORT_BUFFER)]
+set dbu [$block getDbUnitsPerMicron]
+foreach bterm [$block getBTerms] {
+  set name [string map {[ _ ] {}} [$bterm getName]]
+  if {![string match scan_* $name] || [$block findInst ${name}_buffer] ne "NULL"} {
+    continue
+  }
+  set net [$bterm getNet]
+  set inner [odb::dbNet_create $block ${name}_buffered]
+  foreach iterm [$net getITerms] {
+    $iterm disconnect
+    $iterm connect $inner
+  }
+  set buffer [odb::dbInst_create $block $master ${name}_buffer]
+  if {[$bterm getIoType] eq "INPUT"} {
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $inner
+  } else {
+    [$buffer findITerm A] connect $inner
+    [$buffer findITerm Y] connect $net
+  }
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  $buffer setLocation [$box xMin] [expr {[$box yMax] + $dbu}]
+  $buffer setPlacementStatus PLACED
+}
+global_connect
+
+# repair
+# The routed database carries no global routes, so the repair estimates wires from placement.
+estimate_parasitics -placement
+if {$mode eq "func"} {
+  repair_timing_helper -setup
+}
 repair_timing_helper -hold
 detailed_placement
 check_placement -verbose
@@ -66,9 +106,9 @@ foreach net_name [dict keys $touched] {
     incr rerouted
   }
 }
-utl::info FLW 970 "eco: $rerouted nets rerouted"
+utl::info FLW 970 "eco $mode: [dict size $touched] nets touched, $rerouted wires taken out"
 
-detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
+detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_${mode}_drc.rpt -verbose 1
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
@@ -78,4 +118,4 @@ extract_parasitics -ext_model_file $::env(RCX_RULES)
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
-orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
+orfs_write_db $::env(ECO_OUTPUT)
