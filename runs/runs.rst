@@ -92,9 +92,31 @@ Utilization counts cells, taps and macros over the L-shaped core, as scripts/che
      - 0 placement
      - 8,215
      - 60.21% on 161.89 x 101.25 um
+   * - :doc:`r6 routed <r6/record>`
+     - 5829e28, final stage with e5ae3e6
+     - 6 final, signed off
+     - +17.5 (SS, extracted)
+     - 0
+     - +2.8 func FF, -77.2 shift SS (16 scan inputs)
+     - 0 (global routing)
+     - 0 (detailed routing)
+     - 8,214
+     - 60.62% on 161.89 x 101.25 um
+   * - :doc:`r7 <r7/record>`
+     - 9aecaab
+     - 5_2 detailed routing, not converged
+     - +0.07 (flow, global routing)
+     - 0 (flow)
+     - met in the flow, 1,807 + 598 hold buffers
+     - 0 (global routing)
+     - 38 at the 8th iteration
+     - not recorded
+     - 58.52% after the tree
 
 Overflow is the global placer's final density overflow, with its estimate of routing overflow (GPL-0041) in
-parentheses. The DRC count at this stage is the detailed placer's violation count. No run has been routed.
+parentheses, or the global router's overflow from r6 routed on. The DRC count is the detailed placer's violation
+count up to r6 and the detailed router's after that. The routed r6 is timed by signoff with extracted parasitics,
+slow (SS), typical (TT) and fast (FF) corners and 5% OCV; its sign-off figures are in runs/signoff.csv.
 
 The RTL copy and a run are made with the flow's own targets, and the analyses read the run's database::
 

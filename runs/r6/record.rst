@@ -79,3 +79,105 @@ Not run on r6: routing, extracted parasitics, the shift mode, the IR analysis
 and sign-off.
 
 .. image:: cts.png
+
+Routing and sign-off
+--------------------
+
+The global routes of r6 were routed in detail with 12 threads, which took
+3 h 12 min and ended with no violation. The violation count by iteration was
+16,290, 2,884, 2,302, 463, 252, 126, 31, 10, 8, 8 and 0. Because the grid
+and scan scripts had changed after r6 was made, a later ``make final`` in its
+folder started the flow again from the grid and took the routed database with
+it. A copy of the routed database taken before that (``5_route.odb``) went
+through the flow's final stage in a folder of its own (``build/gce-r6f``),
+with the final-report hook of commit e5ae3e6 (see below), and was signed off
+from there. The final stage was called through the flow's own targets, so that
+make did not check the earlier stages' dates::
+
+   make -f $FLOW_HOME/Makefile DESIGN_CONFIG=flow/config.mk WORK_HOME=build/gce-r6f ... do-finish do-gds
+   ln -s gce-r6f build/gce
+   signoff run signoff/gce.toml -j 7 --record
+
+The final report first stopped with ODB-1111. The L-shaped die gives the
+notch obstructions that only the database may remove, and the report deletes
+every obstruction before it writes the DEF. flow/pre_final.tcl now skips
+those.
+
+.. image:: final.png
+   :width: 500
+
+The routed layout, with filler cells in grey. The congestion picture below is
+drawn from the global router's guides by scripts/congestion_picture.py. It
+counts capacity as a gcell's tracks with no deduction for the straps, so it
+reads differently from the router, which reported no overflow.
+
+.. image:: congestion.png
+   :width: 500
+
+Sign-off on the routed r6, from ``build/signoff/gce/report.json`` (verdict
+SIGNOFF OPEN, 26 checks passed, slack and electrical open):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Setup WNS, func, SS / TT / FF (ps)
+     - +17.5 / +202.2 / +275.4
+   * - Hold WNS, func, SS / TT / FF (ps)
+     - +14.0 / +7.9 / +2.8
+   * - Hold WNS, shift, SS / TT / FF (ps)
+     - -77.2 / -60.3 / -50.5, 16 endpoints (the first flop of each chain)
+   * - Port register skew, clk_pix SS (ps)
+     - 19.4, at most 45.5
+   * - Clock slew at the registers, TT (ps)
+     - 37.0, at most 60
+   * - Power, test=workload, TT (mW)
+     - 48.7, of which 36.2 in the four macros
+   * - Static drop VDD / VSS
+     - 1.97% / 2.83%, at most 3%
+   * - Placed cells
+     - 49,593
+   * - DRC, LVS, routing, grid, equivalence, gate-level runs
+     - pass
+
+The worst paths are copied in runs/r6/worst_paths.txt. The worst setup path at
+SS runs inside the solver
+(``solver.returned[2]`` to ``solver.sample_pair[32]``), and the worst
+functional hold at FF is a shift-register bit of the pixel path
+(``g_pixel_delay[6].pixel[31]`` to ``g_pixel_delay[7].pixel[30]``, SI pin).
+
+Two items fail and stand in signoff/pending. Hold in the shift mode misses at
+every corner on the path from each ``scan_in`` port to the first flop of its
+chain, because the flow repairs the functional constraints, which cut the
+scan ports. The 32 scan ports meet their flops with no buffer between, because
+the chains are stitched after the flow has buffered the ports. The remedy is
+a buffer at each scan port when the chains are stitched and a hold repair
+with the shift constraints after the tree; neither is in the flow yet.
+``make eco`` holds both for a routed database. Tried on r6, its incremental detailed route worked through the
+whole die at four threads and was stopped after ten minutes, so it has not
+been seen to finish.
+
+The own checks ran on the routed r6 (``make checks BUILD=$PWD/build/gce-r6f
+CHECKS_OUT=$PWD/build/checks-r6f FLOORPLAN_DB=<its 6_final.odb>``). The stage
+report (lowest internal stage 634.1 ps, 69.8%, stages 12 to 13), the fanout report (worst 18 loads), the SLVT share (4.50%), the clock
+report at SS, TT and FF, the four-state runs on RTL and on the final netlist and
+the scan shift simulation (6,327 flops on 16 chains) pass. The floorplan check
+passes every target but utilization, which it judges for placement: the routed
+block fills 60.62% of the L-shaped core with taps counted. The clock report at
+SS, from extracted parasitics::
+
+   clock     sinks        pins      min   median      max     skew
+   clk_pix   registers    5997    250.3    292.6    342.2     92.0
+   clk_pix   macro pins      8    267.1    268.1    284.2     17.1
+   clk_ring  registers     330    179.9    186.4    191.0     11.1
+
+The macros are clocked 9 to 26 ps ahead of the median register. The widest
+local setup skew (220 ps) is from a reset-tree flop to the clock pin of a stage
+gate. Setup is met on that path, as signoff's slack shows.
+
+The hand-off views of the routed r6 were written by ``make views
+BUILD=$PWD/build/gce-r6f VIEWS_OUT=$PWD/build/views-r6`` in 2 minutes: the GDS,
+the L-shaped LEF abstract, timing models at SS, TT and FF, the netlist, the SPEF
+of the one extraction corner and the SDC, with their sizes and checksums in
+``manifest.txt``.

@@ -11,37 +11,54 @@ on its own 100 MHz clock configures the block. It is one flat ASAP7 block,
 built with OpenROAD-flow-scripts and the project's own floorplan, grid, scan and
 repair scripts.
 
-![layout after the clock tree, run r6](runs/r6/cts.png)
+![routed layout, run r6](runs/r6/final.png)
 
-The picture is run r6 after the clock tree: the four macros in two facing
-pairs on the north edge with their update slices between them, the solver
-below them, the pixel path from west to east, and the ring node at the south
-centre.
+The picture is the routed run r6: the four macros in two facing pairs on the
+north edge with their update slices between them, the solver below them, the
+pixel path from west to east, the ring node at the south centre, and filler
+cells in grey.
 
-The design is not signed off. It has been taken through the clock tree, but
-not yet routed, so `signoff run signoff/gce.toml` has not been run on a full
-layout. Every known miss stands in `signoff/pending` with its figure. The
-figures below come from commit bba0b66 and the runs named beside them.
+The design is not signed off. The routed r6 was run through
+`signoff run signoff/gce.toml` (every check, both modes, SS, TT and FF) and
+the verdict is SIGNOFF OPEN: two items fail and stand in `signoff/pending`
+with their figures. Hold in the shift mode misses by 77 ps at SS from each
+`scan_in` port to the first flop of its chain, and the 32 scan ports have no
+buffer. The RTL and the outline are frozen (see the specification's Size and
+Floorplan sections). The figures below come from the runs named beside them
+(runs/runs.rst).
 
 ## Targets and measured results
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Pixel clock, setup at SS 0.63 V 100 C, 5% OCV | 909 ps, 27 ps uncertainty | +0.3 ps after the tree and repair in the flow; -26.1 ps in the project's own loader, parasitics estimated | run r6 |
-| Hold at FF | 8 ps uncertainty | met with 10 ps margin after repair, 5,027 hold buffers | run r6 (flow) |
-| Ring clock | 10 ns | met with about 4.9 ns of slack | run r5 |
+| Pixel clock, setup at SS, extracted, 5% OCV | 909 ps, 27 ps uncertainty | +17.5 ps (TT +202.2, FF +275.4) | r6, signoff |
+| Hold, functional mode | 8 ps uncertainty | +14.0 / +7.9 / +2.8 ps at SS / TT / FF | r6, signoff |
+| Hold, shift mode | met | -77.2 / -60.3 / -50.5 ps at SS / TT / FF, 16 scan inputs (miss) | r6, signoff |
+| Port register skew, clk_pix | at most 45.5 ps | 19.4 ps at SS | r6, signoff |
+| Ring clock | 10 ns | met | r6, signoff |
 | Pixel latency | at most 30 cycles | 18 cycles, constant | testbench `test=workload` |
 | Throughput | 1 pixel a cycle, 1.1 Gpix/s | 1.0 pixel a cycle, 1.1 Gpix/s at 909 ps | testbench `test=workload` |
-| Internal stage arrival | at least 55% of the period | lowest 69.5% (631.7 ps) | run r6, `make check-stage` |
-| Register loads in the pixel path and table | at most 24 | worst 18 | run r6, `make check-fanout` |
-| SLVT share | at most 25% of cells | 5.3% | run r6, `make check-slvt` |
-| Utilization over the L shape | 53% | 53.98% after placement, 60.21% after the tree | runs r5, r6 |
-| Outline | 1.6:1, NE notch W/3 x 2H/5 | 161.892 x 101.25 um, notch 53.946 x 40.5 um | `flow/config.mk` |
-| Placed cells | about 48,000 | 42,209 after placement, 48,864 after the tree | runs r5, r6 |
-| Static IR drop | at most 3% a rail | macros alone 1.73% VDD, 2.49% VSS; with the flow's default activity 18.8% VDD, 12.0% VSS (miss) | run r4 |
-| Routing layers | M1 to M7, supplies to M9 | not routed yet | |
-| Testbench, mutants | every run passes | 7 of 7 runs pass; mutants within the bars with 2 survivors | `signoff --only design,bench,mutants` |
-| Sign-off | SIGNOFF PASS | not run on a full layout | |
+| Internal stage arrival | at least 55% of the period | lowest 72.2% (656.6 ps) after the tree | r7, `make check-stage` |
+| Register loads in the pixel path and table | at most 24 | worst 18 | r7, `make check-fanout` |
+| SLVT share | at most 25% of cells | 4.8% | r7, `make check-slvt` |
+| Utilization over the L shape | 53% | 54.2% after placement (r7), 60.6% routed with taps (r6) | r7, r6, `check_floorplan.py` |
+| Outline | 1.6:1, NE notch W/3 x 2H/5 | 161.892 x 101.25 um, notch 53.946 x 40.5 um, 16,391.6 um2 | frozen, signoff goals |
+| Placed cells | about 48,000 | 49,593 | r6, signoff |
+| Power, workload at TT | | 48.7 mW, 36.2 mW of it in the macros | r6, signoff |
+| Static IR drop | at most 3% a rail | 1.97% VDD, 2.83% VSS | r6, signoff |
+| Routing layers | M1 to M7, supplies to M9 | met, no DRC violation | r6, signoff |
+| Testbench | every run passes | 9 of 9 runs, RTL and both netlists | signoff bench, gatesim |
+| Coverage | 90% of lines and branches | 100% and 100% | signoff coverage |
+| Mutants | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | signoff mutants |
+| Sign-off | SIGNOFF PASS | SIGNOFF OPEN (shift hold, scan port buffers) | r6, signoff |
+
+The own checks stand in for what signoff does not measure: `make checks`
+runs the stage report, the register fanout, the SLVT share, the clock
+report, the floorplan check, the four-state run and the scan shift
+simulation, and `make checks-bad` shows each failing on a bad input. The
+four-state check cannot decide a pixel reset of exactly its minimum length,
+where the reset hold reaches the pixel domain unknown for one cycle; that
+case rests on an argument over the two values and is not simulated.
 
 ## Documents
 
