@@ -116,7 +116,8 @@ Utilization counts cells, taps and macros over the L-shaped core, as scripts/che
 Overflow is the global placer's final density overflow, with its estimate of routing overflow (GPL-0041) in
 parentheses, or the global router's overflow from r6 routed on. The DRC count is the detailed placer's violation
 count up to r6 and the detailed router's after that. The routed r6 is timed by signoff with extracted parasitics,
-slow (SS), typical (TT) and fast (FF) corners and 5% OCV; its sign-off figures are in runs/signoff.csv.
+slow (SS), typical (TT) and fast (FF) corners and 5% OCV; its sign-off figures are in runs/signoff.csv, which
+``signoff run signoff/gce.toml --record`` writes.
 
 The RTL copy and a run are made with the flow's own targets, and the analyses read the run's database::
 
