@@ -88,7 +88,7 @@ Results
      - 0
    * - Detailed routing violations by iteration
      - 16,290, 2,884, 2,302, 463, 252, 126, 31, 10, 8, 8, 0
-     - 20,237, 4,197, 3,604, 863, 364, 184, 105, 38, ...
+     - 20,237, 4,197, 3,604, 863, 364, 184, 105, 38, 10, 10, still running
 
 .. image:: congestion.png
    :width: 500
@@ -100,6 +100,7 @@ of 45,677 cells. The scan shift simulation passes on its netlist (6,327 flops on
 16 chains), and so does the four-state check after the bench fix of commit
 f04cc65.
 
-Not done on r7: detailed routing had not converged when the session's
-results were recorded (8 threads, shared with other runs), so it has no final
-database, no sign-off run and no extracted timing.
+Not done on r7: detailed routing had not converged when these results were
+recorded (10 violations after ten iterations in 4 h 5 min on 8 threads, shared
+with other runs), so it has no final database, no sign-off run and no
+extracted timing.
