@@ -857,7 +857,7 @@ Die area, L shape           14,206.8 um2
 L-shaped core               13,643 um2
 ==========================  ==================
 
-The outline is frozen with the RTL. Placement brings the cells to 54.0% of the
+The outline is frozen with the RTL. Placement brings the cells to 54.2% of the
 L-shaped core, and the clock tree, hold repair and the scan port buffers bring
 the routed block to about 60%. The outline's figures are goals of the sign-off
 configuration.
