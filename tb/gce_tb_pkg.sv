@@ -36,7 +36,7 @@ package gce_tb_pkg;
   value_t atan_step[64];
   bit tables_ready = 1'b0;
 
-  // Pure helpers stay out of line, because inlining every call made the bench take minutes to compile.
+  // Pure functions stay out of line, because inlining every call made the bench take minutes to compile.
   function automatic value_t rnd(value_t v, int k);
     /*verilator no_inline_task*/
     return (v + (value_t'(1) <<< (k - 1))) >>> k;
