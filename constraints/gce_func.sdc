@@ -64,10 +64,12 @@ set_output_delay {*}$pixel_clock 0 $pixel_scan_out
 set_input_delay {*}$ring_clock 0 [get_ports {scan_in[15]}]
 set_output_delay {*}$ring_clock 0 [get_ports {scan_out[15]}]
 
-# Chain data moves only while scan_en is high, which the shift mode times against the tester, so the chain ends
-# are cut here. The zero port delays above only give the timer the paths that these exceptions cut.
-set_false_path -from [get_ports {scan_in[*]}]
-set_false_path -to [get_ports {scan_out[*]}]
+# Chain data moves only while scan_en is high, and the shift mode times the chain ends against the tester's budget.
+# Their setup is therefore cut here. Their hold is kept: with zero delay at the mean clock arrival it is the shift
+# mode's hold requirement at the scan ports, and the scan flops' SI hold check does not depend on scan_en, so the
+# flow, which repairs this mode, repairs the scan ports' hold as well.
+set_false_path -setup -from [get_ports {scan_in[*]}]
+set_false_path -setup -to [get_ports {scan_out[*]}]
 
 # clock domain crossings
 # clk_pix and clk_ring are asynchronous. Their crossings are synchronized toggles and the words that the toggles qualify,

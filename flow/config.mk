@@ -12,7 +12,8 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
 export GDS_ALLOW_EMPTY = fakeregfile_128x64
 
 # run
-export NUM_CORES = 8
+# Every stage runs at this thread count, so a run repeats exactly; detailed routing takes most of the time.
+export NUM_CORES = 12
 export CORNER = WC
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
@@ -60,6 +61,7 @@ export GCE_SCAN_CHAINS = 16
 export GCE_SCAN_LENGTH = 1000
 export POST_GLOBAL_PLACE_TCL = $(GCE_ROOT)/flow/scan_stitch.tcl
 export GCE_SCAN_ENABLE_BUFFER = BUFx4_ASAP7_75t_L
+export GCE_SCAN_PORT_BUFFER = BUFx2_ASAP7_75t_L
 
 # clock tree
 export PRE_CTS_TCL = $(GCE_ROOT)/flow/pre_cts.tcl

@@ -21,8 +21,10 @@ foreach inst [$block getInsts] {
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-# The followpins reach the M5 straps through single-cut via stacks, so the M5 pitch sets the drop in the rails.
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
+# The followpins reach the M5 straps through single-cut via stacks, so the M5 pitch sets the drop in the rails. Each
+# stack blocks M3 and M4 tracks at every rail crossing: at 2.7 um the detailed router of r7 was left with violations
+# on M3 to M5 in the densest logic, so the pitch stays at 5.4 um, where r6 routed clean and met the drop limit.
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
 # The M7 straps only lift the current from M6 to the M8 and M9 mesh, so they are kept sparser than M5 and M6

@@ -195,6 +195,42 @@ for {set i 0} {$i < $chains - 1} {incr i} {
   lset ends $i [list $best]
 }
 
+# The flow buffers the ports before this script runs, when the scan ports are still open or tied, so the scan ports
+# get their buffers here: a buffer beside the port pin, inside the core, which detailed placement legalizes. For an
+# input, the buffer takes the port's net and the returned net is its output. For an output, the buffer takes the
+# given net and drives the returned net, which the caller joins to the port.
+proc port_buffer {block port name net_name {source ""}} {
+  set master [[ord::get_db] findMaster $::env(GCE_SCAN_PORT_BUFFER)]
+  if {$master eq "NULL"} {
+    utl::error FLW 925 "no cell $::env(GCE_SCAN_PORT_BUFFER) for the scan port buffers"
+  }
+  set buffer [odb::dbInst_create $block $master $name]
+  set net [odb::dbNet_create $block $net_name]
+  if {$source eq ""} {
+    set port_net [$port getNet]
+    if {$port_net eq "NULL"} {
+      set port_net [odb::dbNet_create $block ${net_name}_port]
+      $port connect $port_net
+    }
+    [$buffer findITerm A] connect $port_net
+    [$buffer findITerm Y] connect $net
+  } else {
+    [$buffer findITerm A] connect $source
+    [$buffer findITerm Y] connect $net
+  }
+  set pin [[lindex [$port getBPins] 0] getBBox]
+  set core [$block getCoreArea]
+  set width [$master getWidth]
+  set height [$master getHeight]
+  set x [expr {([$pin xMin] + [$pin xMax]) / 2 - $width / 2}]
+  set y [expr {([$pin yMin] + [$pin yMax]) / 2 - $height / 2}]
+  set x [expr {min(max($x, [$core xMin]), [$core xMax] - $width)}]
+  set y [expr {min(max($y, [$core yMin]), [$core yMax] - $height)}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $net
+}
+
 set report [open $::env(REPORTS_DIR)/scan_chains.txt w]
 for {set i 0} {$i < $chains} {incr i} {
   set chain [lindex $strips $i]
@@ -216,8 +252,8 @@ for {set i 0} {$i < $chains} {incr i} {
     set chain [concat [lrange $chain 0 [expr {$end - 1}]] [lrange $chain [expr {$end + 1}] end] [list $moved]]
   }
 
-  # scan_in to the first SI, each QN to the next SI, the last QN to scan_out
-  set input [[$block findBTerm "scan_in\[$i\]"] getNet]
+  # scan_in through its port buffer to the first SI, each QN to the next SI, the last QN through a buffer to scan_out
+  set input [port_buffer $block [$block findBTerm "scan_in\[$i\]"] scan_in_buffer_$i scan_in_$i]
   set previous $input
   foreach flop $chain {
     [$flop findITerm SI] connect $previous
@@ -237,7 +273,7 @@ for {set i 0} {$i < $chains} {incr i} {
       odb::dbNet_destroy $tied
     }
   }
-  $output connect $previous
+  $output connect [port_buffer $block $output scan_out_buffer_$i scan_out_$i $previous]
 
   set hops 0
   for {set k 1} {$k < $length} {incr k} {

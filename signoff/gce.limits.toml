@@ -83,3 +83,8 @@ min = 1.1
 [[goal]]
 figure = "bench_latency_cycles"
 max = 30
+
+# outline frozen with the RTL at 53% utilization: 161.892 x 101.25 um bounding box, north-east notch 53.946 x 40.5 um
+[[goal]]
+figure = "die_area_um2"
+max = 16391.6
