@@ -841,13 +841,15 @@ Floorplan
 The outline is a 1.6:1 rectangle with its north-east corner (one third of the
 width by two fifths of the height) notched out for the compositor's overlay
 FIFO macros, so the L-shaped area is 13/15 of the bounding box. The core lies
-1.08 um inside the die on every edge. Utilization counts standard cells,
-taps and macros over the L-shaped core and is 53%.
+1.08 um inside the die on every edge. Utilization is the area of the cells and
+macros over the L-shaped core.
 
-The outline is derived from the synthesized netlist. At 16 sectors the cells
-take 5,650 um2, the swap of every flop to a scan flop adds 457 um2 and the four
-macros take 1,124 um2, together 7,231 um2. At 53% this needs 13,643 um2 of
-L-shaped core, which gives:
+The outline is sized for a utilization of 53%, measured on the synthesized
+netlist of run r4 (commit 3036460 at 16 sectors) with every flop counted as a
+scan flop, before the flow adds any cell. The cells take 5,650 um2, the swap of
+the 6,270 flops to scan flops adds 457 um2 and the four macros take 1,124 um2,
+together 7,231 um2. Taps, tie cells, buffers, the clock trees and hold repair
+are not counted. At 53% this needs 13,643 um2 of L-shaped core, which gives:
 
 ==========================  ==================
 Die (bounding box)          161.892 x 101.25 um
@@ -857,10 +859,15 @@ Die area, L shape           14,206.8 um2
 L-shaped core               13,643 um2
 ==========================  ==================
 
-The outline is frozen with the RTL. Placement brings the cells to 54.2% of the
-L-shaped core, and the clock tree, hold repair and the scan port buffers bring
-the routed block to about 60%. The outline's figures are goals of the sign-off
-configuration.
+The outline is frozen with the RTL, and its figures are goals of the sign-off
+configuration. Utilization at later stages is given for information only. The
+frozen RTL of run r6 gives 53.9% by the same count. The floorplan check
+computes the ratio on the globally placed database, after the scan swap and
+stitching, over every instance but the fillers (taps included), and holds it
+within 1.5 points of 53%. It measured 54.0% in run r6 and 54.2% in run r7. The
+clock trees, repair and hold buffers bring the routed run r6 to 60.6% by the
+same count. Sign-off reports 52.3% for the routed run r6, because it divides by
+the rectangular core (15,828 um2), notch included.
 
 Pins
 ~~~~
@@ -916,23 +923,42 @@ clock branch that they sit on, the branches are taken from west to east, and
 the sequence is cut into the 15 chains, so a chain changes branch only a few
 times and few shift paths cross the skew between two clock gates. Each chain
 ends on a flop with a synchronous reset, never on a first synchronizer stage,
-so that ``scan_out`` is known after reset. The scan flop (SDFH) has only an
+so that ``scan_out`` is known after reset. Each scan port has a buffer beside
+its pin, put in when the chains are stitched, and the hold of each ``scan_in``
+path is repaired with the functional paths. The scan flop (SDFH) has only an
 inverted output, so the data invert at every flop. ``scan_en`` is buffered at
 its pin and distributed by a buffer tree that repair builds.
 
 Power grid
 ~~~~~~~~~~
 
-M1 and M2 carry the followpins. M5 straps run at a 2.7 um pitch and M6 straps
-at 5.4 um, because the followpins reach M5 through single-cut via stacks and
-the distance between stacks sets most of the drop near a bump. M7 straps at
+M1 and M2 carry the followpins. M5 and M6 straps run at a 5.4 um pitch. The
+followpins reach M5 through single-cut via stacks, so a closer M5 pitch lowers
+the drop in the rails, but each stack blocks M3 and M4 tracks, and at 2.7 um
+the densest logic did not route clean (run r7). M7 straps at
 10.8 um lift the current to a mesh of 2.0 um M8 and M9 straps at a 7.2 um pitch,
 which covers more than half of M9, with the block's supply pins on M9. Each
 macro has its own M5 to M7 straps at 1.08 to 2.7 um with vias up to M8, since
 the macro row draws about 5 W/mm2 from its 3 mW a macro. Signals route on M1
-to M7. The static drop is analysed with the SoC's grid modelled as 16 um bumps
-every 50 um on each rail, placed on the M9 straps, and must stay at or under 3%
-of each rail.
+to M7.
+
+The static drop must stay at or under 3% of each rail. The block has no bumps
+of its own, and the current enters its M9 straps wherever the SoC's grid above
+connects to them, so the drop depends on an assumption about the SoC's bumps.
+Feeding every M9 strap over its whole length would assume a supply at every
+point of the pins and hide the drop along the thin M9 straps. The analysis
+therefore models the SoC's bumps as 16 um pads on a 50 um pitch for each rail,
+in rows 50 um apart that hold both rails, with VDD and VSS alternating every 25
+um along a row. One row lies over the middle of the macro row, because the
+macros draw the densest current, and bumps that fall in the notch are left out.
+Each M9 strap of a rail under a pad is fed at three points along the pad, since
+a single point a bump overstates the drop on M9. The feed points are derived
+from the placed database and listed in the sign-off configuration, so they must
+be derived again whenever the M9 straps move. The SoC must connect each rail to
+the block's straps at least at these bumps, and the drop in its own grid above
+them adds to the block's. The sign-off analysis adds the 3 mW a macro to the
+power that the macro's Liberty gives at the workload's activity, which came to
+9.05 mW a macro in run r6 (estimate).
 
 Timing budget
 -------------

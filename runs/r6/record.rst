@@ -133,13 +133,31 @@ SIGNOFF OPEN, 26 checks passed, slack and electrical open):
    * - Clock slew at the registers, TT (ps)
      - 37.0, at most 60
    * - Power, test=workload, TT (mW)
-     - 48.7, of which 36.2 in the four macros
+     - 48.7 (estimate), of which 36.2 in the four macros at 9.05 each
    * - Static drop VDD / VSS
-     - 1.97% / 2.83%, at most 3%
+     - 1.97% / 2.83% (estimate), at most 3%
    * - Placed cells
      - 49,593
    * - DRC, LVS, routing, grid, equivalence, gate-level runs
      - pass
+
+The macro share is not four times the 3 mW a macro of the specification. In
+signoff's power folder of this run (``build/signoff/gce/power/instances.tsv``,
+with the macro Liberty ``macro0.lib`` that it read) each fakeregfile_128x64
+draws 6.05 mW of its own. Of this, 5.92 mW is internal power, almost all of it
+the 1.345 pJ that the typical-only Liberty charges for each edge of ``rclk`` and
+``wclk``, which toggle with ``clk_pix`` whether or not the macro is accessed,
+and 0.13 mW is leakage. The instances add up to 36.7 mW, and report.json gives
+48.7 mW in all and 36.2 mW as ``macro_power_mw``. The difference is the 3.0 mW
+a macro of the limits' ``[power] macro_mw``, which signoff adds to each
+instance of the macro (``signoff help layout``), so each macro counts 9.05 mW
+and the four 36.2 mW (24.2 mW from the Liberty and 12.0 mW added). The cells
+draw the other 12.5 mW. The IR analysis takes the same power. Its scripts
+(``build/signoff/gce/ir/VDD.tcl`` and ``VSS.tcl``) set 9.05 mW on each macro
+instance, and both logs report a total power of 48.7 mW, so the drop of 1.97%
+and 2.83% rests on about three times the 3 mW a macro that the specification
+sets for the analysis. Both figures rest on the macro's typical-only model and
+are estimates.
 
 The worst paths are copied in runs/r6/worst_paths.txt. The worst setup path at
 SS runs inside the solver
