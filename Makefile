@@ -64,7 +64,7 @@ SIGNOFF_BUILD := $(CURDIR)/build/gce
 SIGNOFF_OUT := build/signoff/gce
 SIGNOFF_CORES ?= 8
 SIGNOFF_CHECKS := check-scan check-xcheck check-xcheck-netlist check-stage check-fanout check-slvt check-clocks \
-  check-floorplan checks-bad
+  check-floorplan views check-views checks-bad
 
 signoff:
 	$(MAKE) final BUILD=$(SIGNOFF_BUILD)

@@ -1,39 +1,95 @@
-# Hand-off views of the routed block, from the final database of BUILD into VIEWS_OUT.
+# Hand-off views of the routed block, from the final database of BUILD into VIEWS_OUT. VIEWS_CHECKOUT is the checkout
+# that built BUILD, whose commit the manifest records.
 
 VIEWS_OUT ?= build/views
+VIEWS_CHECKOUT ?= $(CURDIR)
 VIEWS_RESULTS = $(BUILD)/results
-VIEWS_SDC = $(VIEWS_OUT)/gce_model.sdc
+VIEWS_DB = $(VIEWS_RESULTS)/6_final.odb
+VIEWS_WORK = $(VIEWS_OUT)/work
+VIEWS_CHECK = $(VIEWS_OUT)/check
+VIEWS_MODES = func shift
+VIEWS_CORNERS = SS TT FF
 VIEWS_OPENROAD := nice -n 10 openroad -no_splash -exit -threads 2
 
-# a Liberty list of the platform, as the flow reads it
-platform_list = $(shell $(ORFS) print-$(1) | sed -n 's/^$(1): //p')
+# a variable of the platform, as the flow reads it
+platform_variable = $(shell $(ORFS) print-$(1) | sed -n 's/^$(1): //p')
 
-# one session a corner, with that corner's libraries and the macro's only view
-timing_model = VIEWS_CORNER=$(1) VIEWS_LIBERTY="$(call platform_list,$(2)) $(call platform_list,ADDITIONAL_LIBS)" \
-	VIEWS_DB=$(VIEWS_RESULTS)/6_final.odb VIEWS_SPEF=$(VIEWS_OUT)/gce.spef VIEWS_SDC=$(VIEWS_SDC) \
-	VIEWS_MODEL=$(VIEWS_OUT)/gce_$(1).lib $(VIEWS_OPENROAD) scripts/views/timing_model.tcl
+# The kit's SS, TT and FF libraries are the platform's WC, TC and BC lists. The macro has one view for all three.
+# scripts/views/liberty.tcl keeps its copies of the sequential libraries in VIEWS_CELLS.
+views_liberty = export VIEWS_CELLS=$(VIEWS_WORK)/liberty \
+	VIEWS_LIBERTY_SS="$(call platform_variable,WC_NLDM_LIB_FILES) $(1)" \
+	VIEWS_LIBERTY_TT="$(call platform_variable,TC_NLDM_LIB_FILES) $(1)" \
+	VIEWS_LIBERTY_FF="$(call platform_variable,BC_NLDM_LIB_FILES) $(1)"
 
-.PHONY: views
+# one openroad session, its log shown on a failure
+views_session = VIEWS_DB=$(VIEWS_DB) VIEWS_SPEF=$(VIEWS_OUT)/gce.spef VIEWS_MODE=$$mode VIEWS_CORNER=$$corner \
+	$(1) $(VIEWS_OPENROAD) scripts/views/$(strip $(2)).tcl > $(strip $(3)) 2>&1 || { tail -n 20 $(strip $(3)); exit 1; }
 
-# write_timing_model counts the clock port's driving cell into every arc, so the models are written from the
-# functional constraints without set_driving_cell. The kit's SS, TT and FF libraries are the platform's WC, TC
-# and BC lists.
+.PHONY: views check-views check-views-bad
+
+# The constraints and timing models are written without set_driving_cell, because write_timing_model counts the clock
+# port's driving cell into every arc, and the SoC drives the ports itself.
 views:
 	mkdir -p $(VIEWS_OUT)
-	rm -f $(VIEWS_OUT)/gce.* $(VIEWS_OUT)/gce_* $(VIEWS_OUT)/manifest.txt
+	rm -rf $(VIEWS_OUT)/gce.* $(VIEWS_OUT)/gce_* $(VIEWS_OUT)/manifest.txt $(VIEWS_WORK)
+	mkdir -p $(VIEWS_WORK)
 
 	cp $(VIEWS_RESULTS)/6_final.gds $(VIEWS_OUT)/gce.gds
 	cp $(VIEWS_RESULTS)/6_final.v $(VIEWS_OUT)/gce.v
 	cp $(VIEWS_RESULTS)/6_final.spef $(VIEWS_OUT)/gce.spef
-	cp $(VIEWS_RESULTS)/6_final.sdc $(VIEWS_OUT)/gce.sdc
 
-	$(VIEWS_OPENROAD) -python scripts/views/abstract.py $(VIEWS_RESULTS)/6_final.odb $(VIEWS_OUT)/gce.lef
+	$(VIEWS_OPENROAD) -python scripts/views/abstract.py $(VIEWS_DB) $(call platform_variable,TECH_LEF) \
+	  $(VIEWS_OUT)/gce.lef > $(VIEWS_WORK)/abstract.log 2>&1 || { tail -n 20 $(VIEWS_WORK)/abstract.log; exit 1; }
+	tail -n 1 $(VIEWS_WORK)/abstract.log
 
-	{ echo "# constraints/gce_func.sdc without set_driving_cell, written by make views"; \
-	  grep -v '^set_driving_cell' constraints/gce_func.sdc; } > $(VIEWS_SDC)
-	! grep -q '^ *set_driving_cell' $(VIEWS_SDC)
-	$(call timing_model,SS,WC_NLDM_LIB_FILES)
-	$(call timing_model,TT,TC_NLDM_LIB_FILES)
-	$(call timing_model,FF,BC_NLDM_LIB_FILES)
+	# each mode's constraints, resolved at all corners, then its timing model at each corner
+	$(call views_liberty,$(call platform_variable,ADDITIONAL_LIBS)); \
+	for mode in $(VIEWS_MODES); do \
+	  grep -v '^set_driving_cell' constraints/gce_$$mode.sdc > $(VIEWS_WORK)/gce_$$mode.sdc; \
+	  ! grep -q 'set_driving_cell' $(VIEWS_WORK)/gce_$$mode.sdc || exit 1; \
+	  $(call views_session,VIEWS_SDC=$(VIEWS_WORK)/gce_$$mode.sdc VIEWS_OUTPUT=$(VIEWS_OUT)/gce_$$mode.sdc,mode_sdc,\
+	    $(VIEWS_WORK)/mode_sdc_$$mode.log); \
+	  for corner in $(VIEWS_CORNERS); do \
+	    $(call views_session,VIEWS_SDC=$(VIEWS_OUT)/gce_$$mode.sdc VIEWS_MODEL=$(VIEWS_OUT)/gce_$${mode}_$$corner.lib,\
+	      timing_model,$(VIEWS_WORK)/timing_model_$${mode}_$$corner.log); \
+	  done; \
+	done
 
-	python3 scripts/views/manifest.py $(VIEWS_OUT) $(VIEWS_RESULTS)/6_final.odb
+	python3 scripts/views/manifest.py $(VIEWS_OUT) $(BUILD) $(call platform_variable,RCX_RULES) $(VIEWS_CHECKOUT)
+
+# Every model against the block's own timing of the same ports, each mode and corner reported even after a failure.
+check-views:
+	mkdir -p $(VIEWS_CHECK)
+	$(call views_liberty,$(call platform_variable,ADDITIONAL_LIBS)); \
+	status=0; \
+	for mode in $(VIEWS_MODES); do \
+	  for corner in $(VIEWS_CORNERS); do \
+	    rm -f $(VIEWS_CHECK)/block_$${mode}_$$corner.txt $(VIEWS_CHECK)/compare_$${mode}_$$corner.txt; \
+	    ( $(call views_session,VIEWS_SDC=$(VIEWS_OUT)/gce_$$mode.sdc VIEWS_FIGURES=$(VIEWS_CHECK)/block_$${mode}_$$corner.txt,\
+	        compare_models,$(VIEWS_CHECK)/block_$${mode}_$$corner.log) ) \
+	      && python3 scripts/views/compare_models.py $(VIEWS_OUT)/gce_$${mode}_$$corner.lib \
+	        $(VIEWS_CHECK)/block_$${mode}_$$corner.txt > $(VIEWS_CHECK)/compare_$${mode}_$$corner.txt; \
+	    cat $(VIEWS_CHECK)/compare_$${mode}_$$corner.txt 2>/dev/null; \
+	    grep -q "^compare models: PASS" $(VIEWS_CHECK)/compare_$${mode}_$$corner.txt 2>/dev/null || status=1; \
+	  done; \
+	done; \
+	exit $$status
+
+# The SS functional model with one setup value moved by 1 ps and one output pin renamed, which the comparison must
+# report as a difference and as arcs that it cannot find.
+check-views-bad:
+	rm -rf $(VIEWS_CHECK)/bad
+	mkdir -p $(VIEWS_CHECK)/bad
+	test -s $(VIEWS_OUT)/gce_func_SS.lib
+	awk '/pin\("pix_in_rgb\[0\]"\)/ { pin = 1 } pin && /setup_rising/ { arc = 1 } \
+	  arc && /values\(/ { split($$0, value, "\""); sub(/"[^"]*"/, "\"" value[2] + 1 "\""); pin = arc = 0 } \
+	  { sub(/pin\("ring_out_data\[0\]"\)/, "pin(\"ring_out_spare\")"); print }' \
+	  $(VIEWS_OUT)/gce_func_SS.lib > $(VIEWS_CHECK)/bad/gce_func_SS.lib
+	$(call views_liberty,$(call platform_variable,ADDITIONAL_LIBS)); mode=func; corner=SS; \
+	$(call views_session,VIEWS_SDC=$(VIEWS_OUT)/gce_func.sdc VIEWS_FIGURES=$(VIEWS_CHECK)/bad/block_func_SS.txt,\
+	  compare_models,$(VIEWS_CHECK)/bad/block_func_SS.log)
+	! python3 scripts/views/compare_models.py $(VIEWS_CHECK)/bad/gce_func_SS.lib $(VIEWS_CHECK)/bad/block_func_SS.txt \
+	  > $(VIEWS_CHECK)/bad/compare.txt 2>&1
+	grep -q "^FAIL  setup pix_in_rgb\[0\] rise (clk_pix) .* 1\.000 " $(VIEWS_CHECK)/bad/compare.txt
+	grep -q "^FAIL  clock_to_output ring_out_data\[0\] rise (clk_ring): not found" $(VIEWS_CHECK)/bad/compare.txt
+	grep -q "^compare models: FAIL (3 of " $(VIEWS_CHECK)/bad/compare.txt

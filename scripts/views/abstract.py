@@ -1,6 +1,6 @@
-"""Writes the block's LEF abstract with the L-shaped outline.
+"""Writes the block's LEF abstract with the L-shaped outline, then reads it back and holds it to the database.
 
-Run as: openroad -no_splash -exit -python scripts/views/abstract.py build/gce/results/6_final.odb build/views/gce.lef
+Run as: openroad -no_splash -exit -python scripts/views/abstract.py build/gce/results/6_final.odb TECH.lef build/views/gce.lef
 """
 
 import re
@@ -8,9 +8,13 @@ import sys
 import tempfile
 from pathlib import Path
 
+import odb
 from openroad import Design, Tech
 
 RECT = re.compile(r"^(\s*RECT\s+)([-\d.]+) ([-\d.]+) ([-\d.]+) ([-\d.]+)(\s*;\s*)$")
+SIGNAL_LAYERS = [f"M{level}" for level in range(1, 8)]
+SUPPLY_LAYERS = ["M8", "M9"]
+SUPPLIES = {"VDD": "POWER", "VSS": "GROUND"}
 
 
 def die_polygon(block):
@@ -41,80 +45,192 @@ def area(box):
     return (box[2] - box[0]) * (box[3] - box[1])
 
 
-def on_outline(box, points, inside):
-    """True if the box lies inside the polygon and one of its sides lies on an edge of the polygon."""
-    covered = sum(area(part) for part in (overlap(box, slab) for slab in inside) if part)
-    if covered != area(box):
-        return False
+def inside_outline(box, inside):
+    return sum(area(part) for part in (overlap(box, slab) for slab in inside) if part) == area(box)
+
+
+def edge_of(box, points):
+    """The outline edge that one side of the box lies on: west, east, south, north or notch; None if on none."""
+    xs, ys = [x for x, _ in points], [y for _, y in points]
     for (ax, ay), (bx, by) in zip(points, points[1:] + points[:1]):
         if ay == by and ay in (box[1], box[3]) and min(ax, bx) <= box[0] and box[2] <= max(ax, bx):
-            return True
+            return {min(ys): "south", max(ys): "north"}.get(ay, "notch")
         if ax == bx and ax in (box[0], box[2]) and min(ay, by) <= box[1] and box[3] <= max(ay, by):
-            return True
-    return False
+            return {min(xs): "west", max(xs): "east"}.get(ax, "notch")
+    return None
+
+
+def wanted_edge(pin):
+    if pin.startswith("pix_in_"):
+        return "west"
+    if pin.startswith("pix_out_"):
+        return "east"
+    return "south"
 
 
 def microns(value, dbu):
     return f"{value / dbu:.3f}".rstrip("0").rstrip(".")
 
 
-def main():
-    if len(sys.argv) != 3:
-        raise SystemExit("usage: abstract.py FINAL.odb OUTPUT.lef")
-    database, output = sys.argv[1], Path(sys.argv[2])
+def rect(box, dbu):
+    return f"        RECT {' '.join(microns(value, dbu) for value in box)} ;"
 
-    tech = Tech()
-    design = Design(tech)
-    design.readDb(database)
-    block = design.getBlock()
+
+def straps(block, net_name):
+    """The net's M8 and M9 stripes, {layer: [box]}."""
+    found = {layer: [] for layer in SUPPLY_LAYERS}
+    for wire in block.findNet(net_name).getSWires():
+        for shape in wire.getWires():
+            if shape.isVia() or shape.getWireShapeType() != "STRIPE":
+                continue
+            layer = shape.getTechLayer().getName()
+            if layer in found:
+                found[layer].append((shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax()))
+    return {layer: sorted(boxes) for layer, boxes in found.items()}
+
+
+def supply_pin(name, use, boxes, dbu):
+    lines = [f"  PIN {name}", "    DIRECTION INOUT ;", f"    USE {use} ;", "    PORT"]
+    for layer in SUPPLY_LAYERS:
+        lines.append(f"      LAYER {layer} ;")
+        lines += [rect(box, dbu) for box in boxes[layer]]
+    return lines + ["    END", f"  END {name}"]
+
+
+def write_abstract(design, block, output, database):
     dbu = block.getDbUnitsPerMicron()
-    points = die_polygon(block)
-    inside = slabs(points)
+    inside = slabs(die_polygon(block))
 
-    # The kit's technology LEF defines no overlap layer, so the outline can't be stated as such. The obstructions
-    # of every layer are cut to the L shape instead, which leaves the notch free for the top's cells and wires.
     with tempfile.TemporaryDirectory() as folder:
         bloated = Path(folder) / "bloated.lef"
         design.evalTclString(f"write_abstract_lef -bloat_occupied_layers {bloated}")
         lines = bloated.read_text().splitlines()
 
-    written = [f"# abstract of gce with its L-shaped outline, written by scripts/views/abstract.py from {database}"]
-    section = None
-    pin = use = None
-    misplaced = []
-    pins = 0
+    # header and signal pins as the tool wrote them; supply pins and obstructions are rebuilt below
+    head, pins = [], []
+    section = pin = None
+    block_lines = []
     for line in lines:
         words = line.split()
-        if words[:1] == ["OBS"]:
-            section = "OBS"
-        elif words[:1] == ["PIN"]:
-            section, pin, use = "PIN", words[1], None
-        elif words[:1] == ["END"] and (section == "OBS" or words[1:] == [pin]):
-            section = None
-        elif section == "PIN" and words[:1] == ["USE"]:
-            use = words[1]
-
-        match = RECT.match(line)
-        if section == "OBS" and match:
-            box = tuple(round(float(value) * dbu) for value in match.group(2, 3, 4, 5))
-            for part in filter(None, (overlap(box, slab) for slab in inside)):
-                written.append(match.group(1) + " ".join(microns(value, dbu) for value in part) + match.group(6))
+        if section is None and words[:1] == ["PIN"]:
+            section, pin, block_lines = "PIN", words[1], [line]
             continue
-        if section == "OBS" and words and words[0] != "LAYER" and words != ["OBS"]:
-            raise SystemExit(f"abstract.py: unexpected obstruction: {line.strip()}")
-        if section == "PIN" and match and use not in ("POWER", "GROUND"):
-            pins += 1
-            box = tuple(round(float(value) * dbu) for value in match.group(2, 3, 4, 5))
-            if not on_outline(box, points, inside):
-                misplaced.append(f"{pin} at {' '.join(match.group(2, 3, 4, 5))}")
-        written.append(line)
+        if section is None and words[:1] == ["OBS"]:
+            section = "OBS"
+            continue
+        if section == "PIN":
+            block_lines.append(line)
+            if words == ["END", pin]:
+                if pin not in SUPPLIES:
+                    pins += block_lines
+                section = None
+            continue
+        if section == "OBS":
+            if words == ["END"]:
+                section = None
+            continue
+        if words[:1] == ["END"] and words[1:] in (["gce"], ["LIBRARY"]):
+            continue
+        head.append(line)
 
-    if not pins:
-        raise SystemExit("abstract.py: no signal pins in the abstract")
-    if misplaced:
-        raise SystemExit("abstract.py: signal pins off the outline:\n  " + "\n  ".join(misplaced))
+    supplies = []
+    for name, use in SUPPLIES.items():
+        supplies += supply_pin(name, use, straps(block, name), dbu)
+
+    # The kit's technology LEF defines no overlap layer, so the L shape can't be stated as such. The obstructions
+    # are cut to the L shape instead, which leaves the notch free for the top's cells and wires. M8 and M9 carry
+    # only the supply straps, which are pins, so the top may route over the block between them.
+    obstructions = ["  OBS"]
+    for layer in SIGNAL_LAYERS:
+        obstructions.append(f"    LAYER {layer} ;")
+        obstructions += [rect(slab, dbu) for slab in inside]
+    obstructions.append("  END")
+
+    written = [f"# abstract of gce with its L-shaped outline, written by scripts/views/abstract.py from {database}"]
+    written += head + pins + supplies + obstructions + ["END gce", "", "END LIBRARY"]
     output.write_text("\n".join(written) + "\n")
-    print(f"abstract.py: {output}, {len(inside)} obstruction boxes a layer, {pins} signal pin shapes on the outline")
+
+
+def read_back(block, tech_lef, output):
+    """Failures found in the written abstract, read by the LEF reader into a fresh database."""
+    points = die_polygon(block)
+    inside = slabs(points)
+    database = odb.dbDatabase.create()
+    odb.read_lef(database, tech_lef)
+    library = odb.read_lef(database, str(output))
+    master = library.findMaster("gce") if library else None
+    if master is None:
+        return [f"{output} gives no macro gce"], {}
+
+    failures = []
+    die = block.getDieArea()
+    if (master.getWidth(), master.getHeight()) != (die.dx(), die.dy()):
+        failures.append(f"size {master.getWidth()} x {master.getHeight()} is not the die's {die.dx()} x {die.dy()}")
+
+    terms = {term.getName(): term for term in block.getBTerms()}
+    ports = {term.getName(): term for term in master.getMTerms()}
+    for name in sorted(set(terms) ^ set(ports)):
+        failures.append(f"pin {name} is {'missing from' if name in terms else 'extra in'} the abstract")
+
+    edges = {}
+    for name in sorted(set(terms) & set(ports)):
+        shapes = sorted((box.getTechLayer().getName(), box.xMin(), box.yMin(), box.xMax(), box.yMax())
+                        for pin in ports[name].getMPins() for box in pin.getGeometry())
+        if name in SUPPLIES:
+            if ports[name].getSigType() != SUPPLIES[name]:
+                failures.append(f"{name} has use {ports[name].getSigType()}")
+            wanted = sorted((layer, *box) for layer, boxes in straps(block, name).items() for box in boxes)
+            for layer in SUPPLY_LAYERS:
+                if not any(shape[0] == layer for shape in shapes):
+                    failures.append(f"{name} has no {layer} strap")
+            if shapes != wanted:
+                failures.append(f"{name} shapes differ from the database's M8 and M9 stripes")
+            continue
+        wanted = sorted((box.getTechLayer().getName(), box.xMin(), box.yMin(), box.xMax(), box.yMax())
+                        for pin in terms[name].getBPins() for box in pin.getBoxes())
+        if shapes != wanted:
+            failures.append(f"pin {name} is {shapes}, the database has {wanted}")
+        for layer, *box in shapes:
+            edge = edge_of(box, points)
+            edges[edge] = edges.get(edge, 0) + 1
+            if layer not in SIGNAL_LAYERS or edge != wanted_edge(name) or not inside_outline(box, inside):
+                failures.append(f"pin {name} on {layer} at the {edge} edge, wanted {wanted_edge(name)}")
+
+    covered = {}
+    for obstruction in master.getObstructions():
+        layer = obstruction.getTechLayer().getName()
+        box = (obstruction.xMin(), obstruction.yMin(), obstruction.xMax(), obstruction.yMax())
+        if not inside_outline(box, inside):
+            failures.append(f"obstruction on {layer} at {box} leaves the L shape")
+        covered[layer] = covered.get(layer, 0) + area(box)
+    whole = sum(area(slab) for slab in inside)
+    if sorted(covered) != sorted(SIGNAL_LAYERS):
+        failures.append(f"obstructions on {' '.join(sorted(covered))}, wanted {' '.join(SIGNAL_LAYERS)}")
+    failures += [f"obstructions on {layer} cover {value} of {whole} dbu2" for layer, value in covered.items()
+                 if value != whole]
+    return failures, edges
+
+
+def main():
+    if len(sys.argv) != 4:
+        raise SystemExit("usage: abstract.py FINAL.odb TECH.lef OUTPUT.lef")
+    database, tech_lef, output = sys.argv[1], sys.argv[2], Path(sys.argv[3])
+
+    tech = Tech()
+    design = Design(tech)
+    design.readDb(database)
+    block = design.getBlock()
+    write_abstract(design, block, output, database)
+
+    failures, edges = read_back(block, tech_lef, output)
+    if failures:
+        raise SystemExit(f"abstract.py: {output} read back with {len(failures)} failures:\n  " + "\n  ".join(failures))
+    counts = ", ".join(f"{count} {edge}" for edge, count in sorted(edges.items()))
+    supplies = {name: straps(block, name) for name in SUPPLIES}
+    straps_text = ", ".join(f"{name} {len(boxes['M8'])} on M8 and {len(boxes['M9'])} on M9"
+                            for name, boxes in supplies.items())
+    print(f"abstract.py: {output} read back: signal pins {counts}; supply straps {straps_text}; "
+          f"obstructions on {SIGNAL_LAYERS[0]} to {SIGNAL_LAYERS[-1]} cover the L shape")
 
 
 if __name__ == "__main__":
