@@ -15,6 +15,7 @@ CHECKS_BAD := tests/checks
 .PHONY: checks check-stage check-fanout check-slvt check-clocks check-floorplan check-xcheck check-xcheck-netlist
 .PHONY: check-scan checks-bad check-stage-bad check-fanout-bad check-slvt-bad check-clocks-bad check-xcheck-bad
 .PHONY: check-scan-bad check-floorplan-bad
+.PHONY: check-hold-causes check-clock-branches check-hold-causes-bad check-clock-branches-bad
 
 checks: check-stage check-fanout check-slvt check-clocks check-floorplan check-xcheck check-xcheck-netlist check-scan
 
@@ -24,7 +25,8 @@ check-stage:
 	  $(CHECKS_OPENROAD) scripts/stage_report.tcl
 
 check-fanout:
-	CHECK_DB=$(CHECK_DB) CHECK_REPORT=$(CHECKS_OUT)/fanout_report.txt $(CHECKS_OPENROAD) scripts/fanout_report.tcl
+	CHECK_DB=$(CHECK_DB) CHECK_SPEF=$(CHECK_SPEF) CHECK_REPORT=$(CHECKS_OUT)/fanout_report.txt \
+	  $(CHECKS_OPENROAD) scripts/fanout_report.tcl
 
 check-slvt:
 	CHECK_DB=$(CHECK_DB) CHECK_REPORT=$(CHECKS_OUT)/slvt_share.txt $(CHECKS_OPENROAD) scripts/slvt_share.tcl
@@ -37,6 +39,15 @@ check-clocks:
 	    CHECK_REPORT=$(CHECKS_OUT)/clock_report_$$corner.txt $(CHECKS_OPENROAD) scripts/clock_report.tcl || status=1; \
 	done; \
 	exit $$status
+
+# reports on a database after the tree, outside make checks
+check-hold-causes:
+	CHECK_DB=$(CHECK_DB) CHECK_SPEF=$(CHECK_SPEF) CHECK_REPORT=$(CHECKS_OUT)/hold_buffers.txt \
+	  $(CHECKS_OPENROAD) scripts/hold_buffers.tcl
+
+check-clock-branches:
+	CHECK_DB=$(CHECK_DB) CHECK_SPEF=$(CHECK_SPEF) CHECK_REPORT=$(CHECKS_OUT)/clock_branches.txt \
+	  $(CHECKS_OPENROAD) scripts/clock_branches.tcl
 
 check-floorplan:
 	$(CHECKS_OPENROAD) -python scripts/check_floorplan.py $(FLOORPLAN_DB)
@@ -52,7 +63,7 @@ check-scan:
 
 # each check run once on a bad input, where it must report a failure
 checks-bad: check-stage-bad check-fanout-bad check-slvt-bad check-clocks-bad check-xcheck-bad check-scan-bad \
-  check-floorplan-bad
+  check-floorplan-bad check-hold-causes-bad check-clock-branches-bad check-views-bad
 
 check-stage-bad:
 	mkdir -p $(CHECKS_OUT)/bad
@@ -100,3 +111,24 @@ check-floorplan-bad:
 	grep -q "^FAIL  pin pix_in_de on the north edge" $(CHECKS_OUT)/bad/check_floorplan.log
 	grep -q "^FAIL  chain 3 runs from scan_in\[3\] to scan_out\[3\]" $(CHECKS_OUT)/bad/check_floorplan.log
 	grep -q "^check_floorplan: [0-9]* failures" $(CHECKS_OUT)/bad/check_floorplan.log
+
+# a hold buffer that serves no endpoint, no hold buffer at all, and no clock tree
+check-hold-causes-bad:
+	mkdir -p $(CHECKS_OUT)/bad
+	! CHECK_NETLIST=$(CHECKS_BAD)/hold_bad.v CHECK_TOP=hold_bad CHECK_SDC=$(CHECKS_BAD)/hold_bad.sdc \
+	  CHECK_REPORT=$(CHECKS_OUT)/bad/hold_buffers.txt $(CHECKS_OPENROAD) scripts/hold_buffers.tcl \
+	  > $(CHECKS_OUT)/bad/hold_buffers.log 2>&1
+	grep -q "^hold4: no timed hold path through its output" $(CHECKS_OUT)/bad/hold_buffers.txt
+	grep -q "hold buffer report: FAIL" $(CHECKS_OUT)/bad/hold_buffers.txt
+	! CHECK_NETLIST=$(CHECKS_BAD)/fanout_bad.v CHECK_TOP=fanout_bad CHECK_SDC=$(CHECKS_BAD)/hold_bad.sdc \
+	  CHECK_REPORT=$(CHECKS_OUT)/bad/hold_buffers_none.txt $(CHECKS_OPENROAD) scripts/hold_buffers.tcl \
+	  > $(CHECKS_OUT)/bad/hold_buffers_none.log 2>&1
+	grep -q "^No hold buffers" $(CHECKS_OUT)/bad/hold_buffers_none.txt
+
+check-clock-branches-bad:
+	mkdir -p $(CHECKS_OUT)/bad
+	! CHECK_NETLIST=$(CHECKS_BAD)/hold_bad.v CHECK_TOP=hold_bad CHECK_SDC=$(CHECKS_BAD)/hold_bad.sdc \
+	  CHECK_REPORT=$(CHECKS_OUT)/bad/clock_branches.txt $(CHECKS_OPENROAD) scripts/clock_branches.tcl \
+	  > $(CHECKS_OUT)/bad/clock_branches.log 2>&1
+	grep -q "^The design has no clock tree" $(CHECKS_OUT)/bad/clock_branches.txt
+	grep -q "clock branch report: FAIL" $(CHECKS_OUT)/bad/clock_branches.txt
