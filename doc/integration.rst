@@ -1,0 +1,538 @@
+Pinhel-GCE integration
+======================
+
+The gamut compression engine is delivered as one flat hardened block, ``gce``,
+in the ASAP7 kit. It takes one 36-bit pixel in each cycle of ``clk_pix``
+(909 ps) and is configured over a 16-bit register ring on ``clk_ring`` (10 ns),
+which is asynchronous to ``clk_pix``. Its function is given in the Pinhel-GCE
+specification, and its ports, registers and ring protocol in the Pinhel-GCE
+interface. This document gives what the SoC needs in order to place, supply,
+clock, reset, time and test the block.
+
+The outline, pins, power grid, feed points and scan chains below are those of
+run r8, read from its placed and clock-tree databases. Run r8 is not yet
+routed. The figures of timing, clock arrival, power, static drop, cell count
+and wire therefore come from run r6, the routed block whose sign-off verdict is
+SIGNOFF OPEN, and each names it. Figures that rest on the typical-only model of
+the SRAM macro are marked as estimates.
+
+Outline
+-------
+
+The die is a 1.6:1 rectangle of 161.892 x 101.25 um with its north-east corner
+(53.946 x 40.5 um) notched out for the compositor's overlay FIFO macros. The L
+shape covers 14,206.8 um2, and the outline is frozen with the RTL.
+
+=========================  ========  ========
+Corner, counter-clockwise  x (um)    y (um)
+=========================  ========  ========
+south-west                 0         0
+south-east                 161.892   0
+east edge at the notch     161.892   60.75
+inner corner of the notch  107.946   60.75
+north edge at the notch    107.946   101.25
+north-west                 0         101.25
+=========================  ========  ========
+
+The block is placed with its origin on the SoC's site and row grid, since its
+width is a whole number of 0.054 um placement sites and its height a whole
+number of 0.27 um rows. Its rows start 1.08 um inside the die on each edge. No
+cell, wire or strap of the block lies in the notch (run r6 routed, run r8
+through the clock tree), and the SoC can place its cells and route its wires
+there on all layers.
+
+Layers and pins
+---------------
+
+Signals are routed on M2 to M7, and M1 is used inside the cells. In run r6 the
+routed signal wire is 228 mm long, of which 0.5 mm is on M7. M8 and M9 carry
+only the supply straps. The SoC must keep its cells and wires out of the L
+shape on M1 to M7 and may route over the block on M8 and M9 between the
+straps. No pin is placed on the north edge or on either edge of the notch.
+
+Signal pins lie on the die edge. They are 0.4 um long and 0.024 um wide, on M4
+on the west and east edges and on M5 on the south edge. Each scan port has a
+``BUFx2_ASAP7_75t_L`` inside the core beside its pin.
+
+.. list-table:: Pin placement, run r8
+   :header-rows: 1
+   :widths: 38 14 8 40
+
+   * - Ports
+     - Edge
+     - Layer
+     - Position
+   * - ``pix_in_rgb[0]`` to ``[35]``, ``pix_in_de``, ``pix_in_sof``,
+       ``pix_in_eol``
+     - west
+     - M4
+     - in this order from y = 56.748 um down to y = 3.996 um, 1.392 um apart
+   * - ``pix_out_rgb[0]`` to ``[35]``, ``pix_out_de``, ``pix_out_sof``,
+       ``pix_out_eol``
+     - east, below the notch
+     - M4
+     - at the same heights as the inputs
+   * - ``ring_in_data[0]`` to ``[15]``, ``ring_in_valid``, ``rst_ring_n``,
+       ``clk_ring``, ``clk_pix``, ``rst_pix_n``, ``scan_en``,
+       ``ring_out_valid``, ``ring_out_data[0]`` to ``[15]``, ``scan_in[15]``,
+       ``scan_out[15]``
+     - south, centre
+     - M5
+     - in this order from x = 72.06 um to x = 91.26 um, 0.48 um apart, with
+       ``clk_ring`` at 80.70 um and ``clk_pix`` at 81.18 um
+   * - ``scan_in[0]`` to ``[14]``, ``scan_out[0]`` to ``[14]``
+     - south
+     - M5
+     - one pair under the flops of each chain, from x = 4.908 um to
+       x = 156.972 um
+
+Supply
+------
+
+The grid has followpins on M1 and M2, M5 and M6 straps at a 5.4 um pitch, M7
+straps at 10.8 um, and a mesh of 2.0 um M8 and M9 straps at a 7.2 um pitch for
+each rail (Pinhel-GCE specification, Power grid). The M8 and M9 straps are the
+VDD and VSS pins of the abstract. The M9 straps run north to south, and the SoC
+connects its grid to them from above.
+
+===========  ======  ======================  ===================
+Rail         Straps  x of the centres (um)   y extent (um)
+===========  ======  ======================  ===================
+VSS          14      2.08 to 95.68           1.071 to 100.179
+VDD          14      5.68 to 99.28           1.071 to 100.179
+VDD          7       106.48 to 149.68        1.071 to 59.75
+VSS          6       110.08 to 146.08        1.071 to 59.75
+===========  ======  ======================  ===================
+
+These are the M9 straps of run r8. Each is 2.0 um wide, the straps of one rail
+are 7.2 um apart, and VSS and VDD alternate every 3.6 um with 1.6 um between
+them. No VSS strap lies between x = 95.68 um and 110.08 um. The 13 M8 straps of
+each rail run west to east, 2.0 um wide on a 7.2 um pitch that starts again at
+the macro row.
+
+The block has no bumps of its own, so its static drop depends on where the SoC
+feeds these straps. The IR analysis models the SoC's bumps as 16 um pads on a
+50 um pitch for each rail, in rows 50 um apart that hold both rails with VDD and
+VSS alternating every 25 um. The upper row lies over the middle of the macro
+row. Each M9 strap of a rail whose centre lies under a pad is fed at three
+points along the pad. The points stand in the ``[power]`` table of the block's
+sign-off configuration, generated from the placed database of run r8.
+
+====  ===============================  ===================
+Rail  Bump centres (x, y in um)        M9 straps fed (x, um)
+====  ===============================  ===================
+VDD   (12.5, 33.328), (12.5, 83.328)   5.68, 12.88, 20.08
+VDD   (62.5, 33.328), (62.5, 83.328)   56.08, 63.28, 70.48
+VDD   (112.5, 33.328)                  106.48, 113.68
+VSS   (37.5, 33.328), (37.5, 83.328)   30.88, 38.08, 45.28
+VSS   (87.5, 33.328), (87.5, 83.328)   81.28, 88.48
+VSS   (137.5, 33.328)                  131.68, 138.88
+====  ===============================  ===================
+
+The points lie at y = 27.995, 33.328 and 38.661 um in the lower row and at
+77.995, 83.328 and 88.661 um in the upper row, 42 on VDD and 36 on VSS. The
+upper bumps at x = 112.5 um and 137.5 um fall in the notch and are left out.
+The SoC must connect VDD and VSS to the straps at least at these points. The
+block's limit of 3% of each rail counts from the feed points down. The drop in
+the SoC's grid and bumps above them adds to the block's and must come out of
+the SoC's share.
+
+Clocks
+------
+
+============  =====================  ============================  ==============
+Clock         Period                 Relation                      Uncertainty
+============  =====================  ============================  ==============
+``clk_pix``   909 ps (1.1 GHz)       asynchronous to ``clk_ring``  27 ps setup,
+                                                                   8 ps hold
+``clk_ring``  10 ns (100 MHz)        asynchronous to ``clk_pix``   27 ps setup,
+                                                                   8 ps hold
+============  =====================  ============================  ==============
+
+Both clocks run at 10 ns in the shift mode, and both must run while either
+reset is asserted. The SoC needs no phase
+relation between them, because every crossing is synchronized or qualified
+inside the block (Pinhel-GCE specification, Resets and crossings). The commit
+relies on four ``clk_pix`` periods being shorter than one ``clk_ring`` period,
+so ``clk_pix`` must stay above 400 MHz while ``clk_ring`` runs at 100 MHz.
+
+The port budgets count from the mean clock arrival at the block's port
+registers (151 ``clk_pix`` and 252 ``clk_ring`` registers in run r6). The SoC
+balances the registers that talk to the block against that arrival, so it
+treats each clock pin of the block as a sink with the insertion delay below.
+The arcs of the timing models count from the block's clock pins and contain
+the trees' insertion delay.
+
+.. table:: Mean clock arrival at the port registers and skew, run r6 (ps)
+
+   ============  =====  =====  =====  ==================  ==============
+   Clock         SS     TT     FF     Skew at SS, TT, FF  Limit of skew
+   ============  =====  =====  =====  ==================  ==============
+   ``clk_pix``   270.4  205.9  169.5  19.4, 14.9, 12.8    45.5
+   ``clk_ring``  172.2  129.1  104.7  5.9, 5.5, 6.5       500
+   ============  =====  =====  =====  ==================  ==============
+
+The trees below were measured by the project's clock report (``make
+check-clocks``) on the routed run r6 with extracted parasitics, as late
+arrivals of the rising edge with the constraints' 5% derate. The macros' clock
+pins are clocked 7 to 26 ps ahead of the median register, and their arrivals
+are estimates because they rest on the macro's typical-only pin load. ``make
+check-clock-branches`` gives the insertion delay of each ``clk_pix`` branch,
+ungated and behind each clock gate.
+
+.. table:: Clock insertion delay and skew at the sinks, run r6 (ps)
+
+   ==========================================  ======  =====  ======  =====  =====
+   Sinks                                       Corner  Min    Median  Max    Skew
+   ==========================================  ======  =====  ======  =====  =====
+   ``clk_pix``, 5,997 registers                SS      250.3  292.6   342.2  92.0
+   ``clk_pix``, 5,997 registers                TT      189.4  221.8   261.2  71.7
+   ``clk_pix``, 5,997 registers                FF      154.9  182.1   215.6  60.7
+   ``clk_pix``, 8 macro pins (estimate)        SS      267.1  268.1   284.2  17.1
+   ``clk_pix``, 8 macro pins (estimate)        TT      204.3  205.3   214.5  10.1
+   ``clk_pix``, 8 macro pins (estimate)        FF      168.8  169.7   175.0  6.3
+   ``clk_ring``, 330 registers                 SS      179.9  186.4   191.0  11.1
+   ``clk_ring``, 330 registers                 TT      133.4  139.0   144.4  11.0
+   ``clk_ring``, 330 registers                 FF      107.0  112.1   119.2  12.1
+   ==========================================  ======  =====  ======  =====  =====
+
+The worst clock slew at a sink is 37.0 ps at TT (run r6, sign-off, limit
+60 ps).
+
+Resets
+------
+
+``rst_pix_n`` and ``rst_ring_n`` are active low and asynchronous to both clocks.
+Each enters a two-flop synchronizer of its clock, and they may be asserted and
+released at any time, alone or together, as long as each stays low for at
+least its minimum length (Pinhel-GCE interface, Resets).
+
+.. list-table:: Reset timing
+   :header-rows: 1
+
+   * -
+     - ``rst_pix_n``
+     - ``rst_ring_n``
+   * - minimum low time
+     - 24 ``clk_pix`` cycles (21.8 ns)
+     - 4 ``clk_ring`` cycles (40 ns)
+   * - logic held in reset from, at the latest
+     - the 7th ``clk_pix`` edge after the fall
+     - the 7th ``clk_ring`` edge after the fall
+   * - first transfer accepted
+     - a pixel sampled at the 7th ``clk_pix`` edge after the rise
+     - a header sampled at the 7th ``clk_ring`` edge after the rise
+
+A pixel reset alone clears the pixel pipeline, holds ``pix_out_de``,
+``pix_out_sof`` and ``pix_out_eol`` low and ``pix_out_rgb`` at 0, loads the
+identity table and starts a clear of the histogram, which ends by the 134th
+``clk_pix`` edge after the rise. The ring keeps forwarding. A ring reset alone
+holds ``ring_out_valid`` low and discards the flits that arrive, and the
+engines downstream on the ring see no traffic until it ends. The pixel path
+keeps running with its active configuration. A commit or indirect access that
+a reset meets is dropped or refused with a status bit (Pinhel-GCE interface,
+Handshakes across a reset).
+
+Ports and timing budgets
+------------------------
+
+The constraints give each port its external delay against the mean arrival at
+the port registers. The block was closed with a ``BUFx2_ASAP7_75t_L`` driving
+each data input, a ``BUFx4_ASAP7_75t_L`` driving each clock and 3 fF on each
+output. The slacks are sign-off's on run r6, with extracted parasitics and 5%
+derates.
+
+.. list-table:: Port budgets, with the worst slacks of run r6
+   :header-rows: 1
+   :widths: 18 11 15 11 27 18
+
+   * - Ports
+     - Clock
+     - External delay
+     - Left in the block
+     - Registers at the port
+     - Worst slack, run r6
+   * - ``pix_in_*``
+     - ``clk_pix``
+     - input 364 ps, min 0
+     - 545 ps
+     - stage 1 of the pixel path. ``pix_in_de`` also enables the clock gates
+       of stage 1 and of the coefficient copies
+     - setup +70.5 ps at SS (``pix_in_de`` to the coefficient clock gate),
+       hold +16.7 ps at FF
+   * - ``pix_out_*``
+     - ``clk_pix``
+     - output 409 ps, min 0
+     - about 400 ps
+     - the output port registers, with no logic after them
+     - setup +323.5 ps at SS, hold +28.6 ps at FF
+   * - ``ring_in_*``
+     - ``clk_ring``
+     - input 4.5 ns, min 0
+     - 5.5 ns
+     - the ring node and the ring-domain registers
+     - setup +4,970.5 ps at SS, hold +13.0 ps at FF
+   * - ``ring_out_*``
+     - ``clk_ring``
+     - output 4.5 ns, min 0
+     - 5.5 ns
+     - the ring node's output registers
+     - setup +5,328.6 ps at SS, hold +51.0 ps at FF
+   * - ``rst_pix_n``, ``rst_ring_n``
+     - none
+     - bounded to one ``clk_pix`` period inside the block, hold not checked
+     -
+     - the first stage of each reset synchronizer
+     - +862.5 ps and +845.0 ps at SS against 909 ps
+   * - ``scan_en``
+     - none
+     - held constant in both modes
+     -
+     - the SE pins of all scan flops and clock gates, through a buffer tree
+     - not timed (see Scan)
+   * - ``scan_in``, ``scan_out``
+     - shift mode, ``clk_pix`` for chains 0 to 14 and ``clk_ring`` for
+       chain 15
+     - input and output 4.5 ns, min 0
+     -
+     - the port buffer, then the first or the last flop of each chain
+     - setup +5,375.1 ps at ``scan_in`` and +5,324.1 ps at ``scan_out`` at
+       SS, hold -77.2 ps at ``scan_in`` at SS, without port buffers or
+       shift-mode hold repair
+
+In the functional constraints the scan ports have zero delay at the mean
+arrival with their setup cut, and their hold check is the same as in the shift
+mode.
+
+Pixel latency
+-------------
+
+The pixel latency is 18 ``clk_pix`` cycles and is fixed. A pixel presented with
+``pix_in_de`` in cycle *c* leaves in cycle *c* + 18 with its DE, SOF and EOL,
+and cycles with DE low pass through the same delay. The latency does not
+depend on the configuration, bypass, the histogram or the solver, and the SoC's
+timing generator must delay the sync signals by the same 18 cycles. The
+testbench's sustained workload measured 18 cycles and 1.0 pixel a cycle in the
+sign-off of run r6.
+
+The solver updates the table for the next frame only if the vertical blank,
+counted from the last counted EOL to the next SOF, is at least 1,850
+``clk_pix`` cycles (1.68 us). A shorter blank leaves the frame uncounted and
+the table as it was (Pinhel-GCE specification, Solver sequence).
+
+Scan
+----
+
+Every flop is a scan flop on one of 16 chains, and no chain changes clock. The
+scan flop has only an inverted output, so a chain of odd length delivers its
+data inverted at ``scan_out``.
+
+.. table:: Scan chains, run r8
+
+   ======================  ============  =============  ====================
+   Chains                  Clock         Flops a chain  Data at ``scan_out``
+   ======================  ============  =============  ====================
+   0                       ``clk_pix``   399            inverted
+   3, 4, 8, 11, 12 and 13  ``clk_pix``   401            inverted
+   1, 2, 5, 7, 10 and 14   ``clk_pix``   400            not inverted
+   6                       ``clk_pix``   394            not inverted
+   9                       ``clk_pix``   398            not inverted
+   15                      ``clk_ring``  330            not inverted
+   ======================  ============  =============  ====================
+
+The chains are stitched after global placement. In run r8 they hold 5,997
+``clk_pix`` flops on 101 clock branches and 330 ``clk_ring`` flops. Each chain
+ends on a flop with a synchronous reset, so ``scan_out`` is known after reset.
+The chain order is held only in the netlist, through the SI connections.
+
+The shift mode runs both clocks at 10 ns with ``scan_en`` held at 1, which
+makes all scan flops take SI and opens all clock gates. Each port has 4.5 ns of
+input and output delay for the tester. Chains 0 to 14 and the pixel ports are
+timed on ``clk_pix`` and chain 15 and the ring ports on ``clk_ring``. The
+crossings keep their bound of one ``clk_pix`` period with hold cut, so the
+tester may run the two clocks without a fixed phase. Capture uses the
+functional paths, which the functional mode times.
+
+The flow repairs the hold of the ``scan_in`` paths together with the
+functional paths. After the clock tree of run r8 it had put 46 hold buffers on
+the paths from 14 ``scan_in`` ports (``make check-hold-causes``, which sorts
+the flow's hold buffers by the paths they serve).
+
+``scan_en`` is held by case analysis in both modes (0 in the functional mode
+and 1 in the shift mode), so no sign-off check times its changes. It is buffered
+at its pin and reaches the SE pins of the 6,327 scan flops and 121 clock gates
+through a tree of buffers. A timing session on run r6 with the shift
+constraints, in which ``scan_en`` was timed from its port instead of held,
+gives these arrivals after a change at the pin:
+
+.. table:: Arrival of ``scan_en`` at the SE pins, run r6 (ps)
+
+   ======  ========  =======
+   Corner  Earliest  Latest
+   ======  ========  =======
+   SS      36.0      1,347.5
+   FF      19.4      894.7
+   ======  ========  =======
+
+Against the clock arrivals at the registers and clock gates, ``scan_en`` must
+therefore change no earlier than 0.35 ns after a clock edge at the block's pins
+and settle at its pin at least 1.4 ns before the next edge (SS).
+
+SRAM macros
+-----------
+
+The histogram is held in four ``fakeregfile_128x64`` macros of the kit, each
+128 words of 64 bits with one read and one write port, a bit-wise write mask
+and separate read and write clocks, both on ``clk_pix``. Each is 8.36 x 33.6 um
+with all signal pins on one edge on M4. They stand against the north edge
+west of the notch in two facing pairs (MY at x = 2.16 and 44.982 um, R0 at
+x = 34.452 and 77.328 um, all at y = 66.528 um in run r8).
+
+The kit gives this macro a LEF, a Liberty at the typical corner only and no
+layout. The block's GDS therefore holds an empty cell for each macro, and the
+constraints give the macro's delays twice the derate (10%). The following
+rest on the typical-only model and are estimates:
+
+* timing at the macro pins at all corners. In run r6 the worst setup slack is
+  +425.4 ps into a macro and +598.0 ps out of one at SS, and the worst hold
+  slack is +9.2 ps into a macro (``ren_in``) at FF,
+* the clock arrival at the macro pins,
+* the macros' power, 6.05 mW each in run r6, almost all of it the energy that
+  the Liberty charges on each edge of ``rclk`` and ``wclk``,
+* the total power and the static drop, which include the macros' power.
+
+A production macro that replaces the fake one must have these properties,
+which the histogram update and the solver rely on:
+
+* a read of a word on the edge that writes the same word returns the stored
+  value in every bit, masked or not,
+* a write mask at least as fine as each 32-bit half of the word,
+* a read and a write in each cycle at 909 ps, with the read data valid at
+  the block's read data registers within the cycle (the fake macro's Liberty
+  gives 218 ps from the clock).
+
+The flow's settings, the macro grid and the constraints name the fake macro,
+and the macro arrangement, the hold-buffer strips beside the pins and the clock
+joins of the macros are computed from its LEF. A production macro with its
+LEF, Liberty at SS, TT and FF and layout therefore needs a new run of the flow
+and of sign-off, after which the 10% macro derate leaves the constraints. In
+test the macros are reached only through the indirect histogram access of the
+ring.
+
+Power and drop
+--------------
+
+The power was computed by sign-off on the final netlist of run r6 with its
+extracted parasitics at TT (0.7 V), with all pins annotated from the
+testbench's sustained workload at 909 ps. That workload keeps DE high for
+9,216 of its 22,729 ``clk_pix`` cycles (40.5%), and the solver runs in each
+vertical blank.
+
+.. table:: Power of run r6, workload at TT (mW)
+
+   ===========================================================  =====
+   Part                                                         Power
+   ===========================================================  =====
+   clock tree                                                   4.93
+   registers                                                    3.46
+   logic                                                        4.11
+   four macros, their Liberty power (estimate)                  24.18
+   four macros, 3 mW each added by the sign-off analysis        12.00
+   total (estimate)                                             48.69
+   of the total, leakage                                        0.61
+   ===========================================================  =====
+
+Sign-off adds the specification's 3 mW a macro to each macro's Liberty
+power, and each macro counts 9.05 mW in the static drop as well. The drop of run
+r6 was computed on its grid, whose M9 straps were 10.8 um apart, with 27
+feed points on VDD and 21 on VSS.
+
+.. table:: Static drop of run r6 (estimate)
+
+   ====  ===============  ============================================  =====
+   Rail  Worst drop       Where                                         Limit
+   ====  ===============  ============================================  =====
+   VDD   13.8 mV (1.97%)  a clock buffer at (144.0, 17.0) um            3%
+   VSS   19.8 mV (2.83%)  macro ``hist.slice[0]`` at (6.34, 83.09) um   3%
+   ====  ===============  ============================================  =====
+
+Hand-off views
+--------------
+
+``make views BUILD=<run folder> VIEWS_OUT=<folder>`` writes the views from the
+final database of a run, and ``make signoff`` writes and checks them after the
+sign-off run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - File
+     - Content
+   * - ``gce.gds``
+     - layout, with the four ``fakeregfile_128x64`` as empty cells
+   * - ``gce.lef``
+     - abstract with the signal pins, VDD and VSS pins on the M8 and M9
+       straps, and obstructions on M1 to M7 over the L shape only
+   * - ``gce.v``
+     - netlist without physical cells
+   * - ``gce.spef``
+     - parasitics from the kit's one extraction model, for all corners
+   * - ``gce_func.sdc``, ``gce_shift.sdc``
+     - constraints of each mode without ``set_driving_cell``
+   * - ``gce_func_SS.lib`` to ``gce_shift_FF.lib``
+     - timing models of each mode at SS, TT and FF, without derates
+   * - ``manifest.txt``
+     - run folder, commit of the checkout, and the size, source and sha256 of
+       each view, with the names of the empty macro instances
+
+The SoC replaces the empty macro cells with the macro's layout before its
+DRC and LVS. The abstract's notch carries no obstruction and no pin, but its
+SIZE is the bounding box, because the kit's technology LEF has no overlap layer
+to state the L shape. ``make views`` reads the abstract back and fails unless
+its pins, straps and obstructions match the database.
+
+The constraints leave out ``set_driving_cell`` because the SoC drives the ports
+itself and the model writer would otherwise count the clock port's driver into
+every arc. The timer writes them with the reference register of each port
+budget named, and they need none of the project's Tcl procedures. Each timing
+model is written in a separate timer session at one corner. The timer sets the
+constraints' derates aside while it writes a model, so the SoC must apply its
+own on-chip variation to the model arcs, the setup and hold checks included.
+In run r6 the constraints' 5% derates moved the compared arcs by 8 to 22 ps at
+SS.
+
+The models and the SDC files are made with the kit's sequential libraries read
+without the condition ``ENA + !ENA SE`` on the clock gate's falling CLK to GCLK
+arc, because with it the timer passes no rising edge through a gate whose SE is
+held at 1, and the registers behind the clock gates go untimed in the shift
+mode. A flat analysis of ``gce.v`` in the shift mode needs the same change.
+
+``make check-views`` times the block again without derates in each mode at each
+corner and holds the model's setup, hold and clock-to-output arcs of the pixel,
+ring and scan ports to it, within 0.05 ps for a check and 0.5 ps plus 1% for an
+output. It passed on the views of run r6 in both modes at all three corners.
+
+Open items
+----------
+
+* The block is not signed off. Run r6 misses hold in the shift mode by 77.2 ps
+  at SS from each ``scan_in`` port to the first flop of its chain, and its 32
+  scan ports meet their flops with no buffer. Run r8 buffers the scan ports and
+  repairs their hold in the flow, but it has not yet been routed or signed off.
+* A placer that treats the block as a rectangle of the abstract's SIZE will
+  block the notch. The SoC's cells there need a placer that reads the
+  obstructions.
+* The GDS of run r6 carries the database's placement blockages as boxes on
+  layer 31/0, which the kit's layer map does not name. One of them covers the
+  whole notch and four lie beside the macros' pin edges. A merge that keeps
+  all layers brings the box over the notch into the SoC's layout.
+* The SRAM macros are the kit's fake macro. Each figure that rests on its
+  typical-only model is an estimate, and a production macro needs a new run of
+  the flow and of sign-off.
+* Power at the full pixel rate has not been measured. The workload keeps DE
+  high for 40.5% of the cycles, whereas a 4K120 stream keeps it high for about
+  90%.
+* No sign-off check times ``scan_en``, and its window above comes from one
+  timing session. No scan description other than the netlist is handed off,
+  and the block has no memory test logic.
