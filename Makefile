@@ -39,12 +39,13 @@ ci-flow:
 
 include flow/checks.mk
 include flow/views.mk
+include tests/proofs.mk
 include flow/eco.mk
 
 .PHONY: test test-model test-bench ci
 
 # model tests, then the testbench through signoff
-test: test-model test-bench
+test: test-model proofs test-bench
 
 test-model:
 	python3 -m pytest -q tests
@@ -64,7 +65,7 @@ SIGNOFF_BUILD := $(CURDIR)/build/gce
 SIGNOFF_OUT := build/signoff/gce
 SIGNOFF_CORES ?= 8
 SIGNOFF_CHECKS := check-scan check-xcheck check-xcheck-netlist check-stage check-fanout check-slvt check-clocks \
-  check-floorplan views check-views checks-bad
+  check-floorplan views check-views proofs checks-bad
 
 signoff:
 	$(MAKE) final BUILD=$(SIGNOFF_BUILD)

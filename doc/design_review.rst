@@ -8,20 +8,23 @@ DR-16 to DR-20. The later architecture changes (16 sectors, the 18-stage cut,
 the commit snapshot, the hold bit and the load-only command) were checked the
 same way, from the requirements and the documents alone, which added DR-21 to
 DR-32. Each finding
-below has the failing case, its severity, the change that was made, and the
-testbench run, model test or flow run that covers it. Bench runs are named by
-their plusargs (``test=ring``) and model tests by their function in the
-model's test file.
+below has the failing case, its severity, the change that was made, the
+testbench run, model test or flow run that covers it, and the state of that
+check. Bench runs are named by their plusargs (``test=ring``) and model tests
+by their function in the model's test file. The state of a bench run or model
+test is its result on the current RTL, and a flow check's state is its result
+on the run named.
 
 .. list-table::
    :header-rows: 1
-   :widths: 6 34 7 33 20
+   :widths: 6 30 7 29 18 10
 
    * - ID
      - Failing case
      - Severity
      - Fix
      - Covered by
+     - State
    * - DR-01
      - A header with hop count 0 left the addressed node unchanged, so the next
        engine on the ring applied the same write and replaced the read data.
@@ -29,6 +32,7 @@ model's test file.
      - Every node decrements the hop count of every header it forwards,
        including the one it serves.
      - bench ``test=ring`` (two nodes, write and read of each)
+     - passes
    * - DR-02
      - Headers were told from data by counting flits. A ring reset in mid-packet
        dropped a data flit and misframed every later packet.
@@ -36,6 +40,7 @@ model's test file.
      - Header and data flits on consecutive valid cycles, an idle cycle between
        packets, the first flit after idle is a header, a lone header is dropped.
      - bench ``test=ring`` (ring reset in each flit of a packet)
+     - passes
    * - DR-03
      - Gated table and staging registers have synchronous resets, so with their
        clocks gated off they kept their power-up values after reset.
@@ -43,6 +48,7 @@ model's test file.
      - Every clock gate is open while its domain's reset is asserted.
      - bench ``test=resets`` (identity table after each reset), gate-level runs
        from random starts
+     - passes, gate-level on the r6 netlists
    * - DR-04
      - A reset of one domain returned its toggle to 0, so a commit was replayed
        or lost and the staging registers locked up.
@@ -50,7 +56,11 @@ model's test file.
      - Each reset is synchronized into the other domain, both ends of each
        handshake are held in reset while either reset is asserted, and requests
        meanwhile are refused with a status bit.
-     - bench ``test=resets`` (each reset in each cycle of a commit and an access)
+     - bench ``test=resets`` (a pixel reset at 16 points, four ``clk_pix``
+       cycles apart, through a commit, and pixel and ring resets at six points
+       each through a table write), ``test=commit`` (a ring reset at 12 points,
+       one ring cycle apart, through a commit)
+     - passes. A reset in every cycle of a transfer is not run, so that part is open.
    * - DR-05
      - Stages 4 and 12 of the first stage plan needed about 1,050 ps against
        about 700 ps of logic budget.
@@ -58,6 +68,7 @@ model's test file.
      - Cuts placed by estimated delay, with a per-stage estimate in the
        specification before the RTL.
      - placed timing at the slow corner, stage report
+     - passes on the routed r6, setup +17.5 ps at SS, lowest stage 634.1 ps
    * - DR-06
      - The output register stage had no logic, and two stages arrived at
        270 to 390 ps, under the 55% rule.
@@ -65,6 +76,7 @@ model's test file.
      - The last mixing logic ends on the output port registers, and hi - lo
        moves into the table-read stage.
      - stage report
+     - passes on r6 and r7
    * - DR-07
      - A commit arriving while the SOF pixel was in the pipeline loaded late
        stages in one frame and early stages in the next.
@@ -72,6 +84,7 @@ model's test file.
      - The decision is taken once, when the SOF pixel is sampled at stage 1,
        and a commit flag travels beside SOF to each consumer.
      - bench ``test=commit`` (commits at every offset around SOF)
+     - passes
    * - DR-08
      - A read of one half of a word on the edge that writes its other half
        used the macro's read-during-write data.
@@ -80,18 +93,21 @@ model's test file.
        the stored value in every bit, and the integration notes require it of
        the production macro.
      - bench ``test=histogram`` (adjacent-bin hits)
+     - passes
    * - DR-09
      - Sector statistics covered fractions 0 to 1 while the knee applied in
        full only at fraction 0, so an object at mid-sector was hard clipped.
      - medium
      - Pixels are counted in their nearest sector.
      - model ``test_midsector_object_counted_in_nearest_sector``, bench ``test=pixels``
+     - passes
    * - DR-10
      - The matrix rounded the sum of three products once, so (0.5, 0.5, 0) on
        R = G = 1 gave 1 instead of 2.
      - medium
      - Every product is rounded half up before the sum, in the RTL and the model.
      - model ``test_matrix_rounds_every_product``, bench ``test=pixels``
+     - passes
    * - DR-11
      - A frame longer than the programmed line count let the solver and the
        update slices share the macro ports. A shorter frame never ran the solver.
@@ -99,26 +115,32 @@ model's test file.
      - Counting stops when the solver starts. A SOF before the programmed count
        discards the frame (clear only) and sets a sticky status bit.
      - bench ``test=solver`` (frames one line long and one line short)
+     - passes
    * - DR-12
      - Grey and black pixels filled one sector's bin 0 and held its percentile
        at 0. With max = min the ratio rounded to just above 1.0.
      - medium
      - The solve leaves bin 0 out, and the ratio is held below 1.0.
      - model ``test_letterbox_does_not_pin_percentile_to_zero`` and ``test_max_equal_to_min_stays_below_one``,
-       bench ``test=pixels`` and ``test=solver``
+       bench ``test=pixels`` (letterbox and max = min pixels against the
+       model) and ``test=solver`` (each solve against the bench's own, which
+       leaves bin 0 out)
+     - passes. The letterbox solve is checked by the model test alone.
    * - DR-13
      - SLVT scan flops and clock buffers alone would take about 15% of the
        cells.
      - medium
      - LVT flops and clock buffers, SLVT for logic only.
      - synthesis settings, SLVT share script
+     - passes on r6, 4.50%
    * - DR-14
      - At 20, 28 or 32 sectors the macro count is odd or does not fit in one row
        west of the notch.
      - medium
      - The floorplan script computes the arrangement from the macro count.
        At 16 sectors the four macros form two facing pairs in one row.
-     - floorplan check at the chosen SECTORS
+     - floorplan check at 16 sectors (macro pairs, orientation, halos)
+     - passes on r6. The arrangements for 20, 28 and 32 sectors are not run.
    * - DR-15
      - Macros at 3 mW each give about 5 W/mm2 over the macro row, and scaled
        figures put the drop at 4 to 9% there.
@@ -126,6 +148,7 @@ model's test file.
      - Wider M8 and M9 straps with via arrays over the macro row, feed points
        there, drop analysed on the first placed floorplan.
      - IR analysis of the first placement, sign-off ``ir``
+     - passes on r6, 1.97% VDD and 2.83% VSS
    * - DR-16
      - A ring reset during a commit returned the staging registers to their
        defaults while the commit flag was still loading later consumers, so the
@@ -137,6 +160,7 @@ model's test file.
        always completes.
      - bench ``test=commit`` (ring reset while a commit is captured and while
        its flag travels)
+     - passes
    * - DR-17
      - Indirect histogram reads collided with the solver on the macro's only
        read port, and the bins were cleared before software could read them.
@@ -145,6 +169,7 @@ model's test file.
        idle. A committed hold bit skips the clear and stops counting until
        software has read the bins.
      - bench ``test=solver`` (access during a solve, hold)
+     - passes
    * - DR-18
      - The smoothing filter's shift truncated small rising differences to
        zero, so the state stopped short of a rising input and compression could
@@ -153,13 +178,17 @@ model's test file.
      - The state keeps 8 fraction bits, as many as the largest shift, and is
        rounded to chroma units only for knee and slope.
      - model ``test_iir_converges_from_both_sides``, bench ``test=solver``
+     - passes
    * - DR-19
      - A commit at a late SOF changed the chroma shift in the middle of a solve,
        so half the sectors were solved with the new bin scale.
      - medium
      - The solver latches its settings at the SOF that starts a counted frame
        and uses them until that solve ends.
-     - bench ``test=solver`` (commit at a late SOF)
+     - bench ``test=solver`` (a commit taken at a SOF during a solve changes
+       ``chroma_shift``, ``iir_shift``, ``percentile`` and ``knee_fraction``,
+       and the solve must follow the settings of its own frame)
+     - passes
    * - DR-20
      - Knees and slopes written through the ring into the shadow bank with the
        solver disabled never became active, since the swap waits for a solve.
@@ -167,6 +196,7 @@ model's test file.
      - A load-only solver command writes nothing and reports finished, so the
        next SOF swaps in the written bank.
      - bench ``test=pixels`` (tables loaded through the ring)
+     - passes
    * - DR-21
      - A histogram access that waited for a counted frame outlived the reset
        hold. The next access then waited for it, or took its acknowledge and
@@ -178,6 +208,7 @@ model's test file.
        access waits for a counted frame, then a table read that must finish
        within its bound and return the table value, and the cut histogram
        write must not land)
+     - passes
    * - DR-22
      - A commit written after a short pixel reset but before the hold rose was
        applied at the next SOF, while the ring reported it dropped.
@@ -188,6 +219,7 @@ model's test file.
        14 ring cycles after a minimum pixel reset, the first two at every
        ``clk_pix`` phase of the reset, with two-pixel frames running. Each is
        applied or reported in ``reset_refused``, never both)
+     - passes
    * - DR-23
      - A load command was refused during a clear-only run but acknowledged at
        once during a counted frame, and the documents disagreed on both.
@@ -199,6 +231,7 @@ model's test file.
        the clear-only run after it, each done within its bound and not
        refused, ``table_ready`` low while the frame is counted, and the next
        SOF swaps the bank in)
+     - passes
    * - DR-24
      - With no vertical blank, a commit that cleared ``solver_enable`` after a
        counted frame ended let a table write land that the pending solve then
@@ -210,6 +243,7 @@ model's test file.
        after the last counted EOL, with a commit that clears
        ``solver_enable`` at the SOF right behind it. Each is refused, and the
        knee written by the solve stays)
+     - passes
    * - DR-25
      - Software could not tell held bins from bins not yet counted, and the
        interface gave the reset delay as five edges against six in the
@@ -222,6 +256,7 @@ model's test file.
        ``test=histogram`` at every pixel reset (outputs unchanged to the 5th
        ``clk_pix`` edge after the fall and zero from the 7th, pixels presented
        at the 1st to 5th edge after the rise lost and from the 7th taken)
+     - passes
    * - DR-26
      - A counted frame with ``solver_enable`` at 0 and ``hist_hold`` set. One
        rule in the specification cleared the bins and the other held them, so
@@ -232,6 +267,7 @@ model's test file.
        specification now states it once.
      - bench ``test=histogram`` (hold with the solver disabled,
        ``hist_held`` set and the held bins read back against the model)
+     - passes
    * - DR-27
      - The sector rule of the pixel pipeline counted multiples of 1024
        reached by ``q8 * SECTORS`` in both directions. Going down that is a
@@ -246,6 +282,7 @@ model's test file.
        each sector edge and each nearest-sector tie and one angle step either
        side, under a table that alternates between sectors, with their held
        bins read back)
+     - passes
    * - DR-28
      - Each bit of the one-hot sector select drives 72 loads of the table
        read. Three copies gave 24 loads each, and the scan input of the next
@@ -255,6 +292,7 @@ model's test file.
        replicated registers of the pixel path have at most 16 loads per copy,
        17 with scan.
      - fanout report of the scan-stitched netlist (at most 24 loads)
+     - passes on r6, worst 18 loads
    * - DR-29
      - The specification counted a histogram write made while bins are held
        as part of the next frame, but the clear run after the release wipes
@@ -264,6 +302,7 @@ model's test file.
        counted frame. A write to held bins lasts until the release.
      - bench ``test=solver`` (write while held and read back, then release
        and read)
+     - passes
    * - DR-30
      - The specification said that the length of a solve does not depend on
        the counts, but a sector takes 91 or 115 cycles depending on
@@ -274,6 +313,7 @@ model's test file.
      - bench ``test=solver`` (every sector on the long path and the next SOF
        1,850 cycles after the last counted EOL. That frame is counted and
        swaps in the solved bank)
+     - passes
    * - DR-31
      - The specification let a histogram access start in the cycle of
        ``solve_start``, where the solver is still idle. Its read would meet
@@ -286,6 +326,7 @@ model's test file.
        edges after the last counted EOL and after a late SOF. Each waits for
        the solve or clear and returns the cleared count, and the sector read
        is solved as the model solves it)
+     - passes
    * - DR-32
      - The 18-stage cut met the 55% rule only in its pre-placement estimate:
        stage 11 was estimated at 492 ps against 500 ps, and stages 13 and 15
@@ -295,6 +336,7 @@ model's test file.
        the estimate. After the clock tree every internal stage arrives at
        631.7 ps (69.5%) or more.
      - ``make check-stage`` on runs r5 and r6
+     - passes on r5, r6 and r7
 
 These were found to close with margin: both port budgets, the histogram
 increment loop, the macro paths, the pins per edge, the scan chain lengths and

@@ -63,7 +63,8 @@ check-scan:
 
 # each check run once on a bad input, where it must report a failure
 checks-bad: check-stage-bad check-fanout-bad check-slvt-bad check-clocks-bad check-xcheck-bad check-scan-bad \
-  check-floorplan-bad check-hold-causes-bad check-clock-branches-bad check-views-bad
+  check-floorplan-bad check-hold-causes-bad check-clock-branches-bad check-views-bad \
+  proofs-bad
 
 check-stage-bad:
 	mkdir -p $(CHECKS_OUT)/bad

@@ -1867,6 +1867,7 @@ module gce_tb;
     changed.percentile = 40;
     changed.knee_fraction = 100;
     changed.iir_shift = 3;
+    changed.chroma_shift = 3;
     write_staging(changed);
     queue_frame(case_width, setting.line_count, 0, 5, PIXEL_VIVID);
     id = solves_expected + 1;
