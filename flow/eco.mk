@@ -1,6 +1,6 @@
-# timing ECO on the routed database, one session a mode, written over 5_route.odb
-# The flow repairs the functional mode, where the scan ports are cut, so the shift mode's hold at the scan inputs
-# and the scan ports' buffers are mended here.
+# timing ECO on the routed database, one session a mode, into 5_4_eco.odb
+# The routed database stays as the flow wrote it, so that it follows from its inputs. The ECO's database is not
+# finished or signed off by make signoff, since the flow now buffers the scan ports and repairs their hold itself.
 
 ECO_RESULTS = $(BUILD)/results
 ECO_MODES ?= shift
@@ -20,4 +20,3 @@ $(ECO_RESULTS)/5_4_eco.odb: $(ECO_RESULTS)/5_3_fillcell.odb flow/eco.tcl
 	  input=5_4_eco_$$mode.odb; \
 	done; \
 	cp $(ECO_RESULTS)/$$input $@
-	cp $@ $(ECO_RESULTS)/5_route.odb

@@ -32,16 +32,20 @@ remove_fillers
 global_route -start_incremental
 
 # scan port buffers
-# Scan stitching connects the scan ports after the flow has buffered the ports, so each gets its buffer here, next
-# to its pin. The port keeps the old net and the flop side moves to a new one.
+# A database stitched before flow/scan_stitch.tcl buffered the scan ports has none, so each gets its buffer here,
+# next to its pin. The port keeps the old net and the flop side moves to a new one.
 set master [[ord::get_db] findMaster $::env(GCE_SCAN_PORT_BUFFER)]
 set dbu [$block getDbUnitsPerMicron]
 foreach bterm [$block getBTerms] {
   set name [string map {[ _ ] {}} [$bterm getName]]
-  if {![string match scan_* $name] || [$block findInst ${name}_buffer] ne "NULL"} {
+  if {![string match scan_* $name]} {
     continue
   }
   set net [$bterm getNet]
+  set iterms [$net getITerms]
+  if {[llength $iterms] == 1 && [string match BUF* [[[[lindex $iterms 0] getInst] getMaster] getName]]} {
+    continue
+  }
   set inner [odb::dbNet_create $block ${name}_buffered]
   foreach iterm [$net getITerms] {
     $iterm disconnect

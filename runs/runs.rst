@@ -109,7 +109,7 @@ Utilization counts cells, taps and macros over the L-shaped core, as scripts/che
      - 0 (flow)
      - met in the flow, 1,807 + 598 hold buffers
      - 0 (global routing)
-     - 10 after the 10th iteration, still running
+     - 10 after the 10th iteration, stopped with the session
      - not recorded
      - 58.52% after the tree
 

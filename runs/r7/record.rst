@@ -88,7 +88,7 @@ Results
      - 0
    * - Detailed routing violations by iteration
      - 16,290, 2,884, 2,302, 463, 252, 126, 31, 10, 8, 8, 0
-     - 20,237, 4,197, 3,604, 863, 364, 184, 105, 38, 10, 10, still running
+     - 20,237, 4,197, 3,604, 863, 364, 184, 105, 38, 10, 10, then stopped
 
 .. image:: congestion.png
    :width: 500

@@ -60,13 +60,25 @@ four-state check cannot decide a pixel reset of exactly its minimum length,
 where the reset hold reaches the pixel domain unknown for one cycle; that
 case rests on an argument over the two values and is not simulated.
 
+One mutant of the control draw survives the testbench: the `rst` term of
+`enable | rst` in an update slice's data gate (`hist.slice[3].bank.data_gate`).
+It changes no port, because that gate clocks only registers without a reset,
+and each is read only behind a stage valid that the reset clears. `make proofs`
+proves this with SymbiYosys on two slices that share their inputs and the
+macro's read data, from any power-up state followed by a reset, and
+`make proofs-bad` shows the proof failing when the `enable` term is stuck at 0
+instead. The proof is at slice level and rests on how the histogram uses the
+slice, which its miter states as an assumption.
+
 ## Documents
 
 - `doc/spec.rst`: the specification (function, pipeline, histogram, solver,
   frames, resets and crossings, floorplan and clocking).
 - `doc/interface.rst`: ports, register map, ring packets, handshakes and the
   outcome wherever requests meet.
-- `doc/design_review.rst`: the review findings and what covers each.
+- `doc/design_review.rst`: the review findings, what covers each and its state.
+- `doc/integration.rst`: what an SoC integrator needs to place, supply,
+  clock, reset, time and test the block, and the hand-off views.
 - `runs/runs.rst`: the table of flow runs, with a record of each run that
   decided something.
 
@@ -74,8 +86,8 @@ case rests on an argument over the two values and is not simulated.
 
 The project needs the tools of the machine it is built on: Yosys with its
 slang front end, OpenROAD and OpenROAD-flow-scripts (`FLOW_HOME`), the ASAP7
-platform of that flow, Verilator, Icarus Verilog, KLayout, Python 3 with pytest,
-and the `signoff` command, which is the project's sign-off. Only a
+platform of that flow, Verilator, Icarus Verilog, KLayout, SymbiYosys with ABC
+and Z3, Python 3 with pytest, and the `signoff` command, which is the project's sign-off. Only a
 `SIGNOFF PASS` from `signoff run signoff/gce.toml` is a sign-off.
 
 ## Building and testing
@@ -92,6 +104,9 @@ the floorplan check. `.ci/run` installs what is missing and calls it.
 | `make ci-flow` | flow through global placement, early sign-off, floorplan check |
 | `make checks` | stage report, register fanout, SLVT share, clock report, floorplan check, four-state run, scan shift |
 | `make checks-bad` | each own check on its bad input, where it must fail |
-| `make eco` | timing repair on the routed database with incremental routing, written over `5_route.odb` |
-| `make views` | GDS, L-shaped LEF abstract, SS, TT and FF timing models, netlist, SPEF and SDC of the final database in `build/views` |
-| `make signoff` | flow to the GDS, every signoff check, then every own check and `checks-bad` |
+| `make check-hold-causes`, `check-clock-branches` | hold buffers by the endpoint they serve, clock insertion by branch (reports) |
+| `make proofs`, `proofs-bad` | the formal proof that mutant 97 changes no port, and its failing bad input |
+| `make eco` | timing repair on the routed database into `5_4_eco.odb`, with incremental routing of the touched nets; not part of `make signoff` |
+| `make views` | GDS, L-shaped LEF abstract, timing models of both modes at SS, TT and FF, netlist, SPEF, mode SDCs and manifest in `build/views` |
+| `make check-views` | the timing models' port arcs against the block's own timing at each corner |
+| `make signoff` | flow to the GDS, every signoff check, then every own check, the views, the proofs and `checks-bad` |
