@@ -23,9 +23,13 @@ The design is not signed off. The routed r6 was run through
 the verdict is SIGNOFF OPEN: two items fail and stand in `signoff/pending`
 with their figures. Hold in the shift mode misses by 77 ps at SS from each
 `scan_in` port to the first flop of its chain, and the 32 scan ports have no
-buffer. The RTL and the outline are frozen (see the specification's Size and
-Floorplan sections). The figures below come from the runs named beside them
-(runs/runs.rst).
+buffer. The flow now buffers the scan ports where it stitches the chains and
+repairs their hold with the functional paths (commit 42cc070). Run r8, built
+with these changes by `make signoff` from a clean clone, had not finished
+detailed routing when this was written (see runs/r8/record.rst), so neither
+item is yet shown met and the release is not made. The RTL and the outline are
+frozen (see the specification's Size and Floorplan sections). The figures below
+come from the runs named beside them (runs/runs.rst).
 
 ## Targets and measured results
 
