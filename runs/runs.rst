@@ -112,6 +112,16 @@ Utilization counts cells, taps and macros over the L-shaped core, as scripts/che
      - 10 after the 10th iteration, stopped with the session
      - not recorded
      - 58.52% after the tree
+   * - :doc:`r8 <r8/record>`
+     - 42cc070, clean clone, ``make signoff``
+     - 5_2 detailed routing, not converged when recorded
+     - -3.2 (flow, global routing)
+     - -13.9 (flow, global routing)
+     - +3.6 (flow, global routing), 1,540 + 230 hold buffers
+     - 0 (global routing)
+     - 55 after the 7th iteration
+     - 8,007
+     - 54.05% after global placement
 
 Overflow is the global placer's final density overflow, with its estimate of routing overflow (GPL-0041) in
 parentheses, or the global router's overflow from r6 routed on. The DRC count is the detailed placer's violation

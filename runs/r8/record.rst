@@ -198,8 +198,29 @@ y = 40 to 60 um, the table's window of r7, and 54 of the nets named in them are
 the table's sector nets. Removing the 2.7 um M5 pitch lowered the count at
 every iteration, but the table's window still sets the time to converge.
 
-The next fix is in placement: the table's sector registers, read muxes and the
-clock buffers of its 64 gated branches fill that window to 0.72 of its area
-after the tree (bins of 0.93 to 0.96), and the die averages 0.54. A density
-guide over the table, judged by the density map after the tree and the router's
-first iterations, is the change for the next run.
+The table's sector registers, read muxes and the clock buffers of its 64
+gated branches fill that window to 0.72 of its area after the tree (bins of
+0.93 to 0.96), and the die averages 0.54. After placement the same window is at
+0.55, so the tree's buffers and the hold buffers make most of the difference.
+
+A density guide was tried on r8's placement in a scratch folder, from
+3_2_place_iop.odb through the tree at eight threads. Global placement ran with
+``create_blockage -region {90 40 130 60} -max_density 45`` in a
+PRE_GLOBAL_PLACE_TCL hook, and the blockage was destroyed before resizing,
+because detailed placement otherwise flags the taps inside it (DPL-0004,
+DPL-0033). The global placer charged the blockage as 438 um2 of fixed area and
+emptied the window (0.24 after placement, 0.26 after the tree), but the table
+moved about 10 um south and packed as tightly there::
+
+   densest 6 um bins after the tree        r8           guide trial
+   x 108-114, y 48-54                      0.96         -
+   x 96-102,  y 30-36                      -            0.91
+   x 108-114, y 30-36                      -            0.89
+   hold buffers after the tree             1,540        1,588
+   setup WNS after repair, flow (ps)       +0.164       +0.067
+
+A fixed window moves the table rather than spreading it, so the guide was not
+adopted. The density comes from the table's own cells and its clock buffers
+wherever it lands, and the next change to try is to spread those cells
+(padding of the table's instances in global and detailed placement), judged
+by the same density map after the tree and by the router's first iterations.
