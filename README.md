@@ -42,14 +42,14 @@ come from the runs named beside them (runs/runs.rst).
 | Ring clock | 10 ns | met | r6, signoff |
 | Pixel latency | at most 30 cycles | 18 cycles, constant | testbench `test=workload` |
 | Throughput | 1 pixel a cycle, 1.1 Gpix/s | 1.0 pixel a cycle, 1.1 Gpix/s at 909 ps | testbench `test=workload` |
-| Internal stage arrival | at least 55% of the period | lowest 72.2% (656.6 ps) after the tree | r7, `make check-stage` |
-| Register loads in the pixel path and table | at most 24 | worst 18 | r7, `make check-fanout` |
-| SLVT share | at most 25% of cells | 4.8% | r7, `make check-slvt` |
-| Utilization over the L shape | 53% | 54.2% after placement (r7), 60.6% routed with taps (r6) | r7, r6, `check_floorplan.py` |
+| Internal stage arrival | at least 55% of the period | lowest 72.7% (660.6 ps) at global routing | r8, `make check-stage` |
+| Register loads in the pixel path and table | at most 24 | worst 18 | r8, `make check-fanout` |
+| SLVT share | at most 25% of cells | 4.8% | r8, `make check-slvt` |
+| Utilization over the L shape | 53% on the synthesized netlist | 54.05% after global placement (r8); 60.6% routed with taps (r6), for information | r8, r6, `check_floorplan.py` |
 | Outline | 1.6:1, NE notch W/3 x 2H/5 | 161.892 x 101.25 um, notch 53.946 x 40.5 um, 16,391.6 um2 | frozen, signoff goals |
 | Placed cells | about 48,000 | 49,593 | r6, signoff |
-| Power, workload at TT | | 48.7 mW, 36.2 mW of it in the macros | r6, signoff |
-| Static IR drop | at most 3% a rail | 1.97% VDD, 2.83% VSS | r6, signoff |
+| Power, workload at TT | | 48.7 mW (estimate), 36.2 mW of it in the macros at 9.05 mW each (6.05 mW Liberty plus the 3 mW that signoff adds) | r6, signoff |
+| Static IR drop | at most 3% a rail, 3 mW a macro | 1.97% VDD, 2.83% VSS (estimate, at 9.05 mW a macro, r6 feed points) | r6, signoff |
 | Routing layers | M1 to M7, supplies to M9 | met, no DRC violation | r6, signoff |
 | Testbench | every run passes | 9 of 9 runs, RTL and both netlists | signoff bench, gatesim |
 | Coverage | 90% of lines and branches | 100% and 100% | signoff coverage |
