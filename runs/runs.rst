@@ -119,7 +119,7 @@ Utilization counts cells, taps and macros over the L-shaped core, as scripts/che
      - -13.9 (flow, global routing)
      - +3.6 (flow, global routing), 1,540 + 230 hold buffers
      - 0 (global routing)
-     - 55 after the 7th iteration
+     - 55 after the 7th and the 8th iteration
      - 8,007
      - 54.05% after global placement
 

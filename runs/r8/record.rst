@@ -30,7 +30,7 @@ Detailed routing of r7
 ----------------------
 
 r7 stopped with 10 violations after ten iterations and four hours. Its report
-after the fifth iteration holds 184 violations, and every one lies in a window
+after the sixth iteration holds 184 violations, and every one lies in a window
 of x = 90 to 126 um and y = 42 to 56 um, just south of the notch. Most are
 spacing and short markers on M2 to M4 (40 on M2, 77 on M3, 39 on M4, 14 on M5,
 7 on V4), between the table's nets and the clock nets of its sector gates::
@@ -176,7 +176,7 @@ parasitics):
      - 0
    * - Detailed routing violations by iteration
      - 20,237, 4,197, 3,604, 863, 364, 184, 105, 38, 10, 10
-     - 18,112, 3,732, 3,198, 546, 144, 79, 55
+     - 18,112, 3,732, 3,198, 546, 144, 79, 55, 55
 
 The own checks on r8's global-routing database (``make check-floorplan``, and
 ``make check-stage check-fanout check-slvt`` with CHECK_DB set to
@@ -190,10 +190,13 @@ Detailed routing
 
 Detailed routing ran at 12 threads. The first six iterations took 26, 40, 36,
 35, 21 and 17 minutes, and the count fell faster than in r7 and below r6 from
-the fourth iteration on (r6: 463, 252, 126). From the sixth iteration on the
+the fifth iteration on (r6: 463, 252, 126, r8: 546, 144, 79). From the seventh iteration on the
 router works only in the tiles that still hold violations, and these lie in one
-window, so it ran on one or two threads and the sixth took 44 minutes for 79 to
-55. The report after the fifth iteration places all 79 in x = 90 to 130 um,
+window, so it ran on one or two threads. The seventh took 44 minutes for 79 to
+55, and the eighth 33 minutes for 55 to 55, where r6 went from 31 to 10, 8, 8
+and 0. The run was still in its ninth iteration when this was recorded.
+
+The report after the sixth iteration places all 79 in x = 90 to 130 um,
 y = 40 to 60 um, the table's window of r7, and 54 of the nets named in them are
 the table's sector nets. Removing the 2.7 um M5 pitch lowered the count at
 every iteration, but the table's window still sets the time to converge.
