@@ -907,8 +907,10 @@ Clock trees and scan
 ~~~~~~~~~~~~~~~~~~~~
 
 Both clocks enter at the south centre. The flow's tree builder builds each tree
-with its clock wires estimated on M5, LVT buffers, and its non-default rule
-(double spacing) on the root nets. The clk_pix tree drives about 100 clock
+with its clock wires estimated on M5, LVT buffers of x4, x8 and x12 drive,
+and its non-default rule (double spacing) on the root nets. Buffers of x24 are
+left out because the builder otherwise uses nothing else, even on the table's
+branches of 12 to 36 flops, where they crowd the table's wiring. The clk_pix tree drives about 100 clock
 gates and the ungated registers. The macros' clock pins are taken off the
 clock before the tree is built, because the builder would otherwise put them
 on the tree of the clock gates, well ahead of the registers. After the tree is

@@ -68,6 +68,9 @@ export PRE_CTS_TCL = $(GCE_ROOT)/flow/pre_cts.tcl
 export GCE_MACRO_CLOCK_BUFFER = BUFx12_ASAP7_75t_L
 export GCE_MACRO_LEAF_WINDOW = 10
 export GCE_MACRO_LEAF_TRIALS = 12
+# Left to itself the tree builder characterizes BUFx24 alone and builds every tree from it, also the 64 gated
+# branches of the table that hold 12 to 36 flops each.
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 10
 export POST_CTS_TCL = $(GCE_ROOT)/flow/post_cts.tcl

@@ -227,3 +227,57 @@ adopted. The density comes from the table's own cells and its clock buffers
 wherever it lands, and the next change to try is to spread those cells
 (padding of the table's instances in global and detailed placement), judged
 by the same density map after the tree and by the router's first iterations.
+
+Clock buffers
+-------------
+
+The tree builder's log of r8 shows that it characterized one buffer and built
+every tree from it::
+
+   [INFO CTS-0052] The following clock buffers will be used for CTS:
+                       BUFx24_ASAP7_75t_L
+   [INFO CTS-0097] Characterization used 1 buffer(s) types.
+
+The 64 gated branches of the table hold 12 to 36 flops each and still got 224
+BUFx24, which is part of the table's density. The clock-tree stage was run
+again on r8's placement in a scratch folder at eight threads with
+``CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L``
+and compared with r8's own stage. Clock power and buffer area come from a
+scratch openroad session on each 4_cts.odb (TT, the flow's default activity,
+clock wires on M5, placement parasitics), the arrivals from ``make
+check-clock-branches`` and the TT clock report (scripts/clock_report.tcl):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure after the tree
+     - r8 (BUFx24)
+     - x4, x8, x12
+   * - Clock buffers (count, area)
+     - 1,320, 452 um2
+     - 1,573, 268 um2
+   * - Clock network power, default activity, TT
+     - 13.2 mW
+     - 8.7 mW
+   * - Hold buffers
+     - 1,540
+     - 1,311
+   * - Setup repair, final WNS column of the flow's table
+     - 0.164
+     - 0.315
+   * - clk_pix registers at TT, min / median / max (ps)
+     - 215.6 / 246.6 / 299.1
+     - 206.5 / 231.7 / 281.7
+   * - Spread of clk_pix branch medians, check loader (ps)
+     - 66.4
+     - 54.0
+   * - Worst clock slew at a sink, TT (ps, limit 60)
+     - 35.2
+     - 40.4
+   * - Table window density, densest 6 um bin
+     - 0.72, 0.96
+     - 0.64, 0.81
+
+One macro's join came out 48.6 ps ahead of the median register (r8: 37.4 ps at
+worst). The buffer list is in flow/config.mk for the next run. It was judged
+after the tree only, and r8 itself was built without it.
