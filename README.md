@@ -25,9 +25,14 @@ with their figures. Hold in the shift mode misses by 77 ps at SS from each
 `scan_in` port to the first flop of its chain, and the 32 scan ports have no
 buffer. The flow now buffers the scan ports where it stitches the chains and
 repairs their hold with the functional paths (commit 42cc070). Run r8, built
-with these changes by `make signoff` from a clean clone, had not finished
-detailed routing when this was written (see runs/r8/record.rst), so neither
-item is yet shown met and the release is not made. The RTL and the outline are
+with these changes by `make signoff` from a clean clone, stalled in detailed
+routing at 55 violations in the parameter table's window and did not finish
+(runs/r8/record.rst), so neither item is yet shown met and the release is not
+made. The flow has since restricted the clock trees to BUFx4, x8 and x12, which
+on r8's placement lowered the table's densest bin from 0.96 to 0.81 and the
+clock power by a third, judged after the tree only. `signoff/pending` also
+lists, under an own key, that the sign-off analysis charges each macro its
+Liberty power plus 3 mW, where the specification sets 3 mW a macro. The RTL and the outline are
 frozen (see the specification's Size and Floorplan sections). The figures below
 come from the runs named beside them (runs/runs.rst).
 
