@@ -3,6 +3,23 @@
 # CHECK_SPEF are optional.
 
 set root [file normalize [file join [file dirname [info script]] ..]]
+
+# A check's report is written with its verdict as the last line, and the session exits with 1 unless the verdict is
+# PASS, or complete for a report without a bar. ::report, ::report_name and ::lines are the calling check's.
+proc write_report {verdict} {
+  lappend ::lines "$::report_name: $verdict"
+  file mkdir [file dirname $::report]
+  set out [open $::report w]
+  puts $out [join $::lines \n]
+  close $out
+  puts [join $::lines \n]
+  exit [expr {$verdict ni {PASS complete}}]
+}
+
+proc give_up {message} {
+  lappend ::lines "" $message ""
+  write_report FAIL
+}
 set platform $::env(FLOW_HOME)/platforms/asap7
 
 # liberty of the corner

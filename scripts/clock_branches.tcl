@@ -13,20 +13,7 @@ lappend lines "design: [expr {[info exists ::env(CHECK_DB)] && $::env(CHECK_DB) 
 lappend lines "constraints: $sdc, clocks [expr {$::clock_tree_built ? "propagated" : "ideal"}]"
 lappend lines "parasitics: $parasitics"
 
-proc write_report {verdict} {
-  lappend ::lines "clock branch report: $verdict"
-  file mkdir [file dirname $::report]
-  set out [open $::report w]
-  puts $out [join $::lines \n]
-  close $out
-  puts [join $::lines \n]
-  exit [expr {$verdict ne "complete"}]
-}
-
-proc give_up {message} {
-  lappend ::lines "" $message ""
-  write_report FAIL
-}
+set report_name "clock branch report"
 
 if {!$::clock_tree_built} {
   give_up "The design has no clock tree."

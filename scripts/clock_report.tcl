@@ -19,20 +19,7 @@ set lines {}
 lappend lines "clock report, $corner_name corner"
 lappend lines "design: $::env(CHECK_DB)"
 
-proc write_report {verdict} {
-  lappend ::lines "clock report: $verdict"
-  file mkdir [file dirname $::report]
-  set out [open $::report w]
-  puts $out [join $::lines \n]
-  close $out
-  puts [join $::lines \n]
-  exit [expr {$verdict ne "PASS"}]
-}
-
-proc give_up {message} {
-  lappend ::lines "" $message
-  write_report FAIL
-}
+set report_name "clock report"
 
 # libraries of the corner
 set library [get_name [get_property [lindex [get_lib_cells */BUFx2_ASAP7_75t_L] 0] library]]

@@ -14,20 +14,7 @@ set lines {}
 lappend lines "register fanout report, pixel path and parameter table"
 lappend lines "design: [expr {$netlist_only ? $::env(CHECK_NETLIST) : $::env(CHECK_DB)}]"
 
-proc write_report {verdict} {
-  lappend ::lines "fanout report: $verdict"
-  file mkdir [file dirname $::report]
-  set out [open $::report w]
-  puts $out [join $::lines \n]
-  close $out
-  puts [join $::lines \n]
-  exit [expr {$verdict ne "PASS"}]
-}
-
-proc give_up {message} {
-  lappend ::lines "" $message ""
-  write_report FAIL
-}
+set report_name "fanout report"
 
 # placement
 set block [ord::get_db_block]

@@ -12,20 +12,7 @@ lappend lines "design: [expr {[info exists ::env(CHECK_DB)] && $::env(CHECK_DB) 
 lappend lines "constraints: $sdc, clocks [expr {$::clock_tree_built ? "propagated" : "ideal"}]"
 lappend lines "parasitics: $parasitics"
 
-proc write_report {verdict} {
-  lappend ::lines "hold buffer report: $verdict"
-  file mkdir [file dirname $::report]
-  set out [open $::report w]
-  puts $out [join $::lines \n]
-  close $out
-  puts [join $::lines \n]
-  exit [expr {$verdict ne "complete"}]
-}
-
-proc give_up {message} {
-  lappend ::lines "" $message ""
-  write_report FAIL
-}
+set report_name "hold buffer report"
 
 # hold buffers, as repair_timing names them
 set block [ord::get_db_block]

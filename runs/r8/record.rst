@@ -185,6 +185,15 @@ placement (target 53% within 1.5 points), every pin on its side, every scan
 flop on a chain, lowest internal stage arrival 660.6 ps (72.7%, stage 14 to
 15), worst register fanout 18, SLVT 4.83% of 45,964 cells.
 
+.. image:: cts.png
+   :width: 500
+
+r8 after the tree (scripts/layout_picture.py on 4_cts.odb), with the pixel
+path in blue, the solver in purple, the histogram slices in orange and the
+clock cells in teal. The table's window lies south of the notch, where teal
+clock buffers gather. r8 has no routed database, so no final or congestion
+picture was drawn.
+
 Detailed routing
 ----------------
 

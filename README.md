@@ -38,6 +38,15 @@ come from the runs named beside them (runs/runs.rst).
 
 ## Targets and measured results
 
+The runs behind the figures and their commits: r6 is commit 5829e28, routed,
+finished with the final-stage hook of e5ae3e6 and signed off with every check;
+r8 is commit 42cc070, built by `make signoff` in a clean clone, with the own
+checks run on its global-routing database. The latency, throughput, testbench
+RTL runs, coverage and mutant figures come from
+`signoff run signoff/gce.toml --only lock,design,bench,coverage,mutants` in a
+clean clone at commit 451a340 (the RTL of 5829e28), and the gate-level runs
+from r6's sign-off.
+
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Pixel clock, setup at SS, extracted, 5% OCV | 909 ps, 27 ps uncertainty | +17.5 ps (TT +202.2, FF +275.4) | r6, signoff |
@@ -45,20 +54,20 @@ come from the runs named beside them (runs/runs.rst).
 | Hold, shift mode | met | -77.2 / -60.3 / -50.5 ps at SS / TT / FF, 16 scan inputs (miss) | r6, signoff |
 | Port register skew, clk_pix | at most 45.5 ps | 19.4 ps at SS | r6, signoff |
 | Ring clock | 10 ns | met | r6, signoff |
-| Pixel latency | at most 30 cycles | 18 cycles, constant | testbench `test=workload` |
-| Throughput | 1 pixel a cycle, 1.1 Gpix/s | 1.0 pixel a cycle, 1.1 Gpix/s at 909 ps | testbench `test=workload` |
+| Pixel latency | at most 30 cycles | 18 cycles, constant | 451a340, testbench `test=workload` |
+| Throughput | 1 pixel a cycle, 1.1 Gpix/s | 1.0 pixel a cycle, 1.1 Gpix/s at 909 ps | 451a340, testbench `test=workload` |
 | Internal stage arrival | at least 55% of the period | lowest 72.7% (660.6 ps) at global routing | r8, `make check-stage` |
 | Register loads in the pixel path and table | at most 24 | worst 18 | r8, `make check-fanout` |
 | SLVT share | at most 25% of cells | 4.8% | r8, `make check-slvt` |
 | Utilization over the L shape | 53% on the synthesized netlist | 54.05% after global placement (r8); 60.6% routed with taps (r6), for information | r8, r6, `check_floorplan.py` |
-| Outline | 1.6:1, NE notch W/3 x 2H/5 | 161.892 x 101.25 um, notch 53.946 x 40.5 um, 16,391.6 um2 | frozen, signoff goals |
+| Outline | 1.6:1, NE notch W/3 x 2H/5 | 161.892 x 101.25 um, notch 53.946 x 40.5 um, 16,391.6 um2 | r6, signoff goals and limits |
 | Placed cells | about 48,000 | 49,593 | r6, signoff |
 | Power, workload at TT | | 48.7 mW (estimate), 36.2 mW of it in the macros at 9.05 mW each (6.05 mW Liberty plus the 3 mW that signoff adds) | r6, signoff |
 | Static IR drop | at most 3% a rail, 3 mW a macro | 1.97% VDD, 2.83% VSS (estimate, at 9.05 mW a macro, r6 feed points) | r6, signoff |
 | Routing layers | M1 to M7, supplies to M9 | met, no DRC violation | r6, signoff |
-| Testbench | every run passes | 9 of 9 runs, RTL and both netlists | signoff bench, gatesim |
-| Coverage | 90% of lines and branches | 100% and 100% | signoff coverage |
-| Mutants | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | signoff mutants |
+| Testbench | every run passes | 9 of 9 runs on RTL (451a340) and on both netlists (r6) | signoff bench, gatesim |
+| Coverage | 90% of lines and branches | 100% and 100% | 451a340, signoff coverage |
+| Mutants | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | 451a340, signoff mutants |
 | Sign-off | SIGNOFF PASS | SIGNOFF OPEN (shift hold, scan port buffers) | r6, signoff |
 
 The own checks stand in for what signoff does not measure: `make checks`
