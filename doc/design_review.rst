@@ -1,13 +1,13 @@
 Design review
 =============
 
-The implementation plan was checked against the requirements before design
-work started, by working concrete cases through it, and only faults that could
-be shown with a failing case are listed. A second reading of the plan added
-DR-16 to DR-20. The later architecture changes (16 sectors, the 18-stage cut,
-the commit snapshot, the hold bit and the load-only command) were checked the
-same way, from the requirements and the documents alone, which added DR-21 to
-DR-32. Each finding
+The table holds the faults found in the design and its specification by
+working concrete cases through them against the requirements. Only faults that
+could be shown with a failing case are listed. DR-01 to DR-20 were found before
+design work started. DR-21 to DR-32 were found when the later architecture
+changes (16 sectors, the 18-stage cut, the commit snapshot, the hold bit and
+the load-only command) were checked the same way, from the requirements, the
+specification and the interface alone. Each finding
 below has the failing case, its severity, the change that was made, the
 testbench run, model test or flow run that covers it, and the state of that
 check. Bench runs are named by their plusargs (``test=ring``) and model tests
@@ -62,7 +62,7 @@ on the run named.
        one ring cycle apart, through a commit)
      - passes. A reset in every cycle of a transfer is not run, so that part is open.
    * - DR-05
-     - Stages 4 and 12 of the first stage plan needed about 1,050 ps against
+     - Stages 4 and 12 of the first stage cut needed about 1,050 ps against
        about 700 ps of logic budget.
      - high
      - Cuts placed by estimated delay, with a per-stage estimate in the
@@ -143,7 +143,11 @@ on the run named.
      - passes on r10. The arrangements for 20, 28 and 32 sectors are not run.
    * - DR-15
      - Macros at 3 mW each give about 5 W/mm2 over the macro row, and scaled
-       figures put the drop at 4 to 9% there.
+       figures put the drop at 4 to 9% there. Both are derived estimates. Six
+       macros of 3 mW (18 mW) over a row 33.6 um deep and 109 um long, west
+       of the notch of the outline of about 164 x 102 um estimated before
+       synthesis, give 4.9 W/mm2. The 4 to 9% was scaled from that power
+       density, and its scaling was not kept.
      - medium
      - Wider M8 and M9 straps with via arrays over the macro row, feed points
        there, drop analysed on the first placed floorplan.
@@ -328,16 +332,42 @@ on the run named.
        is solved as the model solves it)
      - passes
    * - DR-32
-     - The 18-stage cut met the 55% rule only in its pre-placement estimate:
-       stage 11 was estimated at 492 ps against 500 ps, and stages 13 and 15
-       had 5 to 10 ps left against a synthesis spread of about 90 ps.
+     - The 18-stage cut met the 55% rule only in its pre-placement estimate.
+       Stage 11 was estimated at 492 ps against 500 ps, and stages 13 and 15
+       had 5 to 10 ps left, against a synthesis spread of about 90 ps. These
+       are design estimates of commit 6af5185, not figures of a run.
      - high
      - The rule is judged on the placed design by the stage report, not on
-       the estimate. After the clock tree every internal stage arrives at
-       631.7 ps (69.5%) or more.
+       the estimate. After the clock tree of run r6 every internal stage
+       arrives at 631.7 ps (69.5%) or more.
      - ``make check-stage`` on runs r5, r6 and r10
      - passes on r5, r6, r7 and r10
 
-These were found to close with margin: both port budgets, the histogram
-increment loop, the macro paths, the pins per edge, the scan chain lengths and
-the latency limit.
+The review also worked through the port budgets, the histogram increment
+loop, the macro paths, the pins per edge, the scan chain lengths and the
+latency limit, and found that each closed with margin. Run r10 gives these
+figures for them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Run r10
+   * - pixel port budgets
+     - setup +74.4 ps at ``pix_in_*`` and +287.7 ps at ``pix_out_*`` at SS
+   * - ring port budgets
+     - setup +4,969.2 ps at ``ring_in_*`` and +5,339.3 ps at ``ring_out_*`` at
+       SS
+   * - histogram increment loop
+     - met with every other path, worst setup +16.2 ps at SS. No figure of the
+       loop alone was taken
+   * - macro paths (estimate)
+     - setup +393.2 ps into a macro and +590.5 ps out of one at SS, hold
+       +9.1 ps into a macro at FF
+   * - pins per edge
+     - 39 west, 39 east, 71 south, none north or on the notch
+   * - scan chain lengths
+     - 394 to 401 flops on ``clk_pix``, 330 on ``clk_ring``
+   * - pixel latency
+     - 18 cycles against at most 30

@@ -16,6 +16,14 @@ one item left (max slew at SS on one net, given under Open items), so the
 block is not signed off. Figures that rest on the typical-only model of the
 SRAM macro are marked as estimates.
 
+Release 1.0 has not been made. Run r10 was built by ``make signoff`` from a
+clean clone at commit a469ba4, and its views were written in the same clone at
+commit faa437b, whose changes since a469ba4 touch only documents,
+signoff/pending and runs/signoff.csv. No flow input changed, but the views'
+manifest names faa437b for that reason. ``signoff run --release`` on run r10
+at faa437b gives SIGNOFF FAIL, with 27 checks passed and electrical failed,
+because the release bars let no pending item stand.
+
 Outline
 -------
 
@@ -34,9 +42,9 @@ north edge at the notch    107.946   101.25
 north-west                 0         101.25
 =========================  ========  ========
 
-The block is placed with its origin on the SoC's site and row grid, since its
-width is a whole number of 0.054 um placement sites and its height a whole
-number of 0.27 um rows. Its rows start 1.08 um inside the die on each edge. No
+The block must be placed with its origin on the SoC's site and row grid,
+since its width is a whole number of 0.054 um placement sites and its height a
+whole number of 0.27 um rows. Its rows start 1.08 um inside the die on each edge. No
 cell, wire or strap of the block lies in the notch (run r10, routed), and the
 SoC can place its cells and route its wires there on all layers.
 
@@ -65,7 +73,9 @@ on the west and east edges and on M5 on the south edge. Each scan port has a
        ``pix_in_eol``
      - west
      - M4
-     - in this order from y = 56.748 um down to y = 3.996 um, 1.392 um apart
+     - in this order from y = 56.748 um down to y = 3.996 um, about
+       1.39 um apart (35 steps of 1.392 um and three of 1.344 um, since each
+       pin is set on the 0.048 um track grid)
    * - ``pix_out_rgb[0]`` to ``[35]``, ``pix_out_de``, ``pix_out_sof``,
        ``pix_out_eol``
      - east, below the notch
@@ -91,8 +101,10 @@ Supply
 The grid has followpins on M1 and M2, M5 and M6 straps at a 5.4 um pitch, M7
 straps at 10.8 um, and a mesh of 2.0 um M8 and M9 straps at a 7.2 um pitch for
 each rail (Pinhel-GCE specification, Power grid). The M8 and M9 straps are the
-VDD and VSS pins of the abstract. The M9 straps run north to south, and the SoC
-connects its grid to them from above.
+VDD and VSS pins of the abstract. The M9 straps run north to south. M9 is the
+top routing metal of the block, and above it the kit's technology LEF has only
+the V9 cut layer and the Pad layer, so the SoC connects its grid to the M9
+straps through V9, from its own Pad-layer wiring or bumps.
 
 ===========  ======  ======================  ===================
 Rail         Straps  x of the centres (um)   y extent (um)
@@ -133,9 +145,10 @@ The points lie at y = 27.995, 33.328 and 38.661 um in the lower row and at
 77.995, 83.328 and 88.661 um in the upper row, 42 on VDD and 36 on VSS. The
 upper bumps at x = 112.5 um and 137.5 um fall in the notch and are left out.
 The SoC must connect VDD and VSS to the straps at least at these points. The
-block's limit of 3% of each rail counts from the feed points down. The drop in
-the SoC's grid and bumps above them adds to the block's and must come out of
-the SoC's share.
+limit of 3% of each rail is shared between the block and the SoC, because
+their drops add. The block's drop counts from the feed points down, and the
+drop in the SoC's grid and bumps above them must stay within the share that
+the block leaves (see Power and drop).
 
 Clocks
 ------
@@ -149,28 +162,35 @@ Clock         Period                 Relation                      Uncertainty
                                                                    8 ps hold
 ============  =====================  ============================  ==============
 
-Both clocks run at 10 ns in the shift mode, and both must run while either
-reset is asserted. The SoC needs no phase
-relation between them, because every crossing is synchronized or qualified
+Both clocks must run at all times, including during reset (Pinhel-GCE
+interface, Ports), and both run at 10 ns in the shift mode. The SoC needs no
+phase relation between them, because every crossing is synchronized or qualified
 inside the block (Pinhel-GCE specification, Resets and crossings). The commit
 relies on four ``clk_pix`` periods being shorter than one ``clk_ring`` period,
 so ``clk_pix`` must stay above 400 MHz while ``clk_ring`` runs at 100 MHz.
 
-The port budgets count from the mean clock arrival at the block's port
-registers (151 ``clk_pix`` and 252 ``clk_ring`` registers in run r10). The SoC
-balances the registers that talk to the block against that arrival, so it
-treats each clock pin of the block as a sink with the insertion delay below.
+The port budgets count from the mean clock arrival over all registers of each
+clock (5,997 ``clk_pix`` and 330 ``clk_ring`` registers in run r10). Each
+register enters the mean midway between its early and its late arrival, which
+carry the constraints' 5% derates, so the derates cancel to first order and the
+mean lies close to the arrival without derate. The skew is the largest distance
+of a port register from that mean. The port registers are 151 on ``clk_pix``
+and 252 on ``clk_ring`` in the functional mode of run r10, and 179 on
+``clk_pix`` in its shift mode, whose 10 ns period gives a limit of 500 ps. The
+SoC balances the registers that talk to the block against the mean arrival, so
+it treats each clock pin of the block as a sink with the insertion delay below.
 The arcs of the timing models count from the block's clock pins and contain
 the trees' insertion delay.
 
-.. table:: Mean clock arrival at the port registers and skew, run r10 (ps)
+.. table:: Mean clock arrival and port register skew, run r10 (ps)
 
-   ============  =====  =====  =====  ==================  ==============
-   Clock         SS     TT     FF     Skew at SS, TT, FF  Limit of skew
-   ============  =====  =====  =====  ==================  ==============
-   ``clk_pix``   273.5  199.6  157.4  15.2, 15.8, 16.0    45.5
-   ``clk_ring``  157.1  115.1  91.1   16.5, 11.4, 8.9     500
-   ============  =====  =====  =====  ==================  ==============
+   ===========================  =====  =====  =====  ==================  ==============
+   Clock                        SS     TT     FF     Skew at SS, TT, FF  Limit of skew
+   ===========================  =====  =====  =====  ==================  ==============
+   ``clk_pix``, functional      273.5  199.6  157.4  15.2, 15.8, 16.0    45.5
+   ``clk_pix``, shift           273.5  199.6  157.4  29.1, 20.4, 16.0    500
+   ``clk_ring``, both modes     157.1  115.1  91.1   16.5, 11.4, 8.9     500
+   ===========================  =====  =====  =====  ==================  ==============
 
 The trees below were measured by the project's clock report (``make
 check-clocks``) on the routed run r10 with extracted parasitics, as late
@@ -197,7 +217,12 @@ pin load. ``make check-clock-branches`` gives the insertion delay of each
    ==========================================  ======  =====  ======  =====  =====
 
 The worst clock slew at a sink is 43.9 ps at TT (run r10, sign-off, limit
-60 ps).
+60 ps). At SS the project's clock report gives a worst sink slew of 55.1 ps on
+``clk_pix`` in run r10 (``hist.in_chroma[5]``). On ``clk_ring`` its worst sink
+slew at SS is 29.9 ps in run r10. The worst pin of the ``clk_pix`` tree at SS,
+the input of a leaf buffer, sees 73.5 ps in run r10. Sign-off holds the sinks
+to 60 ps at TT only, and the clock report holds every pin of both trees to the
+timer's slew limit at each corner.
 
 Resets
 ------
@@ -206,6 +231,21 @@ Resets
 Each enters a two-flop synchronizer of its clock, and they may be asserted and
 released at any time, alone or together, as long as each stays low for at
 least its minimum length (Pinhel-GCE interface, Resets).
+
+At power-up both clocks must already run, because they run at all times,
+including during reset. Both resets are held low for at least their minimum
+lengths, counted in edges of the running clocks, and can then be released in
+any order. The first pixel is taken when it is sampled at the 7th ``clk_pix``
+edge after ``rst_pix_n`` rises, and the first ring header when it is sampled at
+the 7th ``clk_ring`` edge after ``rst_ring_n`` rises. ``COMMIT`` and
+``ACCESS_GO`` are refused while ``reset_hold`` is set. It clears no later than
+9 ``clk_ring`` cycles after ``rst_pix_n`` rises, and after a ring reset by the
+time the ring logic leaves reset. The pixel reset starts a clear of every histogram bin,
+which ends by the 134th ``clk_pix`` edge after ``rst_pix_n`` rises. A
+histogram access may be started once ``reset_hold`` reads clear, and it waits
+until the clear has ended. Table reads are served during the clear, and the
+table is written once ``solver_busy`` reads clear (Pinhel-GCE interface,
+Indirect access and Requests that meet).
 
 .. list-table:: Reset timing
    :header-rows: 1
@@ -219,6 +259,9 @@ least its minimum length (Pinhel-GCE interface, Resets).
    * - logic held in reset from, at the latest
      - the 7th ``clk_pix`` edge after the fall
      - the 7th ``clk_ring`` edge after the fall
+   * - logic out of reset from, at the latest
+     - the 7th ``clk_pix`` edge after the rise
+     - the 7th ``clk_ring`` edge after the rise
    * - first transfer accepted
      - a pixel sampled at the 7th ``clk_pix`` edge after the rise
      - a header sampled at the 7th ``clk_ring`` edge after the rise
@@ -226,18 +269,25 @@ least its minimum length (Pinhel-GCE interface, Resets).
 A pixel reset alone clears the pixel pipeline, holds ``pix_out_de``,
 ``pix_out_sof`` and ``pix_out_eol`` low and ``pix_out_rgb`` at 0, loads the
 identity table and starts a clear of the histogram, which ends by the 134th
-``clk_pix`` edge after the rise. The ring keeps forwarding. A ring reset alone
-holds ``ring_out_valid`` low and discards the flits that arrive, and the
-engines downstream on the ring see no traffic until it ends. The pixel path
-keeps running with its active configuration. A commit or indirect access that
-a reset meets is dropped or refused with a status bit (Pinhel-GCE interface,
-Handshakes across a reset).
+``clk_pix`` edge after the rise. It also returns every active configuration
+copy to the reset values of the register table. The staging registers keep
+what software wrote, so software commits again to bring its configuration
+back. The ring keeps forwarding.
+
+A ring reset alone holds ``ring_out_valid`` low and ``ring_out_data`` at 0 and
+discards the flits that arrive, and the engines downstream on the ring see no
+traffic until it ends. It returns the ring node and every register, the
+staging registers included, to its reset value. The pixel path keeps running
+with its active configuration, which the staging registers then no longer
+match, so software writes them again before its next commit. A commit or
+indirect access that a reset meets is dropped or refused with a status bit
+(Pinhel-GCE interface, Handshakes across a reset).
 
 Ports and timing budgets
 ------------------------
 
-The constraints give each port its external delay against the mean arrival at
-the port registers. The block was closed with a ``BUFx2_ASAP7_75t_L`` driving
+The constraints give each port its external delay against the mean clock
+arrival of its clock (see Clocks). The block was closed with a ``BUFx2_ASAP7_75t_L`` driving
 each data input, a ``BUFx4_ASAP7_75t_L`` driving each clock and 3 fF on each
 output. The slacks are sign-off's on run r10, with extracted parasitics and 5%
 derates.
@@ -316,8 +366,12 @@ sign-off of run r10.
 
 The solver updates the table for the next frame only if the vertical blank,
 counted from the last counted EOL to the next SOF, is at least 1,850
-``clk_pix`` cycles (1.68 us). A shorter blank leaves the frame uncounted and
-the table as it was (Pinhel-GCE specification, Solver sequence).
+``clk_pix`` cycles (1.68 us). The solved table is then swapped in at the SOF
+of the next frame, when its SOF pixel passes stage 8 of the pipeline, and the
+whole frame uses it. After a shorter blank the solver is still busy at that
+SOF, so the next frame is neither counted nor swapped and runs on the old
+table. The solved table is then swapped in at the SOF that follows
+(Pinhel-GCE specification, Solver sequence and Frames).
 
 Scan
 ----
@@ -355,14 +409,18 @@ functional paths, which the functional mode times.
 The flow repairs the hold of the ``scan_in`` paths together with the
 functional paths. After the clock tree of run r10 it had put 42 hold buffers on
 the paths from 14 ``scan_in`` ports (``make check-hold-causes``, which sorts
-the flow's hold buffers by the paths they serve).
+the flow's hold buffers by the paths they serve). That figure and the
+``scan_en`` arrivals below came from sessions on the final database of run r10
+outside ``make signoff``. ``make signoff`` produces both, through its targets
+``check-hold-causes`` and ``report-scan-enable``, in every run whose checkout
+holds those targets. The checkouts of runs r10 and r11 predate them.
 
 ``scan_en`` is held by case analysis in both modes (0 in the functional mode
 and 1 in the shift mode), so no sign-off check times its changes. It is buffered
-at its pin and reaches the SE pins of the 6,327 scan flops and 121 clock gates
-through a tree of buffers. A timing session on run r10 with the shift
-constraints, in which ``scan_en`` was timed from its port instead of held,
-gives these arrivals after a change at the pin:
+at its pin, and in run r10 it reaches the SE pins of the 6,327 scan flops and
+121 clock gates through a tree of buffers. A timing session on run r10 with the
+shift constraints, in which ``scan_en`` was timed from its port instead of
+held, gives these arrivals after a change at the pin:
 
 .. table:: Arrival of ``scan_en`` at the SE pins, run r10 (ps)
 
@@ -385,12 +443,20 @@ The histogram is held in four ``fakeregfile_128x64`` macros of the kit, each
 and separate read and write clocks, both on ``clk_pix``. Each is 8.36 x 33.6 um
 with all signal pins on one edge on M4. They stand against the north edge
 west of the notch in two facing pairs (MY at x = 2.16 and 44.982 um, R0 at
-x = 34.452 and 77.328 um, all at y = 66.528 um in run r10).
+x = 34.452 and 77.328 um, all at y = 66.528 um in run r10). The floorplan
+script places ``hist.slice[0].bank.ram.macro`` and
+``hist.slice[2].bank.ram.macro`` in MY on the west of each pair, with their
+pins facing east, and ``hist.slice[1].bank.ram.macro`` and
+``hist.slice[3].bank.ram.macro`` in R0 on the east, with their pins facing
+west.
 
 The kit gives this macro a LEF, a Liberty at the typical corner only and no
 layout. The block's GDS therefore holds an empty cell for each macro, and the
-constraints give the macro's delays twice the derate (10%). The following
-rest on the typical-only model and are estimates:
+constraints give the macro's delays twice the derate (10%). The SoC's DRC and
+LVS must take the four cells as black boxes from their LEF, as the block's
+sign-off did, because there is no layout to put in their place. A production
+macro needs a new run (see below). The following rest on the typical-only
+model and are estimates:
 
 * timing at the macro pins at all corners. In run r10 the worst setup slack is
   +393.2 ps into a macro and +590.5 ps out of one at SS, and the worst hold
@@ -398,6 +464,8 @@ rest on the typical-only model and are estimates:
 * the clock arrival at the macro pins,
 * the macros' power, 6.05 mW each in run r10, almost all of it the energy that
   the Liberty charges on each edge of ``rclk`` and ``wclk``,
+* the 9.05 mW that sign-off's IR analysis charged each macro in run r10
+  (estimate),
 * the total power and the static drop, which include the macros' power.
 
 A production macro that replaces the fake one must have these properties,
@@ -407,8 +475,8 @@ which the histogram update and the solver rely on:
   value in every bit, masked or not,
 * a write mask at least as fine as each 32-bit half of the word,
 * a read and a write in each cycle at 909 ps, with the read data valid at
-  the block's read data registers within the cycle (the fake macro's Liberty
-  gives 218 ps from the clock).
+  the block's read data registers within the cycle (the fake macro's Liberty,
+  at the typical corner only, gives 218 ps from the clock, an estimate).
 
 The flow's settings, the macro grid and the constraints name the fake macro,
 and the macro arrangement, the hold-buffer strips beside the pins and the clock
@@ -423,9 +491,11 @@ Power and drop
 
 The power was computed by sign-off on the final netlist of run r10 with its
 extracted parasitics at TT (0.7 V), with all pins annotated from the
-testbench's sustained workload at 909 ps. That workload keeps DE high for
-9,216 of its 22,729 ``clk_pix`` cycles (40.5%), and the solver runs in each
-vertical blank.
+testbench's sustained workload. In run r10 the workload ran ``clk_pix`` at
+910 ps against the constraints' 909 ps (sign-off's power check), because the
+testbench's time precision of 1 ps rounds each half period of 454.5 ps to
+455 ps. That workload keeps DE high for 9,216 of its 22,729 ``clk_pix``
+cycles (40.5%), and the solver runs in each vertical blank.
 
 .. table:: Power of run r10, workload at TT (mW)
 
@@ -441,12 +511,15 @@ vertical blank.
    of the total, leakage                                        0.60
    ===========================================================  =====
 
-Sign-off adds the specification's 3 mW a macro to each macro's Liberty
-power, and each macro counts 9.05 mW in the static drop as well. The drop of run
-r10 was computed on the grid and at the feed points given above (42 on VDD and
-36 on VSS).
+Sign-off adds the 3 mW of its configuration (``[power] macro_mw``) to each
+macro's Liberty power, in the power above and in the static drop. Each macro
+therefore counts 9.05 mW in the drop of run r10 (estimate). The specification
+sets 3 mW a macro for the analysis, so the drop is computed with about three
+times that power in the macros and errs on the safe side. The drop of run r10
+was computed on the grid and at the feed points given above (42 on VDD and 36
+on VSS), at TT (0.7 V).
 
-.. table:: Static drop of run r10 (estimate)
+.. table:: Static drop of run r10 at TT, 0.7 V (estimate)
 
    ====  ===============  ============================================  =====
    Rail  Worst drop       Where                                         Limit
@@ -455,6 +528,18 @@ r10 was computed on the grid and at the feed points given above (42 on VDD and
                           (32.83, 98.55) um
    VSS   12.0 mV (1.71%)  macro ``hist.slice[0]`` at (6.34, 83.09) um   3%
    ====  ===============  ============================================  =====
+
+The block's worst drop is its used share of the 3% limit, and the rest is
+left for the SoC's grid and bumps above the feed points.
+
+.. table:: Share of the 3% drop limit, run r10 at TT (estimate)
+
+   ====  =================  ================
+   Rail  Used by the block  Left for the SoC
+   ====  =================  ================
+   VDD   1.09%              1.91%
+   VSS   1.71%              1.29%
+   ====  =================  ================
 
 Hand-off views
 --------------
@@ -486,8 +571,11 @@ sign-off run.
      - run folder, commit of the checkout, and the size, source and sha256 of
        each view, with the names of the empty macro instances
 
-The SoC replaces the empty macro cells with the macro's layout before its
-DRC and LVS. The abstract's notch carries no obstruction and no pin, but its
+The kit has no layout for ``fakeregfile_128x64``, so the SoC's DRC and LVS
+take the four empty cells as black boxes from their LEF, as the block's
+sign-off did (see SRAM macros). The kit's extraction rules hold one model, so
+one SPEF is delivered for SS, TT and FF, and the parasitics do not change with
+the corner. The abstract's notch carries no obstruction and no pin, but its
 SIZE is the bounding box, because the kit's technology LEF has no overlap layer
 to state the L shape. ``make views`` reads the abstract back and fails unless
 its pins, straps and obstructions match the database.
@@ -495,7 +583,14 @@ its pins, straps and obstructions match the database.
 The constraints leave out ``set_driving_cell`` because the SoC drives the ports
 itself and the model writer would otherwise count the clock port's driver into
 every arc. The timer writes them with the reference register of each port
-budget named, and they need none of the project's Tcl procedures. Each timing
+budget named, and they need none of the project's Tcl procedures. In the SDC
+files of run r10 every ``clk_pix`` port delay names
+``pixel_path.u_matrix.product_sum_s2[0][18]$_DFF_P_/CLK`` as its
+``-reference_pin``. Every ``clk_ring`` port delay in them names
+``regs.control[2]$_SDFF_PP0_/CLK``. Each is the register of its clock nearest
+the mean arrival at SS, TT and FF together. The SDC files therefore serve a
+flat analysis of ``gce.v`` with ``gce.spef``, where these pins exist, while
+the Liberty models carry the port timing as tables of their own. Each timing
 model is written in a separate timer session at one corner. The timer sets the
 constraints' derates aside while it writes a model, so the SoC must apply its
 own on-chip variation to the model arcs, the setup and hold checks included.
@@ -511,20 +606,44 @@ mode. A flat analysis of ``gce.v`` in the shift mode needs the same change.
 ``make check-views`` times the block again without derates in each mode at each
 corner and holds the model's setup, hold and clock-to-output arcs of the pixel,
 ring and scan ports to it, within 0.05 ps for a check and 0.5 ps plus 1% for an
-output. It passed on the views of run r10 in both modes at all three corners.
+output. It compares one port of each kind, with both edges:
+
+.. list-table:: Ports compared by ``make check-views``
+   :header-rows: 1
+   :widths: 12 48 40
+
+   * - Mode
+     - Setup and hold
+     - Clock to output
+   * - functional
+     - ``pix_in_rgb[0]`` and ``pix_in_de`` on ``clk_pix``,
+       ``ring_in_data[0]`` on ``clk_ring``
+     - ``pix_out_rgb[35]`` on ``clk_pix``, ``ring_out_data[0]`` on
+       ``clk_ring``
+   * - shift
+     - ``scan_in[0]`` and ``pix_in_rgb[0]`` on ``clk_pix``,
+       ``scan_in[15]`` on ``clk_ring``
+     - ``scan_out[0]`` and ``pix_out_rgb[35]`` on ``clk_pix``,
+       ``scan_out[15]`` on ``clk_ring``
+
+It passed for these ports on the views of run r10 in both modes at all three
+corners. The other ports of each group are not compared.
 
 Reports
 -------
 
 Two of the project's own reports on the routed run r10 are kept in the
-repository as excerpts. runs/r10/stage_report.txt gives the worst arrival of
-every internal register-to-register stage of the pixel path at SS with
-extracted parasitics; the lowest is 663.7 ps (73.0% of the period, stage 14 to
-15), against at least 55%. runs/r10/fanout_report.txt gives the register
-outputs of the pixel path and the parameter table with the most loads, the
-span of their loads and their worst setup slack; the most is 18 loads, against
-at most 24. runs/r10/worst_paths.txt holds sign-off's worst setup path and its
-max-slew report at SS.
+repository. runs/r10/stage_report.txt is the whole stage report, copied
+unchanged. It gives the worst arrival of every internal register-to-register
+stage of the pixel path at SS with extracted parasitics. The lowest is
+663.7 ps in run r10 (73.0% of the period, stage 14 to 15), against at least
+55%. runs/r10/fanout_report.txt holds the first 40 lines of the fanout report,
+and from the next run on the fanout report is committed whole. It gives the
+register outputs of the pixel path and the parameter table with the most
+loads, the span of their loads and their worst setup slack. The most is 18
+loads in run r10, against at most 24. runs/r10/worst_paths.txt is an excerpt
+of sign-off's reports, with the worst setup path and the max-slew report at
+SS.
 
 Open items
 ----------
@@ -532,8 +651,16 @@ Open items
 * In run r10 the slew at SS exceeds the limit of 320 ps at 10 pins of one
   net, by up to 30.3 ps, in both modes (sign-off). The net is the output of the
   sector-select copy ``pixel_path.u_hue.g_select[1].select_copy[6]``, an SDFH
-  flop whose 9 loads lie across the table. The flow repairs slew on estimated
-  parasitics with no margin, and the routed net comes out slower.
+  flop whose 9 loads lie across the table. The flow of run r10 repaired slew
+  on estimated parasitics with no margin, and the routed net came out slower.
+  The flow now repairs slew 20% under the limit (``SLEW_MARGIN`` in the flow
+  settings), and no run with that margin has been routed yet.
+* Sign-off's IR analysis charges each macro its Liberty power plus 3 mW, which
+  came to 9.05 mW a macro in run r10 (estimate), where the specification sets
+  3 mW a macro. It stands in signoff/pending as ``macro_power``. The higher
+  figure errs on the safe side, since it can only raise the drop.
+* One SPEF is delivered for SS, TT and FF, because the kit's extraction rules
+  hold one model. A corner-specific extraction is not available.
 * A placer that treats the block as a rectangle of the abstract's SIZE will
   block the notch. The SoC's cells there need a placer that reads the
   obstructions.
@@ -546,7 +673,8 @@ Open items
   the flow and of sign-off.
 * Power at the full pixel rate has not been measured. The workload keeps DE
   high for 40.5% of the cycles, whereas a 4K120 stream keeps it high for about
-  90%.
+  90%. Its 3840 x 2160 active pixels at 120 Hz are 995.3 Mpix/s, which is 90.5%
+  of the 1.1 GHz pixel clock.
 * No sign-off check times ``scan_en``, and its window above comes from one
   timing session. No scan description other than the netlist is handed off,
   and the block has no memory test logic.

@@ -19,13 +19,17 @@ Size
 ----
 
 The block is parameterized by ``SECTORS``, the number of hue sectors, which the
-architecture allows from 16 to 32. This implementation has ``SECTORS = 16``, so
+requirements allow from 16 to 32. This implementation has ``SECTORS = 16``, so
 the histogram holds 16 x 64 bins in four SRAM macros. Throughput does not
 depend on ``SECTORS``.
 
-The value was chosen by cell count. At RTL commit 17a65e7, with the flow of that
-commit, 16 sectors gave the placed cell count nearest the planned 48,000 cells,
-whereas the planned 24 sectors gave 54,435 placed cells.
+The value was chosen by cell count, against the requirement of about 48,000
+placed cells. At RTL commit 17a65e7, with the flow of that commit, 16 sectors
+gave the placed cell count nearest that figure, whereas 24 sectors gave 54,435
+placed cells. The counts below come from the flow's synthesis and global
+placement of that RTL at each value of ``SECTORS``. Apart from the synthesis
+at 24 sectors, which is that of runs r1 to r3, they were taken in trials that
+have no run record.
 
 =======  ======================  ============================
 SECTORS  Cells after synthesis   Cells after global placement
@@ -625,9 +629,10 @@ Stage budget
 At the slow corner the period of 909 ps, less 27 ps of uncertainty, about 45 ps
 of OCV, about 20 ps of skew and the setup of an LVT scan flop, leaves a worst
 arrival of about 800 ps at the capturing register after placement. The estimate
-below has been pessimistic against global placement: the 15-stage cut, estimated
-at up to 911 ps, ended global placement with a worst slack of -75 ps before any
-timing repair. A stage is therefore cut for an estimate of 560 to 720 ps, which
+below has been pessimistic against global placement. The 15-stage cut of
+commit 17a65e7 was estimated during design at up to 911 ps, and it ended
+global placement in run r1 with a worst slack of -74.7 ps before any timing
+repair. A stage is therefore cut for an estimate of 560 to 720 ps, which
 leaves margin for wires and repair. Every internal stage, the
 output register stage included, must also reach a worst arrival of at least
 500 ps (55% of the period), so that no stage is idle. Flops are LVT, and the
@@ -672,11 +677,13 @@ synthesis settings (Yosys with the slang front end, no ABC in the coarse steps,
 no adder map, the Kogge-Stone carry lookahead, then ABC with the speed script,
 LVT flops and LVT and SLVT logic). It is read by OpenSTA with ideal clocks,
 before placement, wires and sizing, and it is replaced by the placed figure of
-the stage report. The figures below were taken at 16 sectors. The 19-stage
-cut that this one replaced arrived at 344 to 813 ps in the same estimate at
-24 sectors. The figures move by up to 90 ps between syntheses of equivalent
-RTL, because ABC recovers area on any path that its own delay model places
-inside the period.
+the stage report. The figures below are estimates made during design, at 16
+sectors at commit 50940c6 for every stage but 1, 3 and 12, whose figures were
+last taken at 24 sectors at commits aa10f27 and 6af5185. No recorded run made
+them. The 19-stage cut of commit aa10f27 that this one replaced arrived at 344
+to 813 ps in the same estimate at 24 sectors. The figures moved by up to 90 ps between
+syntheses of equivalent RTL during design (commit 6af5185), because ABC
+recovers area on any path that its own delay model places inside the period.
 
 =====  ==========================================================  ==========================================  ========
 Stage  Logic ending at the stage's registers                       Registers (bits)                            Estimate
@@ -746,10 +753,11 @@ and reciprocal stages 5 to 7 and the arctangent table of stage 8. Stages 11, 13,
 
 Stage 5 reads the reciprocal table for both mantissas, and swap selects the
 read of mx, so the compare runs beside the reads rather than ahead of them
-(593 ps in this estimate). The ratio product of stage 7 keeps the carry out of
-its low 10 bits only, because a carry out of all 19 bits below the rounding
-point would follow the whole tree (538 ps). Stage 8 adds the upper bits of the
-two vectors with that carry ahead of its table read. The worst arrivals of
+(593 ps in this estimate at commit 50940c6). The ratio product of stage 7
+keeps the carry out of its low 10 bits only, because a carry out of all 19
+bits below the rounding point would follow the whole tree (538 ps in the same
+estimate). Stage 8 adds the upper bits of the two vectors with that carry
+ahead of its table read. The worst arrivals of
 stages 5 and 7 are the chroma sum and the reciprocal of c.
 
 Values that a later stage needs travel in plain pipeline registers: x from
@@ -910,15 +918,17 @@ Both clocks enter at the south centre. The flow's tree builder builds each tree
 with its clock wires estimated on M5 and LVT buffers of x4, x8 and x12 drive.
 Buffers of x24 are left out because the builder otherwise uses nothing else,
 even on the table's branches of 12 to 36 flops, where they crowd the table's
-wiring. The trunks of clk_pix and clk_ring and their delay nets are routed
-with double spacing. The small trees below the clock gates are routed at the
-default rule, because the table's 64 gated trees each span the table, whose
-registers are placed by bit beside the read multiplexers, and at double
-spacing they left the detailed router unable to finish the table's window. The clk_pix tree drives about 100 clock
-gates and the ungated registers. The macros' clock pins are taken off the
-clock before the tree is built, because the builder would otherwise put them
-on the tree of the clock gates, well ahead of the registers. After the tree is
-built each macro is joined through a BUFx12 to the register-tree net that
+wiring (run r8 put 224 of them there). The trunks of clk_pix and clk_ring and
+their delay nets are routed with double spacing. The small trees below the
+clock gates are routed at the default rule, because the table's 64 gated trees
+each span the table, whose registers are placed by bit beside the read
+multiplexers. At double spacing they left the detailed router unable to finish
+the table's window in runs r7 to r9, and run r10 finished it at the default
+rule. The clk_pix tree drives about 100 clock gates and the ungated
+registers. The macros' clock pins are taken off the clock before the tree is
+built, because the builder would otherwise put them on the tree of the clock
+gates, well ahead of the registers. After the tree is built each macro is
+joined through a BUFx12 to the register-tree net that
 brings its arrival nearest to the median register arrival. The constraints
 are then read again, so that the port budgets count from the built tree, and
 setup and hold are repaired.
@@ -945,8 +955,10 @@ the densest logic did not route clean (run r7). M7 straps at
 10.8 um lift the current to a mesh of 2.0 um M8 and M9 straps at a 7.2 um pitch,
 which covers more than half of M9, with the block's supply pins on M9. Each
 macro has its own M5 to M7 straps at 1.08 to 2.7 um with vias up to M8, since
-the macro row draws about 5 W/mm2 from its 3 mW a macro. Signals route on M1
-to M7.
+the macro row draws about 4.3 W/mm2 from its 3 mW a macro (estimate, 12 mW
+over the 83.5 x 33.6 um that the four macros and their channels take).
+Signals route on M2 to M7 (``MIN_ROUTING_LAYER`` and ``MAX_ROUTING_LAYER`` of
+the flow settings), and M1 is used inside the cells.
 
 The static drop must stay at or under 3% of each rail. The block has no bumps
 of its own, and the current enters its M9 straps wherever the SoC's grid above

@@ -94,7 +94,7 @@ Utilization counts cells, taps and macros over the L-shaped core, as scripts/che
      - 60.21% on 161.89 x 101.25 um
    * - :doc:`r6 routed <r6/record>`
      - 5829e28, final stage with e5ae3e6
-     - 6 final, signed off
+     - 6 final, SIGNOFF OPEN
      - +17.5 (SS, extracted)
      - 0
      - +2.8 func FF, -77.2 shift SS (16 scan inputs)
@@ -134,7 +134,7 @@ Utilization counts cells, taps and macros over the L-shaped core, as scripts/che
      - 54.05% after global placement
    * - :doc:`r10 <r10/record>`
      - a469ba4, clean clone, ``make signoff``
-     - 6 final, signed off OPEN (max slew on one net)
+     - 6 final, SIGNOFF OPEN (max slew on one net)
      - +16.2 (SS, extracted)
      - 0
      - +5.3 func and shift FF, 1,311 + 101 hold buffers

@@ -1,8 +1,9 @@
 r1: first placement on the 178.20 x 111.51 um outline
 ======================================================
 
-The first run took the netlist of commit 17a65e7 through global placement (3_3) on the outline sized from the
-plan's estimate. Synthesis gave 50,080 cells, and the scan swap and stitch put all 6,884 flops on 16 chains.
+The first run took the netlist of commit 17a65e7 through global placement (3_3) on an outline of 178.20 x 111.51 um,
+sized for 53% from an area estimate. Synthesis gave 50,080 cells, and the scan swap and stitch put all 6,884 flops
+on 16 chains.
 
 .. image:: placement.png
 

@@ -145,8 +145,9 @@ load would take about 60 ps::
   102.7  97.2   97.2 ^ pixel_path.coefficient[59]$_SDFF_PP0_/QN (SDFHx1_ASAP7_75t_L)
    31.4  40.0  137.2 ^ place16425/Y (BUFx6f_ASAP7_75t_L)
 
-Guiding the coefficient copies to the matrix, as the plan places them, is the next placement change. Hold at the
-fast corner is -12.2 ps on 103 endpoints before any tree or repair, for information.
+Guiding the coefficient copies to the matrix near the west edge (Pinhel-GCE specification, Placement) is the
+next placement change. Hold at the fast corner is -12.2 ps on 103 endpoints before any tree or repair, for
+information.
 
 Not checked
 -----------

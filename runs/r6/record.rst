@@ -90,9 +90,9 @@ and scan scripts had changed after r6 was made, a later ``make final`` in its
 folder started the flow again from the grid and took the routed database with
 it. A copy of the routed database taken before that (``5_route.odb``) went
 through the flow's final stage in a folder of its own (``build/gce-r6f``),
-with the final-report hook of commit e5ae3e6 (see below), and was signed off
-from there. The final stage was called through the flow's own targets, so that
-make did not check the earlier stages' dates::
+with the final-report hook of commit e5ae3e6 (see below), and was judged by
+signoff from there. The final stage was called through the flow's own
+targets, so that make did not check the earlier stages' dates::
 
    make -f $FLOW_HOME/Makefile DESIGN_CONFIG=flow/config.mk WORK_HOME=build/gce-r6f ... do-finish do-gds
    ln -s gce-r6f build/gce
