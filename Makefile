@@ -34,7 +34,7 @@ final:
 # flow through global placement, then the constraints and the floorplan against their targets
 ci-flow:
 	$(ORFS) 3_3_place_gp
-	signoff run signoff/gce.toml --early $(PLACED)
+	signoff run signoff/gce.toml --early $(PLACED) --out build/signoff/ci-early
 	openroad -no_splash -exit -python scripts/check_floorplan.py $(PLACED)
 
 include flow/checks.mk
@@ -58,14 +58,12 @@ ci: test ci-flow
 
 .PHONY: signoff
 
-# The flow to the final database and GDS, signoff with every check, then the project's own checks. signoff/gce.toml
-# reads build/gce, so everything is built and checked there. Every own check runs even after another fails, and the
-# target fails at the end with the list of failures.
+# release sign-off
 SIGNOFF_BUILD := $(CURDIR)/build/gce
 SIGNOFF_OUT := build/signoff/gce
 SIGNOFF_CORES ?= 8
 SIGNOFF_CHECKS := check-scan check-xcheck check-xcheck-netlist check-stage check-fanout check-slvt check-clocks \
-  check-floorplan views check-views proofs checks-bad
+  check-floorplan report-scan-enable check-hold-causes check-clock-branches views check-views proofs checks-bad
 
 signoff:
 	$(MAKE) final BUILD=$(SIGNOFF_BUILD)
@@ -73,10 +71,10 @@ signoff:
 	signoff run signoff/gce.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) 2>&1 | tee $(SIGNOFF_OUT).log
 	failed=""; \
 	for check in $(SIGNOFF_CHECKS); do \
-	  $(MAKE) $$check BUILD=$(SIGNOFF_BUILD) || failed="$$failed $$check"; \
+	  $(MAKE) $$check BUILD=$(SIGNOFF_BUILD) CHECK_REQUIRE_FINAL=1 || failed="$$failed $$check"; \
 	done; \
 	verdict=$$(grep '^SIGNOFF ' $(SIGNOFF_OUT).log | tail -n 1); \
-	case "$$verdict" in "SIGNOFF PASS"*|"SIGNOFF OPEN"*) ;; *) failed="signoff$$failed" ;; esac; \
+	case "$$verdict" in "SIGNOFF PASS"*) ;; *) failed="signoff$$failed" ;; esac; \
 	echo "$${verdict:-no verdict from signoff}"; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi; \
 	echo "own checks passed: $(SIGNOFF_CHECKS)"

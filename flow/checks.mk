@@ -1,11 +1,19 @@
-# The project's own checks, beside signoff. CHECK_DB defaults to the furthest database of the flow, with the
-# routed design's SPEF when it is the final one. SCAN_NETLIST is the stitched netlist.
-
 CHECKS_RESULTS ?= $(BUILD)/results
 CHECKS_OUT ?= $(CURDIR)/build/checks
-CHECK_DB ?= $(lastword $(wildcard $(addprefix $(CHECKS_RESULTS)/,1_synth.odb 2_floorplan.odb 3_place.odb 4_cts.odb 5_route.odb 6_final.odb)))
+
+# Interactive runs take the furthest placed database, with the SPEF only for the final one. make signoff sets
+# CHECK_REQUIRE_FINAL=1, which names the final database, SPEF and netlist outright, so a missing one fails.
+CHECK_REQUIRE_FINAL ?=
+export CHECK_REQUIRE_FINAL
+ifeq ($(CHECK_REQUIRE_FINAL),1)
+CHECK_DB ?= $(CHECKS_RESULTS)/6_final.odb
+CHECK_SPEF ?= $(CHECKS_RESULTS)/6_final.spef
+CHECK_NETLIST ?= $(CHECKS_RESULTS)/6_final.v
+else
+CHECK_DB ?= $(lastword $(wildcard $(addprefix $(CHECKS_RESULTS)/,3_place.odb 4_cts.odb 5_route.odb 6_final.odb)))
 CHECK_SPEF ?= $(if $(filter %6_final.odb,$(CHECK_DB)),$(wildcard $(CHECKS_RESULTS)/6_final.spef))
 CHECK_NETLIST ?= $(lastword $(wildcard $(addprefix $(CHECKS_RESULTS)/,1_2_yosys.v 6_final.v)))
+endif
 SCAN_NETLIST ?= $(CHECKS_RESULTS)/6_final.v
 FLOORPLAN_DB ?= $(CHECKS_RESULTS)/3_3_place_gp.odb
 
@@ -16,25 +24,30 @@ CHECKS_BAD := tests/checks
 .PHONY: check-scan checks-bad check-stage-bad check-fanout-bad check-slvt-bad check-clocks-bad check-xcheck-bad
 .PHONY: check-scan-bad check-floorplan-bad
 .PHONY: check-hold-causes check-clock-branches check-hold-causes-bad check-clock-branches-bad
+.PHONY: report-scan-enable report-scan-enable-bad
 
 checks: check-stage check-fanout check-slvt check-clocks check-floorplan check-xcheck check-xcheck-netlist check-scan
 
 # design checks
 check-stage:
+	rm -f $(CHECKS_OUT)/stage_report.txt
 	CHECK_DB=$(CHECK_DB) CHECK_SPEF=$(CHECK_SPEF) CHECK_REPORT=$(CHECKS_OUT)/stage_report.txt \
 	  $(CHECKS_OPENROAD) scripts/stage_report.tcl
 
 check-fanout:
+	rm -f $(CHECKS_OUT)/fanout_report.txt
 	CHECK_DB=$(CHECK_DB) CHECK_SPEF=$(CHECK_SPEF) CHECK_REPORT=$(CHECKS_OUT)/fanout_report.txt \
 	  $(CHECKS_OPENROAD) scripts/fanout_report.tcl
 
 check-slvt:
+	rm -f $(CHECKS_OUT)/slvt_share.txt
 	CHECK_DB=$(CHECK_DB) CHECK_REPORT=$(CHECKS_OUT)/slvt_share.txt $(CHECKS_OPENROAD) scripts/slvt_share.tcl
 
 # one session a corner, and every corner reported even after a failure
 check-clocks:
 	status=0; \
 	for corner in slow typical fast; do \
+	  rm -f $(CHECKS_OUT)/clock_report_$$corner.txt; \
 	  CHECK_CORNER=$$corner CHECK_DB=$(CHECK_DB) CHECK_SPEF=$(CHECK_SPEF) \
 	    CHECK_REPORT=$(CHECKS_OUT)/clock_report_$$corner.txt $(CHECKS_OPENROAD) scripts/clock_report.tcl || status=1; \
 	done; \
@@ -42,12 +55,27 @@ check-clocks:
 
 # reports on a database after the tree, outside make checks
 check-hold-causes:
+	rm -f $(CHECKS_OUT)/hold_buffers.txt
 	CHECK_DB=$(CHECK_DB) CHECK_SPEF=$(CHECK_SPEF) CHECK_REPORT=$(CHECKS_OUT)/hold_buffers.txt \
 	  $(CHECKS_OPENROAD) scripts/hold_buffers.tcl
+	grep -q "^hold buffer report: complete" $(CHECKS_OUT)/hold_buffers.txt
 
 check-clock-branches:
+	rm -f $(CHECKS_OUT)/clock_branches.txt
 	CHECK_DB=$(CHECK_DB) CHECK_SPEF=$(CHECK_SPEF) CHECK_REPORT=$(CHECKS_OUT)/clock_branches.txt \
 	  $(CHECKS_OPENROAD) scripts/clock_branches.tcl
+	grep -q "^clock branch report: complete" $(CHECKS_OUT)/clock_branches.txt
+
+# scan_en timed from its port in the shift mode, one session a corner
+report-scan-enable:
+	status=0; \
+	for corner in slow typical fast; do \
+	  rm -f $(CHECKS_OUT)/scan_enable_$$corner.txt; \
+	  CHECK_CORNER=$$corner CHECK_DB=$(CHECK_DB) CHECK_SPEF=$(CHECK_SPEF) CHECK_SDC=$(CURDIR)/constraints/gce_shift.sdc \
+	    CHECK_REPORT=$(CHECKS_OUT)/scan_enable_$$corner.txt $(CHECKS_OPENROAD) scripts/scan_enable_report.tcl || status=1; \
+	  grep -q "^scan enable report: complete" $(CHECKS_OUT)/scan_enable_$$corner.txt || status=1; \
+	done; \
+	exit $$status
 
 check-floorplan:
 	$(CHECKS_OPENROAD) -python scripts/check_floorplan.py $(FLOORPLAN_DB)
@@ -63,30 +91,34 @@ check-scan:
 
 # each check run once on a bad input, where it must report a failure
 checks-bad: check-stage-bad check-fanout-bad check-slvt-bad check-clocks-bad check-xcheck-bad check-scan-bad \
-  check-floorplan-bad check-hold-causes-bad check-clock-branches-bad check-views-bad \
+  check-floorplan-bad check-hold-causes-bad check-clock-branches-bad report-scan-enable-bad check-views-bad \
   proofs-bad
 
 check-stage-bad:
 	mkdir -p $(CHECKS_OUT)/bad
-	! CHECK_DB=$(CHECK_DB) CHECK_SDC=$(CHECKS_BAD)/stage_slow_clock.sdc CHECK_REPORT=$(CHECKS_OUT)/bad/stage_report.txt \
+	rm -f $(CHECKS_OUT)/bad/stage_report.txt
+	! CHECK_DB=$(CHECK_DB) CHECK_SPEF=$(CHECK_SPEF) CHECK_SDC=$(CHECKS_BAD)/stage_slow_clock.sdc CHECK_REPORT=$(CHECKS_OUT)/bad/stage_report.txt \
 	  $(CHECKS_OPENROAD) scripts/stage_report.tcl > $(CHECKS_OUT)/bad/stage.log 2>&1
 	grep -q "stage report: FAIL" $(CHECKS_OUT)/bad/stage_report.txt
 
 check-fanout-bad:
 	mkdir -p $(CHECKS_OUT)/bad
+	rm -f $(CHECKS_OUT)/bad/fanout_report.txt
 	! CHECK_NETLIST=$(CHECKS_BAD)/fanout_bad.v CHECK_TOP=fanout_bad CHECK_REPORT=$(CHECKS_OUT)/bad/fanout_report.txt \
 	  $(CHECKS_OPENROAD) scripts/fanout_report.tcl > $(CHECKS_OUT)/bad/fanout.log 2>&1
 	grep -q "fanout report: FAIL" $(CHECKS_OUT)/bad/fanout_report.txt
 
 check-slvt-bad:
 	mkdir -p $(CHECKS_OUT)/bad
+	rm -f $(CHECKS_OUT)/bad/slvt_share.txt
 	! CHECK_NETLIST=$(CHECKS_BAD)/slvt_bad.v CHECK_TOP=slvt_bad CHECK_REPORT=$(CHECKS_OUT)/bad/slvt_share.txt \
 	  $(CHECKS_OPENROAD) scripts/slvt_share.tcl > $(CHECKS_OUT)/bad/slvt.log 2>&1
 	grep -q "slvt share: FAIL" $(CHECKS_OUT)/bad/slvt_share.txt
 
 check-clocks-bad:
 	mkdir -p $(CHECKS_OUT)/bad
-	! CHECK_DB=$(CHECK_DB) CHECK_SDC=$(CHECKS_BAD)/clock_slew_bad.sdc CHECK_REPORT=$(CHECKS_OUT)/bad/clock_report.txt \
+	rm -f $(CHECKS_OUT)/bad/clock_report.txt
+	! CHECK_DB=$(CHECK_DB) CHECK_SPEF=$(CHECK_SPEF) CHECK_SDC=$(CHECKS_BAD)/clock_slew_bad.sdc CHECK_REPORT=$(CHECKS_OUT)/bad/clock_report.txt \
 	  $(CHECKS_OPENROAD) scripts/clock_report.tcl > $(CHECKS_OUT)/bad/clock.log 2>&1
 	grep -q "^clk_pix .* over the timer's limit of 10.0 ps" $(CHECKS_OUT)/bad/clock_report.txt
 	grep -q "clock report: FAIL" $(CHECKS_OUT)/bad/clock_report.txt
@@ -100,11 +132,13 @@ check-scan-bad:
 	mkdir -p $(CHECKS_OUT)/bad
 	! scripts/scan_shift $(CHECKS_BAD)/scan_bad.v --work $(CHECKS_OUT)/bad/scan_shift > $(CHECKS_OUT)/bad/scan_shift.log 2>&1
 	grep -q "^    3 .*FAIL" $(CHECKS_OUT)/bad/scan_shift.log
+	grep -q "^FAIL, 1 scan flops on no chain, such as unchained" $(CHECKS_OUT)/bad/scan_shift.log
 	grep -q "scan shift: FAIL" $(CHECKS_OUT)/bad/scan_shift.log
 
 # A crash also fails, so each fault must show as its own FAIL line above the summary.
 check-floorplan-bad:
 	mkdir -p $(CHECKS_OUT)/bad
+	rm -f $(CHECKS_OUT)/bad/floorplan_bad.odb
 	$(CHECKS_OPENROAD) -python $(CHECKS_BAD)/floorplan_bad.py $(FLOORPLAN_DB) $(CHECKS_OUT)/bad/floorplan_bad.odb
 	! $(CHECKS_OPENROAD) -python scripts/check_floorplan.py $(CHECKS_OUT)/bad/floorplan_bad.odb \
 	  > $(CHECKS_OUT)/bad/check_floorplan.log 2>&1
@@ -116,6 +150,7 @@ check-floorplan-bad:
 # a hold buffer that serves no endpoint, no hold buffer at all, and no clock tree
 check-hold-causes-bad:
 	mkdir -p $(CHECKS_OUT)/bad
+	rm -f $(CHECKS_OUT)/bad/hold_buffers.txt $(CHECKS_OUT)/bad/hold_buffers_none.txt
 	! CHECK_NETLIST=$(CHECKS_BAD)/hold_bad.v CHECK_TOP=hold_bad CHECK_SDC=$(CHECKS_BAD)/hold_bad.sdc \
 	  CHECK_REPORT=$(CHECKS_OUT)/bad/hold_buffers.txt $(CHECKS_OPENROAD) scripts/hold_buffers.tcl \
 	  > $(CHECKS_OUT)/bad/hold_buffers.log 2>&1
@@ -128,8 +163,23 @@ check-hold-causes-bad:
 
 check-clock-branches-bad:
 	mkdir -p $(CHECKS_OUT)/bad
+	rm -f $(CHECKS_OUT)/bad/clock_branches.txt
 	! CHECK_NETLIST=$(CHECKS_BAD)/hold_bad.v CHECK_TOP=hold_bad CHECK_SDC=$(CHECKS_BAD)/hold_bad.sdc \
 	  CHECK_REPORT=$(CHECKS_OUT)/bad/clock_branches.txt $(CHECKS_OPENROAD) scripts/clock_branches.tcl \
 	  > $(CHECKS_OUT)/bad/clock_branches.log 2>&1
 	grep -q "^The design has no clock tree" $(CHECKS_OUT)/bad/clock_branches.txt
 	grep -q "clock branch report: FAIL" $(CHECKS_OUT)/bad/clock_branches.txt
+
+# a database that is not there, and a scan flop whose SE is tied instead of driven by scan_en
+report-scan-enable-bad:
+	mkdir -p $(CHECKS_OUT)/bad
+	rm -f $(CHECKS_OUT)/bad/scan_enable_missing.txt $(CHECKS_OUT)/bad/scan_enable.txt
+	! CHECK_DB=$(CHECKS_OUT)/bad/missing/6_final.odb CHECK_SDC=$(CURDIR)/constraints/gce_shift.sdc \
+	  CHECK_REPORT=$(CHECKS_OUT)/bad/scan_enable_missing.txt $(CHECKS_OPENROAD) scripts/scan_enable_report.tcl \
+	  > $(CHECKS_OUT)/bad/scan_enable_missing.log 2>&1
+	grep -q "no database at" $(CHECKS_OUT)/bad/scan_enable_missing.log
+	! CHECK_NETLIST=$(CHECKS_BAD)/scan_enable_bad.v CHECK_TOP=scan_enable_bad CHECK_SDC=$(CHECKS_BAD)/scan_enable_bad.sdc \
+	  CHECK_REPORT=$(CHECKS_OUT)/bad/scan_enable.txt $(CHECKS_OPENROAD) scripts/scan_enable_report.tcl \
+	  > $(CHECKS_OUT)/bad/scan_enable.log 2>&1
+	grep -q "^No min rise arrival of scan_en at tied/SE" $(CHECKS_OUT)/bad/scan_enable.txt
+	grep -q "scan enable report: FAIL" $(CHECKS_OUT)/bad/scan_enable.txt

@@ -1,7 +1,6 @@
-# Hand-off views of the routed block, from the final database of BUILD into VIEWS_OUT. VIEWS_CHECKOUT is the checkout
-# that built BUILD, whose commit the manifest records.
-
 VIEWS_OUT ?= build/views
+
+# the checkout that built BUILD, whose commit the manifest records
 VIEWS_CHECKOUT ?= $(CURDIR)
 VIEWS_RESULTS = $(BUILD)/results
 VIEWS_DB = $(VIEWS_RESULTS)/6_final.odb

@@ -1,7 +1,3 @@
-# Loads the design for the project's own checks at one corner, the slow one unless CHECK_CORNER names typical or fast.
-# CHECK_DB names a database, or CHECK_NETLIST a Verilog netlist that is linked against the kit's LEF. CHECK_SDC and
-# CHECK_SPEF are optional.
-
 set root [file normalize [file join [file dirname [info script]] ..]]
 
 # A check's report is written with its verdict as the last line, and the session exits with 1 unless the verdict is
@@ -39,11 +35,16 @@ foreach vt {L SL} {
 read_liberty $platform/lib/NLDM/fakeregfile_128x64.lib
 
 # design
-if {[info exists ::env(CHECK_DB)] && $::env(CHECK_DB) ne ""} {
-  if {![file exists $::env(CHECK_DB)]} {
-    error "no database at $::env(CHECK_DB)"
+set require_final [expr {[info exists ::env(CHECK_REQUIRE_FINAL)] && $::env(CHECK_REQUIRE_FINAL) eq "1"}]
+set database [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : ""}]
+if {$require_final && $database ne "" && [file tail $database] ne "6_final.odb"} {
+  error "the final database 6_final.odb is required, but CHECK_DB is '$database'"
+}
+if {$database ne ""} {
+  if {![file exists $database]} {
+    error "no database at $database"
   }
-  read_db $::env(CHECK_DB)
+  read_db $database
 } elseif {[info exists ::env(CHECK_NETLIST)] && $::env(CHECK_NETLIST) ne ""} {
   if {![file exists $::env(CHECK_NETLIST)]} {
     error "no netlist at $::env(CHECK_NETLIST)"
@@ -63,22 +64,8 @@ if {[info exists ::netlist_only] && $::netlist_only} {
   return
 }
 
-# constraints, with propagated clocks once a tree is built
-set sdc [expr {[info exists ::env(CHECK_SDC)] && $::env(CHECK_SDC) ne "" ? $::env(CHECK_SDC) : "$root/constraints/gce_func.sdc"}]
-if {![file exists $sdc]} {
-  error "no constraints at $sdc"
-}
+# A database is read for its placement, so an unplaced one fails. Unplaced logic is checked through CHECK_NETLIST.
 set block [ord::get_db_block]
-set ::clock_tree_built 0
-foreach inst [$block getInsts] {
-  if {[string match clkbuf* [$inst getName]]} {
-    set ::clock_tree_built 1
-    break
-  }
-}
-read_sdc $sdc
-
-# parasitics: extracted if given, else estimated once every cell is placed, else none
 set placed 1
 foreach inst [$block getInsts] {
   if {![$inst isPlaced]} {
@@ -86,13 +73,54 @@ foreach inst [$block getInsts] {
     break
   }
 }
-if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
-  read_spef $::env(CHECK_SPEF)
-  set parasitics "extracted from $::env(CHECK_SPEF)"
+if {$database ne "" && !$placed} {
+  error "database $database is not placed"
+}
+
+# clock tree, from the cells that drive the clock pins of registers and clock gates
+# The tree builder's buffers drive every clock pin, while before the tree a clock port or clock gate drives them.
+set clock_pins 0
+set buffered_pins 0
+foreach inst [$block getInsts] {
+  set clock_pin [$inst findITerm CLK]
+  if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL" || ![regexp {^(SDF|DFF|ICG)} [[$inst getMaster] getName]]} {
+    continue
+  }
+  incr clock_pins
+  foreach iterm [[$clock_pin getNet] getITerms] {
+    if {[$iterm isOutputSignal] && [regexp {^(BUF|INV|CKINV|HB)} [[[$iterm getInst] getMaster] getName]]} {
+      incr buffered_pins
+      break
+    }
+  }
+}
+set ::clock_tree_built [expr {$buffered_pins > 0}]
+if {$database ne "" && [regexp {^[456]_} [file tail $database]] && !$::clock_tree_built} {
+  error "database $database comes after the clock tree stage, but no clock buffer drives any of its $clock_pins clock pins"
+}
+
+# constraints, with propagated clocks once a tree is built
+set sdc [expr {[info exists ::env(CHECK_SDC)] && $::env(CHECK_SDC) ne "" ? $::env(CHECK_SDC) : "$root/constraints/gce_func.sdc"}]
+if {![file exists $sdc]} {
+  error "no constraints at $sdc"
+}
+read_sdc $sdc
+
+# parasitics: extracted if given, else estimated on a placed design, else none for a netlist
+set spef [expr {[info exists ::env(CHECK_SPEF)] ? $::env(CHECK_SPEF) : ""}]
+if {$require_final && $database ne "" && $spef eq ""} {
+  error "the final database's SPEF is required, but CHECK_SPEF is empty"
+}
+if {$spef ne ""} {
+  if {![file exists $spef]} {
+    error "no parasitics at $spef"
+  }
+  read_spef $spef
+  set parasitics "extracted from $spef"
 } elseif {$placed} {
   source $platform/setRC.tcl
   estimate_parasitics -placement
   set parasitics "estimated from placement"
 } else {
-  set parasitics "none, the design is not placed"
+  set parasitics "none, the netlist is not placed"
 }

@@ -36,11 +36,16 @@ def settings():
 class Findings:
     def __init__(self):
         self.failures = []
+        self.unjudged = []
 
     def check(self, passed, what):
         print(f"{'pass' if passed else 'FAIL'}  {what}")
         if not passed:
             self.failures.append(what)
+
+    def not_judged(self, what, reason):
+        print(f"not judged  {what}: {reason}")
+        self.unjudged.append(what)
 
 
 def microns(value, block):
@@ -186,9 +191,11 @@ def check_layers(block, config, findings):
     findings.check(top in SIGNAL_LAYERS and config.get("MIN_ROUTING_LAYER", "") in SIGNAL_LAYERS,
                    f"signal routing layers {config.get('MIN_ROUTING_LAYER')} to {top} within M1 to M7")
     above = set()
+    wired = 0
     for net in block.getNets():
         if net.getSigType() in ("POWER", "GROUND") or net.getWire() is None:
             continue
+        wired += 1
         decoder = odb.dbWireDecoder()
         decoder.begin(net.getWire())
         while (opcode := decoder.next()) != odb.dbWireDecoder.END_DECODE:
@@ -196,7 +203,10 @@ def check_layers(block, config, findings):
             if layer is not None and layer.getType() == "ROUTING" and layer.getName() not in SIGNAL_LAYERS:
                 above.add(net.getName())
                 break
-    findings.check(not above, f"no signal wire above M7 ({len(above)} nets)")
+    if wired:
+        findings.check(not above, f"no signal wire above M7 ({len(above)} nets)")
+    else:
+        findings.not_judged("no signal wire above M7", "the database has no signal wires, it is not routed")
 
 
 def driver_of(net):
@@ -325,7 +335,10 @@ def main():
     if findings.failures:
         print(f"check_floorplan: {len(findings.failures)} failures")
         return 1
-    print("check_floorplan: all targets met")
+    if findings.unjudged:
+        print(f"check_floorplan: all judged targets met, {len(findings.unjudged)} not judged")
+    else:
+        print("check_floorplan: all targets met")
     return 0
 
 

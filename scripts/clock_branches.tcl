@@ -1,7 +1,3 @@
-# Insertion delay of each branch of the clk_pix tree, ungated and behind each clock gate, and where the gated and
-# ungated trees part. Run as: openroad -no_splash -exit scripts/clock_branches.tcl with CHECK_DB, and optionally
-# CHECK_CORNER, CHECK_SDC, CHECK_SPEF and CHECK_REPORT.
-
 source [file join [file dirname [info script]] check_design.tcl]
 
 set clock clk_pix

@@ -1,7 +1,3 @@
-# Insertion delay, skew and slew of the clk_pix and clk_ring trees at one corner. Run as: openroad -no_splash -exit
-# scripts/clock_report.tcl with CHECK_DB, and optionally CHECK_CORNER (slow, typical or fast), CHECK_SDC, CHECK_SPEF
-# and CHECK_REPORT.
-
 source [file join [file dirname [info script]] check_design.tcl]
 
 set clocks {clk_pix clk_ring}

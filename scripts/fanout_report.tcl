@@ -1,8 +1,3 @@
-# Loads on the output of every register of the pixel path and the parameter table, counted as the cell input
-# pins on its output net, with no buffer traced through. On a placed database the report also gives where the loads
-# sit and the worst setup slack through each output. Run as: openroad -no_splash -exit scripts/fanout_report.tcl
-# with CHECK_DB (or CHECK_NETLIST), and optionally CHECK_SPEF, CHECK_REPORT and FANOUT_LIMIT.
-
 # A netlist is counted only, without constraints, since it has no placement to measure.
 set netlist_only [expr {!([info exists ::env(CHECK_DB)] && $::env(CHECK_DB) ne "")}]
 source [file join [file dirname [info script]] check_design.tcl]

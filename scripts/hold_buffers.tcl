@@ -1,7 +1,3 @@
-# Hold buffers of the flow by the endpoint that each one serves, with the clock branches of launch and capture.
-# Run as: openroad -no_splash -exit scripts/hold_buffers.tcl with CHECK_DB (or CHECK_NETLIST), and optionally
-# CHECK_CORNER, CHECK_SDC, CHECK_SPEF and CHECK_REPORT.
-
 source [file join [file dirname [info script]] check_design.tcl]
 
 set report [expr {[info exists ::env(CHECK_REPORT)] && $::env(CHECK_REPORT) ne "" ? $::env(CHECK_REPORT) : "$root/build/checks/hold_buffers.txt"}]

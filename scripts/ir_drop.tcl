@@ -1,12 +1,3 @@
-# Static drop of each rail at the typical corner, on a placed or routed database.
-#
-# Run as: CHECK_DB=... CHECK_REPORT=... openroad -no_splash -exit scripts/ir_drop.tcl
-#
-# The feed points model the bumps of the SoC's grid above the block. Each rail has bumps on a square pitch, in rows
-# that hold both rails, VDD and VSS alternating at half the pitch, with one row over the middle of the macro row
-# so that the macros have bumps of their own. Cell power comes
-# from the default activity, and each histogram macro draws the specification's 3 mW in place of its Liberty's figure.
-# With IR_MACROS_ONLY set, the logic is left at leakage, which shows the macros' own share of the drop.
 set root [file dirname [file dirname [file normalize [info script]]]]
 set platform $::env(FLOW_HOME)/platforms/asap7
 set report_path $::env(CHECK_REPORT)
@@ -36,7 +27,7 @@ estimate_parasitics -placement
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# macros
+# macros, each at the specification's 3 mW in place of its Liberty's figure
 set macros {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -53,6 +44,9 @@ foreach inst $macros {
   set row_bottom [expr {min($row_bottom, double([[$inst getBBox] yMin]) / $dbu)}]
   set row_top [expr {max($row_top, double([[$inst getBBox] yMax]) / $dbu)}]
 }
+
+# The feed points model the SoC's bumps above the block. Each rail has bumps on a square pitch, in rows that hold
+# both rails half a pitch apart, and one row lies over the middle of the macro row so that the macros have their own.
 set bump_row [expr {($row_bottom + $row_top) / 2}]
 
 # M9 straps of each rail
@@ -100,6 +94,8 @@ proc feed_points {block net_name x_offset y_offset pitch pad} {
   return $points
 }
 
+# Cell power comes from the default activity. IR_MACROS_ONLY leaves the logic at leakage, which shows the macros'
+# own share of the drop.
 set scenario "default activity"
 if {[info exists ::env(IR_MACROS_ONLY)] && $::env(IR_MACROS_ONLY) ne ""} {
   set_power_activity -global -activity 0.0
@@ -110,8 +106,9 @@ if {[info exists ::env(IR_MACROS_ONLY)] && $::env(IR_MACROS_ONLY) ne ""} {
 set_pdnsim_net_voltage -net VDD -voltage $supply
 set_pdnsim_net_voltage -net VSS -voltage 0.0
 
-set out [open $report_path w]
-puts $out "static drop at the typical corner, $supply V, $bump_pad um bumps every $bump_pitch um a rail, macros [expr {$macro_power * 1000}] mW each, $scenario"
+file delete $report_path
+set report_lines {}
+lappend report_lines "static drop at the typical corner, $supply V, $bump_pad um bumps every $bump_pitch um a rail, macros [expr {$macro_power * 1000}] mW each, $scenario"
 set failed 0
 foreach net_name {VDD VSS} x_offset [list [expr {$bump_pitch / 4}] [expr {3 * $bump_pitch / 4}]] {
   set points [feed_points $block $net_name $x_offset $bump_row $bump_pitch $bump_pad]
@@ -125,19 +122,30 @@ foreach net_name {VDD VSS} x_offset [list [expr {$bump_pitch / 4}] [expr {3 * $b
   }
   close $source
 
+  file delete $work/$net_name.voltage.csv
   analyze_power_grid -net $net_name -vsrc $source_file -voltage_file $work/$net_name.voltage.csv
 
   # worst node, overall and in the macro row
+  # The feed points are taken from this report, so a voltage file that does not parse stops the run.
   set worst 0.0
   set worst_row 0.0
   set where ""
+  set nodes 0
+  set unparsed {}
   set voltages [open $work/$net_name.voltage.csv]
+  set header [gets $voltages]
+  if {[string map {" " ""} $header] ne "Instance,Terminal,Layer,Xlocation,Ylocation,Voltage"} {
+    lappend unparsed $header
+  }
   while {[gets $voltages line] >= 0} {
     set fields [split [string map {" " ""} $line] ,]
-    if {[llength $fields] != 6 || ![string is double -strict [lindex $fields 5]]} {
+    if {[llength $fields] != 6 || ![string is double -strict [lindex $fields 3]] || ![string is double -strict [lindex $fields 4]]
+        || ![string is double -strict [lindex $fields 5]]} {
+      lappend unparsed $line
       continue
     }
     lassign $fields inst terminal layer x y volts
+    incr nodes
     set drop [expr {$net_name eq "VDD" ? $supply - $volts : $volts}]
     if {$drop > $worst} {
       set worst $drop
@@ -148,19 +156,27 @@ foreach net_name {VDD VSS} x_offset [list [expr {$bump_pitch / 4}] [expr {3 * $b
     }
   }
   close $voltages
+  if {[llength $unparsed]} {
+    error "ir drop: [llength $unparsed] lines of $work/$net_name.voltage.csv do not parse, the first: [lindex $unparsed 0]"
+  }
+  if {$nodes == 0} {
+    error "ir drop: no node voltage in $work/$net_name.voltage.csv"
+  }
   set percent [expr {100.0 * $worst / $supply}]
   set status [expr {$percent <= $limit_pct ? "pass" : "FAIL"}]
   if {$percent > $limit_pct} {
     set failed 1
   }
-  puts $out [format "%s  %s worst drop %.2f mV (%.2f%% of %.2f V, limit %.1f%%) at %s, macro row %.2f mV (%.2f%%), %d feed points" \
+  lappend report_lines [format "%s  %s worst drop %.2f mV (%.2f%% of %.2f V, limit %.1f%%) at %s, macro row %.2f mV (%.2f%%), %d feed points, %d nodes" \
     $status $net_name [expr {$worst * 1000}] $percent $supply $limit_pct $where [expr {$worst_row * 1000}] \
-    [expr {100.0 * $worst_row / $supply}] [llength $points]]
-  puts $out "  sources.$net_name = \[[join [lmap point $points {format {["M9", %s, %s]} {*}$point}] {, }]\]"
+    [expr {100.0 * $worst_row / $supply}] [llength $points] $nodes]
+  lappend report_lines "  sources.$net_name = \[[join [lmap point $points {format {["M9", %s, %s]} {*}$point}] {, }]\]"
 }
-puts $out [expr {$failed ? "ir drop: FAIL" : "ir drop: pass"}]
+lappend report_lines [expr {$failed ? "ir drop: FAIL" : "ir drop: pass"}]
+set out [open $report_path w]
+puts $out [join $report_lines \n]
 close $out
-puts [exec cat $report_path]
+puts [join $report_lines \n]
 if {$failed} {
   exit 1
 }

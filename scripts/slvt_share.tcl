@@ -1,7 +1,3 @@
-# Share of SLVT cells among the standard cells, with fill, tap and decap cells left out. Run as:
-# openroad -no_splash -exit scripts/slvt_share.tcl with CHECK_DB (or CHECK_NETLIST), and optionally
-# CHECK_REPORT and SLVT_LIMIT (percent).
-
 set netlist_only 1
 source [file join [file dirname [info script]] check_design.tcl]
 
@@ -36,6 +32,7 @@ set failed [expr {$share > $limit}]
 set lines {}
 lappend lines "threshold share of the standard cells, fill, tap and decap left out"
 lappend lines "design: [expr {[info exists ::env(CHECK_DB)] && $::env(CHECK_DB) ne "" ? $::env(CHECK_DB) : $::env(CHECK_NETLIST)}]"
+lappend lines "parasitics: not read, the cells are counted only"
 lappend lines "placed: $placed of $cells cells"
 lappend lines ""
 lappend lines "flavour   cells   share (%)"

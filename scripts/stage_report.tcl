@@ -1,7 +1,3 @@
-# Worst arrival of every internal stage of the pixel path at the slow corner, from the stage's launching
-# registers to the next stage's registers. Run as: openroad -no_splash -exit scripts/stage_report.tcl
-# with CHECK_DB (or CHECK_NETLIST), and optionally CHECK_SDC, CHECK_SPEF and CHECK_REPORT.
-
 source [file join [file dirname [info script]] check_design.tcl]
 
 set share 0.55

@@ -8,9 +8,11 @@ import pytest
 
 ROOT = Path(__file__).resolve().parent.parent
 sys.path.insert(0, str(ROOT / "model"))
+sys.path.insert(0, str(ROOT / "scripts"))
 
 import gce_model as model
 import gen_cases
+import gen_tables
 from gce_model import SECTORS, Config, Histogram, Solver, pixel
 
 
@@ -85,7 +87,7 @@ def test_hue_and_gain_agree_with_real_arithmetic():
         assert abs(p.gain - 4096 * p.compressed / p.chroma) <= 2
 
 
-# DR-09
+# nearest-sector counting
 
 def test_midsector_object_counted_in_nearest_sector():
     config = Config(width=32, line_count=4, chroma_shift=5, percentile=128)
@@ -106,7 +108,7 @@ def test_midsector_object_counted_in_nearest_sector():
     assert wrap.sector == SECTORS - 1 and wrap.fraction >= 512 and wrap.sector_near == 0
 
 
-# DR-12
+# ratio held below one
 
 def test_max_equal_to_min_stays_below_one():
     for m in range(1, 24571):
@@ -243,3 +245,11 @@ def test_cases_are_current(tmp_path):
     assert names == sorted(p.name for p in committed.iterdir())
     for name in names:
         assert (tmp_path / name).read_bytes() == (committed / name).read_bytes(), name
+
+
+def test_tables_package_is_current(tmp_path, monkeypatch):
+    monkeypatch.setattr(gen_tables, "ROOT", tmp_path)
+    (tmp_path / "rtl").mkdir()
+    gen_tables.main()
+    committed = ROOT / "rtl" / "gce_tables_pkg.sv"
+    assert (tmp_path / "rtl" / "gce_tables_pkg.sv").read_bytes() == committed.read_bytes()

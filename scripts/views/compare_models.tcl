@@ -1,8 +1,3 @@
-# The block's own timing of the ports that scripts/views/compare_models.py holds the timing model to, in one mode at
-# one corner. Run as: openroad -no_splash -exit scripts/views/compare_models.tcl with VIEWS_DB, VIEWS_SPEF,
-# VIEWS_SDC (the mode's constraints as handed off), VIEWS_MODE, VIEWS_CORNER, VIEWS_LIBERTY_<corner>,
-# VIEWS_CELLS and VIEWS_FIGURES.
-
 source [file join [file dirname [info script]] liberty.tcl]
 
 set corner $::env(VIEWS_CORNER)

@@ -1,7 +1,3 @@
-# One mode's constraints as the top reads them, with every port budget's reference register resolved. Run as:
-# openroad -no_splash -exit scripts/views/mode_sdc.tcl with VIEWS_DB, VIEWS_SPEF, VIEWS_SDC (the mode's constraints),
-# VIEWS_LIBERTY_SS, VIEWS_LIBERTY_TT, VIEWS_LIBERTY_FF, VIEWS_CELLS and VIEWS_OUTPUT.
-
 source [file join [file dirname [info script]] liberty.tcl]
 
 # every corner at once, so that the reference register is the one nearest the mean arrival at all three

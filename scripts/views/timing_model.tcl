@@ -1,7 +1,3 @@
-# Liberty timing model of the routed block in one mode at one corner. Run as: openroad -no_splash -exit
-# scripts/views/timing_model.tcl with VIEWS_DB, VIEWS_SPEF, VIEWS_SDC (the mode's constraints as handed off),
-# VIEWS_MODE, VIEWS_CORNER, VIEWS_LIBERTY_<corner> (that corner's files only), VIEWS_CELLS and VIEWS_MODEL.
-
 source [file join [file dirname [info script]] liberty.tcl]
 
 set corner $::env(VIEWS_CORNER)

@@ -1,5 +1,5 @@
 // Sixteen chains of two scan flops. The second flop of chain 3 has its SE pin tied low, so that chain cannot
-// shift, which the scan shift simulation must report.
+// shift, and one more scan flop is on no chain, which the scan shift simulation must both report.
 module gce (clk_pix, clk_ring, rst_pix_n, rst_ring_n, pix_in_rgb, pix_in_de, pix_in_sof, pix_in_eol,
   pix_out_rgb, pix_out_de, pix_out_sof, pix_out_eol, ring_in_valid, ring_in_data, ring_out_valid,
   ring_out_data, scan_en, scan_in, scan_out);
@@ -25,6 +25,7 @@ module gce (clk_pix, clk_ring, rst_pix_n, rst_ring_n, pix_in_rgb, pix_in_de, pix
 
  wire [15:0] middle;
  wire stuck;
+ wire unchained_q;
 
  TIELOx1_ASAP7_75t_L tie (.L(stuck));
  SDFHx1_ASAP7_75t_L first_0 (.CLK(clk_pix), .QN(middle[0]), .D(1'b0), .SE(scan_en), .SI(scan_in[0]));
@@ -59,4 +60,5 @@ module gce (clk_pix, clk_ring, rst_pix_n, rst_ring_n, pix_in_rgb, pix_in_de, pix
  SDFHx1_ASAP7_75t_L second_14 (.CLK(clk_pix), .QN(scan_out[14]), .D(1'b0), .SE(scan_en), .SI(middle[14]));
  SDFHx1_ASAP7_75t_L first_15 (.CLK(clk_ring), .QN(middle[15]), .D(1'b0), .SE(scan_en), .SI(scan_in[15]));
  SDFHx1_ASAP7_75t_L second_15 (.CLK(clk_ring), .QN(scan_out[15]), .D(1'b0), .SE(scan_en), .SI(middle[15]));
+ SDFHx1_ASAP7_75t_L unchained (.CLK(clk_pix), .QN(unchained_q), .D(1'b0), .SE(scan_en), .SI(1'b0));
 endmodule
