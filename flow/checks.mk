@@ -22,7 +22,7 @@ CHECKS_BAD := tests/checks
 
 .PHONY: checks check-stage check-fanout check-slvt check-clocks check-floorplan check-xcheck check-xcheck-netlist
 .PHONY: check-scan checks-bad check-stage-bad check-fanout-bad check-slvt-bad check-clocks-bad check-xcheck-bad
-.PHONY: check-scan-bad check-floorplan-bad
+.PHONY: check-scan-bad check-floorplan-bad check-xcheck-netlist-bad
 .PHONY: check-hold-causes check-clock-branches check-hold-causes-bad check-clock-branches-bad
 .PHONY: report-scan-enable report-scan-enable-bad
 
@@ -90,9 +90,9 @@ check-scan:
 	nice -n 10 scripts/scan_shift $(SCAN_NETLIST) --work $(CHECKS_OUT)/scan_shift
 
 # each check run once on a bad input, where it must report a failure
-checks-bad: check-stage-bad check-fanout-bad check-slvt-bad check-clocks-bad check-xcheck-bad check-scan-bad \
-  check-floorplan-bad check-hold-causes-bad check-clock-branches-bad report-scan-enable-bad check-views-bad \
-  proofs-bad
+checks-bad: check-stage-bad check-fanout-bad check-slvt-bad check-clocks-bad check-xcheck-bad check-xcheck-netlist-bad \
+  check-scan-bad check-floorplan-bad check-hold-causes-bad check-clock-branches-bad report-scan-enable-bad \
+  check-views-bad proofs-bad
 
 check-stage-bad:
 	mkdir -p $(CHECKS_OUT)/bad
@@ -127,6 +127,20 @@ check-xcheck-bad:
 	mkdir -p $(CHECKS_OUT)/bad
 	! scripts/xcheck --design $(CHECKS_BAD)/xcheck_bad.sv --work $(CHECKS_OUT)/bad/xcheck > $(CHECKS_OUT)/bad/xcheck.log 2>&1
 	grep -q "XCHECK FAIL" $(CHECKS_OUT)/bad/xcheck.log
+
+# The register behind pix_out_de is fed from its own QN, so that it stays unknown after reset. The bench prints
+# only its first 20 unknown samples, all inside the reset, so the count must show every clk_pix sample unknown.
+check-xcheck-netlist-bad:
+	mkdir -p $(CHECKS_OUT)/bad/xcheck_netlist
+	rm -f $(CHECKS_OUT)/bad/xcheck_netlist_bad.v $(CHECKS_OUT)/bad/xcheck_netlist.log \
+	  $(addprefix $(CHECKS_OUT)/bad/xcheck_netlist/,cells.v xcheck.vvp xcheck.log)
+	python3 $(CHECKS_BAD)/xcheck_netlist_bad.py $(CHECK_NETLIST) $(CHECKS_OUT)/bad/xcheck_netlist_bad.v --port pix_out_de
+	! nice -n 10 scripts/xcheck --netlist $(CHECKS_OUT)/bad/xcheck_netlist_bad.v --work $(CHECKS_OUT)/bad/xcheck_netlist \
+	  > $(CHECKS_OUT)/bad/xcheck_netlist.log 2>&1
+	grep -Eq "^XCHECK unknown pix_out_de/sof/eol = 0{13}x" $(CHECKS_OUT)/bad/xcheck_netlist.log
+	grep -Eq "^XCHECK ([0-9]+) unknown values in \1 clk_pix and" $(CHECKS_OUT)/bad/xcheck_netlist.log
+	grep -q "^XCHECK FAIL" $(CHECKS_OUT)/bad/xcheck_netlist.log
+	grep -q "^xcheck: FAIL" $(CHECKS_OUT)/bad/xcheck_netlist.log
 
 check-scan-bad:
 	mkdir -p $(CHECKS_OUT)/bad
