@@ -68,6 +68,7 @@ export PRE_CTS_TCL = $(GCE_ROOT)/flow/pre_cts.tcl
 export GCE_MACRO_CLOCK_BUFFER = BUFx12_ASAP7_75t_L
 export GCE_MACRO_LEAF_WINDOW = 10
 export GCE_MACRO_LEAF_TRIALS = 12
+export GCE_STRAY_SINK_DISTANCE = 20
 # Left to itself the tree builder characterizes BUFx24 alone and builds every tree from it, also the 64 gated
 # branches of the table that hold 12 to 36 flops each.
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
@@ -83,7 +84,8 @@ export SLEW_MARGIN = 20
 # routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
-export PRE_GLOBAL_ROUTE_TCL = $(GCE_ROOT)/flow/clock_ndr.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(GCE_ROOT)/flow/pre_global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(GCE_ROOT)/flow/post_global_route.tcl
 
 # final
 export PRE_FINAL_REPORT_TCL = $(GCE_ROOT)/flow/pre_final.tcl

@@ -15,31 +15,23 @@ proc clock_arrival {pin} {
   return [expr {[$path arrival] * 1e12}]
 }
 
-# median register arrival
-set arrivals {}
-foreach pin [all_registers -clock_pins -clock clk_pix] {
-  set arrival [clock_arrival $pin]
-  if {$arrival ne "" && [string match SDFH* [get_property [get_cells -of_objects $pin] ref_name]]} {
-    lappend arrivals $arrival
-  }
-}
-set arrivals [lsort -real $arrivals]
-set median [lindex $arrivals [expr {[llength $arrivals] / 2}]]
-
-# ungated nets of the built tree, from the port through clock buffers only
-set root [[$block findBTerm clk_pix] getNet]
-set ungated [list $root]
-for {set i 0} {$i < [llength $ungated]} {incr i} {
-  foreach iterm [[lindex $ungated $i] getITerms] {
-    set inst [$iterm getInst]
-    if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
-      set output [[$inst findITerm Y] getNet]
-      if {$output ne "NULL"} {
-        lappend ungated $output
+# ungated nets of a built tree, from the port through clock buffers only
+proc ungated_nets {root} {
+  set nets [list $root]
+  for {set i 0} {$i < [llength $nets]} {incr i} {
+    foreach iterm [[lindex $nets $i] getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL"} {
+          lappend nets $output
+        }
       }
     }
   }
+  return $nets
 }
+set ungated [ungated_nets [[$block findBTerm clk_pix] getNet]]
 
 proc net_driver_location {net dbu} {
   foreach iterm [$net getITerms] {
@@ -51,6 +43,84 @@ proc net_driver_location {net dbu} {
   set box [[lindex [[lindex [$net getBTerms] 0] getBPins] 0] getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
 }
+
+# stray registers
+# The tree builder can hang a lone register on an upper net of a tree, tens of microns from its driver, where the
+# clock reaches it early and with a slew over the clock limit. Such a register is moved to the nearest leaf net.
+proc feeds_buffer {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+proc clocks_register {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+foreach clock {clk_pix clk_ring} {
+  set nets [ungated_nets [[$block findBTerm $clock] getNet]]
+  set leaves {}
+  foreach net $nets {
+    if {![feeds_buffer $net] && [clocks_register $net] && [llength [$net getBTerms]] == 0} {
+      lappend leaves $net
+    }
+  }
+  foreach net $nets {
+    if {![feeds_buffer $net] || [llength [$net getBTerms]] > 0} {
+      continue
+    }
+    lassign [net_driver_location $net $dbu] driver_x driver_y
+    set strays {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [string match SDFH* [[$inst getMaster] getName]]} {
+        set box [$inst getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+        set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+        if {$distance > $::env(GCE_STRAY_SINK_DISTANCE)} {
+          lappend strays [list $iterm $x $y $distance]
+        }
+      }
+    }
+    foreach stray $strays {
+      lassign $stray iterm x y distance
+      set best ""
+      set best_distance 1e30
+      foreach leaf $leaves {
+        lassign [net_driver_location $leaf $dbu] leaf_x leaf_y
+        set leaf_distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+        if {$leaf_distance < $best_distance} {
+          set best $leaf
+          set best_distance $leaf_distance
+        }
+      }
+      $iterm disconnect
+      $iterm connect $best
+      utl::info FLW 963 [format "%s moved from %s, %.1f um from its driver, to %s, %.1f um" \
+        [[$iterm getInst] getName] [$net getName] $distance [$best getName] $best_distance]
+    }
+  }
+}
+estimate_parasitics -placement
+
+# median register arrival
+set arrivals {}
+foreach pin [all_registers -clock_pins -clock clk_pix] {
+  set arrival [clock_arrival $pin]
+  if {$arrival ne "" && [string match SDFH* [get_property [get_cells -of_objects $pin] ref_name]]} {
+    lappend arrivals $arrival
+  }
+}
+set arrivals [lsort -real $arrivals]
+set median [lindex $arrivals [expr {[llength $arrivals] / 2}]]
+
 
 # macros
 # Each macro gets a clock buffer beside its clock pins. The buffer is fed from the nearest ungated net of the tree that
