@@ -80,6 +80,9 @@ export POST_CTS_TCL = $(GCE_ROOT)/flow/post_cts.tcl
 # Slew is repaired on estimated parasitics, and extraction made one 9-load sector-select net 10% slower than its
 # estimate at global routing (350 against 318 ps at SS, limit 320), so every repair aims 20% under the limit.
 export SLEW_MARGIN = 20
+# The placement repairs keep no setup margin, so placement stays as it was, while the repairs after the tree and at
+# global routing aim 10 ps over the bar. Run r11 met setup by only 3.8 ps at SS once routed (+0.05 ps at global routing).
+export GCE_SETUP_MARGIN = 10
 
 # routing
 export MIN_ROUTING_LAYER = M2

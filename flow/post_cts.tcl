@@ -185,6 +185,7 @@ estimate_parasitics -placement
 set ::clock_tree_built 1
 source $::env(GCE_SDC)
 
+set ::env(SETUP_SLACK_MARGIN) $::env(GCE_SETUP_MARGIN)
 estimate_parasitics -placement
 repair_timing_helper
 detailed_placement

@@ -5,3 +5,6 @@ source $::env(GCE_ROOT)/flow/clock_ndr.tcl
 # placement would not be repaired again, though sign-off holds its SE pins to the slew limit too. scan_en has no
 # input delay, so no path from it is timed while the case is lifted. post_global_route.tcl sets it again.
 unset_case_analysis [get_ports scan_en]
+
+# setup margin of the repairs after the tree
+set ::env(SETUP_SLACK_MARGIN) $::env(GCE_SETUP_MARGIN)
