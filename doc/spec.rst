@@ -929,7 +929,11 @@ registers. The macros' clock pins are taken off the clock before the tree is
 built, because the builder would otherwise put them on the tree of the clock
 gates, well ahead of the registers. After the tree is built each macro is
 joined through a BUFx12 to the register-tree net that
-brings its arrival nearest to the median register arrival. The constraints
+brings its arrival nearest to the median register arrival. Before that, a
+register that the builder hangs on an upper net of a tree more than 20 um from
+that net's driver is moved to the nearest leaf net, because its clock would
+otherwise arrive early and slow (in run r11 two such registers, 62 and 71 um
+from their drivers, saw a clock slew of 112 ps at TT). The constraints
 are then read again, so that the port budgets count from the built tree, and
 setup and hold are repaired.
 
@@ -943,7 +947,12 @@ so that ``scan_out`` is known after reset. Each scan port has a buffer beside
 its pin, put in when the chains are stitched, and the hold of each ``scan_in``
 path is repaired with the functional paths. The scan flop (SDFH) has only an
 inverted output, so the data invert at every flop. ``scan_en`` is buffered at
-its pin and distributed by a buffer tree that repair builds.
+its pin and distributed by a buffer tree that repair builds after placement.
+The functional constraints hold ``scan_en`` at 0 by case analysis, and repair
+skips such a net, so the case is lifted for the repairs at global routing,
+which then repair the tree's slew on routed estimates, and set again before
+the constraints are written. Without that, four clock-gate SE pins reached
+323 to 333 ps at SS in run r11, against the limit of 320 ps.
 
 Power grid
 ~~~~~~~~~~

@@ -122,17 +122,18 @@ and Z3, Python 3 with pytest, and the `signoff` command, which is the project's 
 The test command is `make ci`. It runs the model tests, the testbench through
 `signoff run signoff/gce.toml --only lock,design,bench,coverage,mutants`, and the flow through
 global placement followed by `signoff run --early` on the placed database and
-the floorplan check. `.ci/run` installs what is missing and calls it.
+the floorplan check. `.ci/run` stops if one of the tools below is missing,
+installs pytest if Python lacks it, and calls `make ci`.
 
 | Target | What it does |
 |---|---|
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | flow stages into `build/gce` |
-| `make test` | model tests and the testbench |
+| `make test` | model tests, the proofs and the testbench |
 | `make ci-flow` | flow through global placement, early sign-off, floorplan check |
 | `make checks` | stage report, register fanout, SLVT share, clock report, floorplan check, four-state run, scan shift |
 | `make checks-bad` | each own check on its bad input, where it must fail |
 | `make check-hold-causes`, `check-clock-branches` | hold buffers by the endpoint they serve, clock insertion by branch (reports) |
-| `make proofs`, `proofs-bad` | the formal proof that mutant 97 changes no port, and its failing bad input |
+| `make proofs`, `proofs-bad` | the formal proof that the surviving mutant of the update slice's data gate changes no pin of the slice, and its failing bad input |
 | `make eco` | timing repair on the routed database into `5_4_eco.odb`, with incremental routing of the touched nets; not part of `make signoff` |
 | `make views` | GDS, L-shaped LEF abstract, timing models of both modes at SS, TT and FF, netlist, SPEF, mode SDCs and manifest in `build/views` |
 | `make check-views` | the timing models' port arcs against the block's own timing at each corner |
