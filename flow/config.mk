@@ -83,6 +83,9 @@ export SLEW_MARGIN = 20
 # The placement repairs keep no setup margin, so placement stays as it was, while the repairs after the tree and at
 # global routing aim 10 ps over the bar. Run r11 met setup by only 3.8 ps at SS once routed (+0.05 ps at global routing).
 export GCE_SETUP_MARGIN = 10
+# Extraction has made long nets on the lower metals up to 39% slower than their estimate at global routing (a 36-load
+# select net in run r12: 235 against 326 ps at FF), so the repair there aims 35% under the slew limit.
+export GCE_ROUTE_SLEW_MARGIN = 35
 
 # routing
 export MIN_ROUTING_LAYER = M2

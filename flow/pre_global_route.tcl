@@ -6,5 +6,6 @@ source $::env(GCE_ROOT)/flow/clock_ndr.tcl
 # input delay, so no path from it is timed while the case is lifted. post_global_route.tcl sets it again.
 unset_case_analysis [get_ports scan_en]
 
-# setup margin of the repairs after the tree
+# margins of this stage's repairs
 set ::env(SETUP_SLACK_MARGIN) $::env(GCE_SETUP_MARGIN)
+set ::env(SLEW_MARGIN) $::env(GCE_ROUTE_SLEW_MARGIN)
