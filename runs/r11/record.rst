@@ -78,8 +78,9 @@ driver. In the flow's 3_place.odb both hang on ``clk_pix`` like every other
 register, so the builder made this choice. Every other register on an upper
 net of the tree lies within 7 um of its driver in r10 and r11. The slower
 slew of the first reached 112 ps at TT. ``pixel_path.eol[18]`` drives
-``pix_out_eol``, so its early clock also raised the port register skew
-(31.2 ps in the shift mode against 29.1 ps in r10).
+``pix_out_eol``, so its clock also counts in the port register skew, which
+was 31.1 ps at SS in the functional mode (set by ``pixel_path.eol[1]``, late)
+against 15.2 ps in r10.
 
 The ``scan_en`` tree. flow/scan_enable.tcl lifts the functional
 constraints' case analysis on ``scan_en`` for one repair after placement,
