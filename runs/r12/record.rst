@@ -94,3 +94,17 @@ The repair at global routing aims 35% under the slew limit
 keep 20%, so placement and tree stay r12's. On r12's 5_1_grt.odb, at FF with
 the case on ``scan_en`` lifted, that repair buffers 15 nets and brings
 ``_51495_/A2`` to 214.6 ps estimated. The run with it is r13.
+
+Own checks
+----------
+
+Every own check of r12's ``make signoff`` passed, on 6_final.odb with its
+SPEF: the scan shift simulation through all 16 chains, the four-state runs on
+RTL and netlist, the stage report (lowest internal stage 658.4 ps, 72.4%,
+stage 12 to 13), the register fanout (at most 18 loads), SLVT 5.03%, the
+clock report at SS, TT and FF, the floorplan check, the ``scan_en`` arrival
+report, the hold-buffer and clock-branch reports, the views and their
+comparison in both modes at SS, TT and FF, the proof, and ``checks-bad``,
+where each check failed on its bad input (the netlist four-state run and the
+``scan_en`` report among them for the first time). The target ended with
+``failed:signoff``.
