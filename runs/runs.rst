@@ -142,12 +142,42 @@ Utilization counts cells, taps and macros over the L-shaped core, as scripts/che
      - 0 after the 7th iteration
      - 7,783
      - 54.05% after global placement
+   * - :doc:`r11 <r11/record>`
+     - db87887, clean clone, ``make signoff``
+     - 6 final, SIGNOFF FAIL (clock slew at one register, slew at four SE pins)
+     - +3.8 (SS, extracted)
+     - 0
+     - +4.1 func and shift FF, 1,667 + 101 hold buffers
+     - 0 (global routing)
+     - 0 after the 8th iteration
+     - 7,812
+     - 54.05% after global placement
+   * - :doc:`r12 <r12/record>`
+     - d52ceb0, clean clone, ``make signoff``
+     - 6 final, SIGNOFF FAIL (slew at FF on five pins of one net)
+     - +20.7 (SS, extracted)
+     - 0
+     - +5.2 func and shift FF, 1,637 + 95 hold buffers
+     - 0 (global routing)
+     - 0 after the 7th iteration
+     - 7,819
+     - 54.05% after global placement
+   * - :doc:`r13 <r13/record>`
+     - 9e8c23f, clean clone, ``make signoff``, release 1.0
+     - 6 final, SIGNOFF PASS
+     - +20.5 (SS, extracted)
+     - 0
+     - +3.9 func and shift FF, 1,637 + 91 hold buffers
+     - 0 (global routing)
+     - 0 after the 8th iteration
+     - 7,870
+     - 54.05% after global placement
 
 Overflow is the global placer's final density overflow, with its estimate of routing overflow (GPL-0041) in
 parentheses, or the global router's overflow from r6 routed on. The DRC count is the detailed placer's violation
-count up to r6 and the detailed router's after that. The routed r6 and r10 are timed by signoff with extracted
-parasitics, slow (SS), typical (TT) and fast (FF) corners and 5% OCV. runs/signoff.csv holds r10's sign-off figures,
-which ``signoff run signoff/gce.toml --record`` wrote.
+count up to r6 and the detailed router's after that. The routed r6 and r10 to r13 are timed by signoff with extracted
+parasitics, slow (SS), typical (TT) and fast (FF) corners and 5% OCV. runs/signoff.csv holds r12's sign-off figures,
+which ``signoff run signoff/gce.toml --record`` wrote, and r13's sign-off record lies within 2% of them.
 
 The RTL copy and a run are made with the flow's own targets, and the analyses read the run's database::
 
