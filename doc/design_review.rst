@@ -48,7 +48,7 @@ on the run named.
      - Every clock gate is open while its domain's reset is asserted.
      - bench ``test=resets`` (identity table after each reset), gate-level runs
        from random starts
-     - passes, gate-level on the r12 netlists
+     - passes, gate-level on the r13 netlists
    * - DR-04
      - A reset of one domain returned its toggle to 0, so a commit was replayed
        or lost and the staging registers locked up.
@@ -68,7 +68,7 @@ on the run named.
      - Cuts placed by estimated delay, with a per-stage estimate in the
        specification before the RTL.
      - placed timing at the slow corner, stage report
-     - passes on the routed r12, setup +20.7 ps at SS, lowest stage 658.4 ps
+     - passes on the routed r13, setup +20.5 ps at SS, lowest stage 656.4 ps
    * - DR-06
      - The output register stage had no logic, and two stages arrived at
        270 to 390 ps, under the 55% rule.
@@ -76,7 +76,7 @@ on the run named.
      - The last mixing logic ends on the output port registers, and hi - lo
        moves into the table-read stage.
      - stage report
-     - passes on r6, r7, r10 and r12
+     - passes on r6, r7, r10, r12 and r13
    * - DR-07
      - A commit arriving while the SOF pixel was in the pipeline loaded late
        stages in one frame and early stages in the next.
@@ -132,7 +132,7 @@ on the run named.
      - medium
      - LVT flops and clock buffers, SLVT for logic only.
      - synthesis settings, SLVT share script
-     - passes on r12, 5.03%
+     - passes on r13, 5.07%
    * - DR-14
      - At 20, 28 or 32 sectors the macro count is odd or does not fit in one row
        west of the notch.
@@ -140,7 +140,7 @@ on the run named.
      - The floorplan script computes the arrangement from the macro count.
        At 16 sectors the four macros form two facing pairs in one row.
      - floorplan check at 16 sectors (macro pairs, orientation, halos)
-     - passes on r12. The arrangements for 20, 28 and 32 sectors are not run.
+     - passes on r13. The arrangements for 20, 28 and 32 sectors are not run.
    * - DR-15
      - Macros at 3 mW each give about 5 W/mm2 over the macro row, and scaled
        figures put the drop at 4 to 9% there. Both are derived estimates. Six
@@ -152,7 +152,7 @@ on the run named.
      - Wider M8 and M9 straps with via arrays over the macro row, feed points
        there, drop analysed on the first placed floorplan.
      - IR analysis of the first placement, sign-off ``ir``
-     - passes on r12, 1.09% VDD and 1.71% VSS (estimate)
+     - passes on r13, 1.09% VDD and 1.71% VSS (estimate)
    * - DR-16
      - A ring reset during a commit returned the staging registers to their
        defaults while the commit flag was still loading later consumers, so the
@@ -292,11 +292,11 @@ on the run named.
        read. Three copies gave 24 loads each, and the scan input of the next
        flop made 25.
      - low
-     - Four copies kept apart in synthesis, 18 loads each. The other
-       replicated registers of the pixel path have at most 16 loads per copy,
-       17 with scan.
+     - Four copies kept apart in synthesis, 18 loads each. In run r13 the
+       other replicated registers of the pixel path have at most 17 loads per
+       copy, 18 with scan.
      - fanout report of the scan-stitched netlist (at most 24 loads)
-     - passes on r12, worst 18 loads
+     - passes on r13, worst 18 loads
    * - DR-29
      - The specification counted a histogram write made while bins are held
        as part of the next frame, but the clear run after the release wipes
@@ -340,12 +340,12 @@ on the run named.
      - The rule is judged on the placed design by the stage report, not on
        the estimate. After the clock tree of run r6 every internal stage
        arrives at 631.7 ps (69.5%) or more.
-     - ``make check-stage`` on runs r5, r6, r10 and r12
-     - passes on r5, r6, r7, r10 and r12
+     - ``make check-stage`` on runs r5, r6, r10, r12 and r13
+     - passes on r5, r6, r7, r10, r12 and r13
 
 The review also worked through the port budgets, the histogram increment
 loop, the macro paths, the pins per edge, the scan chain lengths and the
-latency limit, and found that each closed with margin. Run r12 gives these
+latency limit, and found that each closed with margin. Run r13 gives these
 figures for them:
 
 .. list-table::
@@ -353,18 +353,18 @@ figures for them:
    :widths: 30 70
 
    * - Item
-     - Run r12
+     - Run r13
    * - pixel port budgets
-     - setup +90.6 ps at ``pix_in_*`` and +272.5 ps at ``pix_out_*`` at SS
+     - setup +91.8 ps at ``pix_in_*`` and +327.4 ps at ``pix_out_*`` at SS
    * - ring port budgets
-     - setup +4,968.0 ps at ``ring_in_*`` and +5,340.3 ps at ``ring_out_*`` at
+     - setup +4,968.5 ps at ``ring_in_*`` and +5,340.2 ps at ``ring_out_*`` at
        SS
    * - histogram increment loop
-     - met with every other path, worst setup +20.7 ps at SS. No figure of the
+     - met with every other path, worst setup +20.5 ps at SS. No figure of the
        loop alone was taken
    * - macro paths (estimate)
-     - setup +436.3 ps into a macro and +543.6 ps out of one at SS, hold
-       +6.1 ps into a macro at FF
+     - setup +437.7 ps into a macro and +542.1 ps out of one at SS, hold
+       +5.6 ps into a macro at FF
    * - pins per edge
      - 39 west, 39 east, 71 south, none north or on the notch
    * - scan chain lengths

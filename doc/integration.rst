@@ -9,20 +9,24 @@ specification, and its ports, registers and ring protocol in the Pinhel-GCE
 interface. This document gives what the SoC needs in order to place, supply,
 clock, reset, time and test the block.
 
-The figures below come from run r12, the routed block, and are read from its
+The figures below come from run r13, the routed block, and are read from its
 final database, its sign-off reports and the project's own reports on it. Each
-figure names its run. The sign-off verdict of run r12 is SIGNOFF FAIL, with 27
-checks passed and one failed, electrical, for max slew at FF on one net in both
-modes (given under Open items), so the block is not signed off. Figures that
-rest on the typical-only model of the SRAM macro are marked as estimates.
+figure names its run. Run r13 is signed off. Its verdict is SIGNOFF PASS from
+``make signoff`` in a clean clone, with 28 checks passed and lock, frozen,
+antenna, rebuilt, levels and faults not applicable. Figures that rest on the
+typical-only model of the SRAM macro are marked as estimates.
 
-Release 1.0 has not been made. Run r12 was built by ``make signoff`` from a
-clean clone at commit d52ceb0, and the clone was moved to commit b6f1939
-before sign-off ran. The changes since d52ceb0 touch only documents, runs/ and
-signoff/pending, so no flow input changed. Sign-off, the project's own reports
-and the views of run r12 were made at b6f1939, and the views' manifest names
-that commit. signoff/pending at b6f1939 holds no item for the failing net, so
-the release needs a run in which the electrical check passes.
+Run r13 is the run behind release 1.0 (tag v1.0). It was built by
+``make signoff`` from a clean clone at commit 9e8c23f, and the clone was moved
+to commit b8dd579 before sign-off ran. The changes since 9e8c23f touch only
+documents, runs/ and runs/signoff.csv, so no flow input changed. Sign-off, the
+project's own reports and the views of run r13 were made at b8dd579, and the
+views' manifest names that commit. The release check, ``signoff run --release``
+on run r13, is recorded in runs/r13/record.rst.
+
+The flow at 9e8c23f repairs slew at global routing 35% under the limit. In run
+r13 max slew passes in both modes at every corner, with its worst pin at
+260.0 ps at SS, 214.2 ps at TT and 220.2 ps at FF against 320 ps (sign-off).
 
 Outline
 -------
@@ -45,13 +49,13 @@ north-west                 0         101.25
 The block must be placed with its origin on the SoC's site and row grid,
 since its width is a whole number of 0.054 um placement sites and its height a
 whole number of 0.27 um rows. Its rows start 1.08 um inside the die on each edge. No
-cell, wire or strap of the block lies in the notch (run r12, routed), and the
+cell, wire or strap of the block lies in the notch (run r13, routed), and the
 SoC can place its cells and route its wires there on all layers.
 
 Layers and pins
 ---------------
 
-Signals are routed on M2 to M7, and M1 is used inside the cells. In run r12 the
+Signals are routed on M2 to M7, and M1 is used inside the cells. In run r13 the
 routed signal wire is 254 mm long, of which 0.3 mm is on M7. M8 and M9 carry
 only the supply straps. The SoC must keep its cells and wires out of the L
 shape on M1 to M7 and may route over the block on M8 and M9 between the
@@ -61,7 +65,7 @@ Signal pins lie on the die edge. They are 0.4 um long and 0.024 um wide, on M4
 on the west and east edges and on M5 on the south edge. Each scan port has a
 ``BUFx2_ASAP7_75t_L`` inside the core beside its pin.
 
-.. list-table:: Pin placement, run r12
+.. list-table:: Pin placement, run r13
    :header-rows: 1
    :widths: 38 14 8 40
 
@@ -115,7 +119,7 @@ VDD          7       106.48 to 149.68        1.071 to 59.75
 VSS          6       110.08 to 146.08        1.071 to 59.75
 ===========  ======  ======================  ===================
 
-These are the M9 straps of run r12. Each is 2.0 um wide, the straps of one rail
+These are the M9 straps of run r13. Each is 2.0 um wide, the straps of one rail
 are 7.2 um apart, and VSS and VDD alternate every 3.6 um with 1.6 um between
 them. No VSS strap lies between x = 95.68 um and 110.08 um. The 13 M8 straps of
 each rail run west to east, 2.0 um wide on a 7.2 um pitch that starts again at
@@ -128,7 +132,7 @@ VSS alternating every 25 um. The upper row lies over the middle of the macro
 row. Each M9 strap of a rail whose centre lies under a pad is fed at three
 points along the pad. The points stand in the ``[power]`` table of the block's
 sign-off configuration, generated from the placed database of run r8, whose
-M9 straps are those of run r12.
+M9 straps are those of run r13.
 
 ====  ===============================  ===================
 Rail  Bump centres (x, y in um)        M9 straps fed (x, um)
@@ -170,58 +174,60 @@ relies on four ``clk_pix`` periods being shorter than one ``clk_ring`` period,
 so ``clk_pix`` must stay above 400 MHz while ``clk_ring`` runs at 100 MHz.
 
 The port budgets count from the mean clock arrival over all registers of each
-clock (5,997 ``clk_pix`` and 330 ``clk_ring`` registers in run r12). Each
+clock (5,997 ``clk_pix`` and 330 ``clk_ring`` registers in run r13). Each
 register enters the mean midway between its early and its late arrival, which
 carry the constraints' 5% derates, so the derates cancel to first order and the
 mean lies close to the arrival without derate. The skew is the largest distance
 of a port register from that mean. The port registers are 151 on ``clk_pix``
-and 252 on ``clk_ring`` in the functional mode of run r12, and 179 on
+and 252 on ``clk_ring`` in the functional mode of run r13, and 179 on
 ``clk_pix`` in its shift mode, whose 10 ns period gives a limit of 500 ps. The
 SoC balances the registers that talk to the block against the mean arrival, so
 it treats each clock pin of the block as a sink with the insertion delay below.
 The arcs of the timing models count from the block's clock pins and contain
 the trees' insertion delay.
 
-.. table:: Mean clock arrival and port register skew, run r12 (ps)
+.. table:: Mean clock arrival and port register skew, run r13 (ps)
 
    ===========================  =====  =====  =====  ==================  ==============
    Clock                        SS     TT     FF     Skew at SS, TT, FF  Limit of skew
    ===========================  =====  =====  =====  ==================  ==============
-   ``clk_pix``, functional      273.8  199.8  157.6  9.4, 10.1, 10.8     45.5
-   ``clk_pix``, shift           273.8  199.8  157.6  25.4, 20.0, 17.7    500
-   ``clk_ring``, both modes     157.6  115.5  91.5   16.5, 11.6, 9.0     500
+   ``clk_pix``, functional      273.4  199.5  157.2  9.2, 10.8, 11.6     45.5
+   ``clk_pix``, shift           273.4  199.5  157.2  24.2, 18.5, 17.1    500
+   ``clk_ring``, both modes     157.6  115.5  91.5   16.3, 11.4, 8.9     500
    ===========================  =====  =====  =====  ==================  ==============
 
 The trees below were measured by the project's clock report (``make
-check-clocks``) on the routed run r12 with extracted parasitics, as late
+check-clocks``) on the routed run r13 with extracted parasitics, as late
 arrivals of the rising edge with the constraints' 5% derate. At SS the macros'
-clock pins are clocked between 10.9 ps ahead of and 39.2 ps behind the median
+clock pins are clocked between 10.8 ps ahead of and 40.4 ps behind the median
 register, the latest being those of ``hist.slice[2]``, and their arrivals are
 estimates because they rest on the macro's typical-only
 pin load. ``make check-clock-branches`` gives the insertion delay of each
 ``clk_pix`` branch, ungated and behind each clock gate.
 
-.. table:: Clock insertion delay and skew at the sinks, run r12 (ps)
+.. table:: Clock insertion delay and skew at the sinks, run r13 (ps)
 
    ==========================================  ======  =====  ======  =====  =====
    Sinks                                       Corner  Min    Median  Max    Skew
    ==========================================  ======  =====  ======  =====  =====
-   ``clk_pix``, 5,997 registers                SS      265.5  292.4   339.9  74.4
-   ``clk_pix``, 5,997 registers                TT      192.0  213.5   247.6  55.6
-   ``clk_pix``, 5,997 registers                FF      149.5  167.9   194.4  44.9
-   ``clk_pix``, 8 macro pins (estimate)        SS      281.5  291.5   331.5  50.1
-   ``clk_pix``, 8 macro pins (estimate)        TT      206.6  211.7   244.6  38.0
-   ``clk_pix``, 8 macro pins (estimate)        FF      164.0  165.4   195.4  31.4
-   ``clk_ring``, 330 registers                 SS      150.9  174.2   181.7  30.8
-   ``clk_ring``, 330 registers                 TT      110.9  127.0   133.0  22.1
-   ``clk_ring``, 330 registers                 FF      87.9   100.2   105.3  17.4
+   ``clk_pix``, 5,997 registers                SS      265.8  291.6   337.9  72.1
+   ``clk_pix``, 5,997 registers                TT      192.2  212.9   246.0  53.8
+   ``clk_pix``, 5,997 registers                FF      149.6  167.2   193.5  43.9
+   ``clk_pix``, 8 macro pins (estimate)        SS      280.8  291.9   332.0  51.2
+   ``clk_pix``, 8 macro pins (estimate)        TT      206.0  212.0   245.0  39.0
+   ``clk_pix``, 8 macro pins (estimate)        FF      163.2  165.6   195.7  32.5
+   ``clk_ring``, 330 registers                 SS      151.1  173.8   181.4  30.3
+   ``clk_ring``, 330 registers                 TT      111.1  126.7   132.7  21.6
+   ``clk_ring``, 330 registers                 FF      88.0   99.9    105.0  17.0
    ==========================================  ======  =====  ======  =====  =====
 
-The worst clock slew at a sink is 43.2 ps at TT (run r12, sign-off, limit
-60 ps). At SS the project's clock report gives a worst sink slew of 52.2 ps on
-``clk_pix`` in run r12 (``solver.run_percentile[0]``). On ``clk_ring`` its
-worst sink slew at SS is 31.0 ps in run r12. The worst pin of the ``clk_pix``
-tree at SS, the input of a leaf buffer, sees 68.6 ps in run r12. Sign-off
+The worst clock slew at a sink is 45.6 ps at TT (run r13, sign-off, limit
+60 ps). At SS the project's clock report gives a worst sink slew of 54.4 ps on
+``clk_pix`` in run r13 (``solver.run_percentile[0]``). On ``clk_ring`` its
+worst sink slew at SS is 30.6 ps in run r13. The worst pin of the ``clk_pix``
+tree at SS, the input of a buffer behind the clock gate of stage 3 of the
+pixel path (``clkbuf_4_13_0_pixel_path.g_stage_gate[3].gated_clock/A``), sees
+72.0 ps in run r13. Sign-off
 holds the sinks to 60 ps at TT only, and the clock report holds every pin of
 both trees to the timer's slew limit at each corner.
 
@@ -290,10 +296,10 @@ Ports and timing budgets
 The constraints give each port its external delay against the mean clock
 arrival of its clock (see Clocks). The block was closed with a ``BUFx2_ASAP7_75t_L`` driving
 each data input, a ``BUFx4_ASAP7_75t_L`` driving each clock and 3 fF on each
-output. The slacks are sign-off's on run r12, with extracted parasitics and 5%
+output. The slacks are sign-off's on run r13, with extracted parasitics and 5%
 derates.
 
-.. list-table:: Port budgets, with the worst slacks of run r12
+.. list-table:: Port budgets, with the worst slacks of run r13
    :header-rows: 1
    :widths: 18 11 15 11 27 18
 
@@ -302,39 +308,39 @@ derates.
      - External delay
      - Left in the block
      - Registers at the port
-     - Worst slack, run r12
+     - Worst slack, run r13
    * - ``pix_in_*``
      - ``clk_pix``
      - input 364 ps, min 0
      - 545 ps
      - stage 1 of the pixel path. ``pix_in_de`` also enables the clock gates
        of stage 1 and of the coefficient copies
-     - setup +90.6 ps at SS (``pix_in_de`` to the coefficient clock gate),
-       hold +10.6 ps at FF
+     - setup +91.8 ps at SS (``pix_in_de`` to the coefficient clock gate),
+       hold +10.5 ps at FF
    * - ``pix_out_*``
      - ``clk_pix``
      - output 409 ps, min 0
      - about 400 ps
      - the output port registers, with no logic after them
-     - setup +272.5 ps at SS, hold +38.4 ps at FF
+     - setup +327.4 ps at SS, hold +37.1 ps at FF
    * - ``ring_in_*``
      - ``clk_ring``
      - input 4.5 ns, min 0
      - 5.5 ns
      - the ring node and the ring-domain registers
-     - setup +4,968.0 ps at SS, hold +15.1 ps at FF
+     - setup +4,968.5 ps at SS, hold +15.3 ps at FF
    * - ``ring_out_*``
      - ``clk_ring``
      - output 4.5 ns, min 0
      - 5.5 ns
      - the ring node's output registers
-     - setup +5,340.3 ps at SS, hold +40.1 ps at FF
+     - setup +5,340.2 ps at SS, hold +40.1 ps at FF
    * - ``rst_pix_n``, ``rst_ring_n``
      - none
      - bounded to one ``clk_pix`` period inside the block, hold not checked
      -
      - the first stage of each reset synchronizer
-     - +861.3 ps and +847.2 ps at SS against 909 ps
+     - +860.4 ps and +849.6 ps at SS against 909 ps
    * - ``scan_en``
      - none
      - held constant in both modes
@@ -347,8 +353,8 @@ derates.
      - input and output 4.5 ns, min 0
      -
      - the port buffer, then the first or the last flop of each chain
-     - setup +5,289.3 ps at ``scan_in`` and +5,239.6 ps at ``scan_out`` at
-       SS, hold +5.2 ps at ``scan_in`` at FF
+     - setup +5,287.6 ps at ``scan_in`` and +5,243.3 ps at ``scan_out`` at
+       SS, hold +6.8 ps at ``scan_in`` at FF
 
 In the functional constraints the scan ports have zero delay at the mean
 arrival with their setup cut, and their hold check is the same as in the shift
@@ -363,7 +369,7 @@ and cycles with DE low pass through the same delay. The latency does not
 depend on the configuration, bypass, the histogram or the solver, and the SoC's
 timing generator must delay the sync signals by the same 18 cycles. The
 testbench's sustained workload measured 18 cycles and 1.0 pixel a cycle in the
-sign-off of run r12.
+sign-off of run r13.
 
 The solver updates the table for the next frame only if the vertical blank,
 counted from the last counted EOL to the next SOF, is at least 1,850
@@ -381,7 +387,7 @@ Every flop is a scan flop on one of 16 chains, and no chain changes clock. The
 scan flop has only an inverted output, so a chain of odd length delivers its
 data inverted at ``scan_out``.
 
-.. table:: Scan chains, run r12
+.. table:: Scan chains, run r13
 
    ======================  ============  =============  ====================
    Chains                  Clock         Flops a chain  Data at ``scan_out``
@@ -394,7 +400,7 @@ data inverted at ``scan_out``.
    15                      ``clk_ring``  330            not inverted
    ======================  ============  =============  ====================
 
-The chains are stitched after global placement. In run r12 they hold 5,997
+The chains are stitched after global placement. In run r13 they hold 5,997
 ``clk_pix`` flops on 101 clock branches and 330 ``clk_ring`` flops. Each chain
 ends on a flop with a synchronous reset, so ``scan_out`` is known after reset.
 The chain order is held only in the netlist, through the SI connections.
@@ -408,14 +414,14 @@ tester may run the two clocks without a fixed phase. Capture uses the
 functional paths, which the functional mode times.
 
 The flow repairs the hold of the ``scan_in`` paths together with the
-functional paths. In the final database of run r12, 42 of the 1,732 hold
+functional paths. In the final database of run r13, 42 of the 1,728 hold
 buffers lie on the paths from the ``scan_in`` ports, which end at 14
 registers. The figure comes from ``check-hold-causes``, a target of ``make
 signoff`` that sorts the flow's hold buffers by the paths they serve (at SS).
 
 ``scan_en`` is held by case analysis in both modes (0 in the functional mode
 and 1 in the shift mode), so no sign-off check times its changes. It is buffered
-at its pin, and in run r12 it reaches the SE pins of the 6,327 scan flops and
+at its pin, and in run r13 it reaches the SE pins of the 6,327 scan flops and
 121 clock gates through a tree of buffers. ``report-scan-enable``, a target of
 ``make signoff``, times ``scan_en`` from its port in the shift constraints with
 the case analysis released, an input delay of 0 on ``clk_pix``, and the
@@ -423,25 +429,25 @@ constraints' driving cell and derates. It gives these arrivals after a change
 at the pin, the earliest with the early derate and the latest with the late
 derate:
 
-.. table:: Arrival of ``scan_en`` at the SE pins, run r12 (ps)
+.. table:: Arrival of ``scan_en`` at the SE pins, run r13 (ps)
 
    ======  ============  ========  =======
    Corner  ``scan_en``   Earliest  Latest
    ======  ============  ========  =======
-   SS      rising        38.7      1,407.3
-   SS      falling       40.3      1,408.3
-   TT      rising        28.6      1,088.3
-   TT      falling       29.1      1,149.0
-   FF      rising        23.6      935.5
-   FF      falling       23.6      1,012.1
+   SS      rising        38.6      1,251.0
+   SS      falling       40.1      1,289.1
+   TT      rising        28.3      962.3
+   TT      falling       28.7      1,015.9
+   FF      rising        23.0      813.6
+   FF      falling       22.9      869.1
    ======  ============  ========  =======
 
-In run r12 the earliest SE pin at each corner is that of the clock gate
+In run r13 the earliest SE pin at each corner is that of the clock gate
 ``regs.coef_register[1].gate.icg`` and the latest that of the register
-``hist.slice[2].bank.done_mask[0]``. Against the clock arrivals at the
+``hist.slice[0].bank.return_word[1]``. Against the clock arrivals at the
 registers and clock gates, ``scan_en`` must therefore change no earlier than
 0.35 ns after a clock edge at the block's pins and settle at its pin at least
-1.4 ns before the next edge (SS, run r12).
+1.4 ns before the next edge (SS, run r13).
 
 SRAM macros
 -----------
@@ -451,7 +457,7 @@ The histogram is held in four ``fakeregfile_128x64`` macros of the kit, each
 and separate read and write clocks, both on ``clk_pix``. Each is 8.36 x 33.6 um
 with all signal pins on one edge on M4. They stand against the north edge
 west of the notch in two facing pairs (MY at x = 2.16 and 44.982 um, R0 at
-x = 34.452 and 77.328 um, all at y = 66.528 um in run r12). The floorplan
+x = 34.452 and 77.328 um, all at y = 66.528 um in run r13). The floorplan
 script places ``hist.slice[0].bank.ram.macro`` and
 ``hist.slice[2].bank.ram.macro`` in MY on the west of each pair, with their
 pins facing east, and ``hist.slice[1].bank.ram.macro`` and
@@ -466,13 +472,13 @@ sign-off did, because there is no layout to put in their place. A production
 macro needs a new run (see below). The following rest on the typical-only
 model and are estimates:
 
-* timing at the macro pins at all corners. In run r12 the worst setup slack is
-  +436.3 ps into a macro and +543.6 ps out of one at SS, and the worst hold
-  slack is +6.1 ps into a macro (``wdata_in``) at FF,
+* timing at the macro pins at all corners. In run r13 the worst setup slack is
+  +437.7 ps into a macro and +542.1 ps out of one at SS, and the worst hold
+  slack is +5.6 ps into a macro (``wdata_in``) at FF,
 * the clock arrival at the macro pins,
-* the macros' power, 6.05 mW each in run r12, almost all of it the energy that
+* the macros' power, 6.05 mW each in run r13, almost all of it the energy that
   the Liberty charges on each edge of ``rclk`` and ``wclk``,
-* the 9.05 mW that sign-off's IR analysis charged each macro in run r12
+* the 9.05 mW that sign-off's IR analysis charged each macro in run r13
   (estimate),
 * the total power and the static drop, which include the macros' power.
 
@@ -497,37 +503,37 @@ ring.
 Power and drop
 --------------
 
-The power was computed by sign-off on the final netlist of run r12 with its
+The power was computed by sign-off on the final netlist of run r13 with its
 extracted parasitics at TT (0.7 V), with all pins annotated from the
-testbench's sustained workload. In run r12 the workload ran ``clk_pix`` at
+testbench's sustained workload. In run r13 the workload ran ``clk_pix`` at
 910 ps against the constraints' 909 ps (sign-off's power check), because the
 testbench's time precision of 1 ps rounds each half period of 454.5 ps to
 455 ps. That workload keeps DE high for 9,216 of its 22,729 ``clk_pix``
 cycles (40.5%), and the solver runs in each vertical blank.
 
-.. table:: Power of run r12, workload at TT (mW)
+.. table:: Power of run r13, workload at TT (mW)
 
    ===========================================================  =====
    Part                                                         Power
    ===========================================================  =====
    clock tree                                                   3.30
-   registers                                                    3.54
-   logic                                                        3.86
+   registers                                                    3.52
+   logic                                                        3.89
    four macros, their Liberty power (estimate)                  24.18
    four macros, 3 mW each added by the sign-off analysis        12.00
-   total (estimate)                                             46.88
-   of the total, leakage                                        0.60
+   total (estimate)                                             46.89
+   of the total, leakage                                        0.61
    ===========================================================  =====
 
 Sign-off adds the 3 mW of its configuration (``[power] macro_mw``) to each
 macro's Liberty power, in the power above and in the static drop. Each macro
-therefore counts 9.05 mW in the drop of run r12 (estimate). The specification
+therefore counts 9.05 mW in the drop of run r13 (estimate). The specification
 sets 3 mW a macro for the analysis, so the drop is computed with about three
-times that power in the macros and errs on the safe side. The drop of run r12
+times that power in the macros and errs on the safe side. The drop of run r13
 was computed on the grid and at the feed points given above (42 on VDD and 36
 on VSS), at TT (0.7 V).
 
-.. table:: Static drop of run r12 at TT, 0.7 V (estimate)
+.. table:: Static drop of run r13 at TT, 0.7 V (estimate)
 
    ====  ===============  ============================================  =====
    Rail  Worst drop       Where                                         Limit
@@ -540,7 +546,7 @@ on VSS), at TT (0.7 V).
 The block's worst drop is its used share of the 3% limit, and the rest is
 left for the SoC's grid and bumps above the feed points.
 
-.. table:: Share of the 3% drop limit, run r12 at TT (estimate)
+.. table:: Share of the 3% drop limit, run r13 at TT (estimate)
 
    ====  =================  ================
    Rail  Used by the block  Left for the SoC
@@ -592,9 +598,9 @@ The constraints leave out ``set_driving_cell`` because the SoC drives the ports
 itself and the model writer would otherwise count the clock port's driver into
 every arc. The timer writes them with the reference register of each port
 budget named, and they need none of the project's Tcl procedures. In the SDC
-files of run r12 every ``clk_pix`` port delay names
-``solver.run_knee_fraction[5]$_DFF_P_/CLK`` as its ``-reference_pin``. Every
-``clk_ring`` port delay in them names ``regs.iir_shift[0]$_SDFF_PP0_/CLK``.
+files of run r13 every ``clk_pix`` port delay names
+``pix_config.hist_wdata[22]$_DFF_P_/CLK`` as its ``-reference_pin``. Every
+``clk_ring`` port delay in them names ``regs.control[0]$_SDFF_PP0_/CLK``.
 Each is the register of its clock nearest the mean arrival at SS, TT and FF
 together. The SDC files therefore serve a
 flat analysis of ``gce.v`` with ``gce.spef``, where these pins exist, while
@@ -602,7 +608,7 @@ the Liberty models carry the port timing as tables of their own. Each timing
 model is written in a separate timer session at one corner. The timer sets the
 constraints' derates aside while it writes a model, so the SoC must apply its
 own on-chip variation to the model arcs, the setup and hold checks included.
-In run r12 the constraints' 5% derates moved the compared arcs by 10 to 20 ps
+In run r13 the constraints' 5% derates moved the compared arcs by 10 to 20 ps
 at SS.
 
 The models and the SDC files are made with the kit's sequential libraries read
@@ -634,7 +640,7 @@ output. It compares one port of each kind, with both edges:
      - ``scan_out[0]`` and ``pix_out_rgb[35]`` on ``clk_pix``,
        ``scan_out[15]`` on ``clk_ring``
 
-It passed for these ports on the views of run r12 in both modes at all three
+It passed for these ports on the views of run r13 in both modes at all three
 corners. The other ports of each group are not compared.
 
 Reports
@@ -643,31 +649,25 @@ Reports
 ``make signoff`` writes the project's own reports on a run into the run's
 build folder. The stage report gives the worst arrival of every internal
 register-to-register stage of the pixel path at SS with extracted parasitics.
-The lowest is 658.4 ps in run r12 (72.4% of the period, stage 12 to 13),
+The lowest is 656.4 ps in run r13 (72.2% of the period, stage 10 to 11),
 against at least 55%. The fanout report gives the register outputs of the
 pixel path and the parameter table with the most loads, the span of their
-loads and their worst setup slack. The most is 18 loads in run r12, against at
-most 24. Reports of run r10 are kept in the repository:
-runs/r10/stage_report.txt is its whole stage report, runs/r10/fanout_report.txt
-the first 40 lines of its fanout report, and runs/r10/worst_paths.txt an
-excerpt of its sign-off reports, with the worst setup path and the max-slew
-report at SS. No report of run r12 is kept there.
+loads and their worst setup slack. The most is 18 loads in run r13, against at
+most 24.
+
+The reports of the release run r13 are kept in the repository under runs/r13.
+stage_report.txt is its whole stage report and fanout_report.txt its whole
+fanout report. worst_paths.txt holds the worst setup path and the worst hold
+path of each mode from its sign-off timing reports. clock_report_slow.txt,
+clock_report_typical.txt and clock_report_fast.txt are its clock reports, and
+scan_enable_slow.txt, scan_enable_typical.txt and scan_enable_fast.txt its
+``scan_en`` arrivals, at SS, TT and FF. Reports of run r10 stay under runs/r10.
 
 Open items
 ----------
 
-* In run r12 the slew at FF exceeds the limit of 320 ps at five pins of one
-  net, ``net2444``, by up to 6.1 ps, in both modes (sign-off). The pins are
-  ``_51495_/A2`` (326.1 ps), ``_51545_/A2``, ``_51560_/A2``, ``_51535_/A2``
-  and ``_51193_/A2``. The net is driven by ``place2445``, a BUFx10, and its 36
-  OAI loads are spread over 35 um of the table's window. The worst pin reads
-  309.5 ps at SS and 310.5 ps at TT, under the limit. The flow's repair at
-  global routing saw 235 ps on this net at FF on its estimated parasitics, and
-  extraction made the net up to 39% slower than that estimate (326 ps). The
-  flow at commit 9e8c23f repairs slew at global routing 35% under the limit,
-  and run r12 was built without it.
 * Sign-off's IR analysis charges each macro its Liberty power plus 3 mW, which
-  came to 9.05 mW a macro in run r12 (estimate), where the specification sets
+  came to 9.05 mW a macro in run r13 (estimate), where the specification sets
   3 mW a macro. It stands in signoff/pending as ``macro_power``. The higher
   figure errs on the safe side, since it can only raise the drop.
 * One SPEF is delivered for SS, TT and FF, because the kit's extraction rules
@@ -675,7 +675,7 @@ Open items
 * A placer that treats the block as a rectangle of the abstract's SIZE will
   block the notch. The SoC's cells there need a placer that reads the
   obstructions.
-* The GDS of run r12 carries the database's placement blockages as boxes on
+* The GDS of run r13 carries the database's placement blockages as boxes on
   layer 31/0, which the kit's layer map does not name. One of them covers the
   whole notch and four lie beside the macros' pin edges. A merge that keeps
   all layers brings the box over the notch into the SoC's layout.

@@ -873,9 +873,9 @@ frozen RTL of run r6 gives 53.9% by the same count. The floorplan check
 computes the ratio on the globally placed database, after the scan swap and
 stitching, over every instance but the fillers (taps included), and holds it
 within 1.5 points of 53%. It measured 54.0% in run r6, 54.2% in run r7, and 54.05% in runs r8 to r10 and
-in run r12. The
+in runs r12 and r13. The
 clock trees, repair and hold buffers bring the routed run r6 to 60.6% by the
-same count. Sign-off reports 52.3% for the routed run r6, 49.2% for r10 and 49.4% for r12, because it divides by
+same count. Sign-off reports 52.3% for the routed run r6, 49.2% for r10, 49.4% for r12 and 49.7% for r13, because it divides by
 the rectangular core (15,828 um2), notch included.
 
 Pins
@@ -986,7 +986,7 @@ be derived again whenever the M9 straps move. The SoC must connect each rail to
 the block's straps at least at these bumps, and the drop in its own grid above
 them adds to the block's. The sign-off analysis adds the 3 mW a macro to the
 power that the macro's Liberty gives at the workload's activity, which came to
-9.05 mW a macro in runs r6, r10 and r12 (estimate).
+9.05 mW a macro in runs r6, r10, r12 and r13 (estimate).
 
 Timing budget
 -------------

@@ -176,8 +176,9 @@ Utilization counts cells, taps and macros over the L-shaped core, as scripts/che
 Overflow is the global placer's final density overflow, with its estimate of routing overflow (GPL-0041) in
 parentheses, or the global router's overflow from r6 routed on. The DRC count is the detailed placer's violation
 count up to r6 and the detailed router's after that. The routed r6 and r10 to r13 are timed by signoff with extracted
-parasitics, slow (SS), typical (TT) and fast (FF) corners and 5% OCV. runs/signoff.csv holds r12's sign-off figures,
-which ``signoff run signoff/gce.toml --record`` wrote, and r13's sign-off record lies within 2% of them.
+parasitics, slow (SS), typical (TT) and fast (FF) corners and 5% OCV. runs/signoff.csv holds r13's sign-off figures,
+which ``signoff run signoff/gce.toml --record`` wrote in r13's clone after its ``make signoff``, whose record
+had passed against r12's figures.
 
 The RTL copy and a run are made with the flow's own targets, and the analyses read the run's database::
 

@@ -103,7 +103,10 @@ The ``make signoff`` of r13 ended::
      - 1.09% / 1.71%
 
 The record passed against r12's figures, the largest move being the cell
-area (6,689.7 against 6,638.7 um2, within 133 um2). The worst setup path
+area (6,689.7 against 6,638.7 um2, within 133 um2). ``signoff run
+signoff/gce.toml --record`` in the same clone then wrote r13's figures into
+runs/signoff.csv, with the verdict SIGNOFF PASS (27 passed, the record itself
+not applicable while recording). The worst setup path
 (runs/r13/worst_paths.txt) runs in the solver, from ``solver.returned`` to
 ``solver.sample_pair``, as in r11.
 
