@@ -151,9 +151,22 @@ tree step's estimate). Hold into the macros passes at every corner.
 DRC draws
 ---------
 
-Signoff's DRC ran the deck on 38 windows of 10 um of the 187. Four more draws
+Signoff's DRC ran the deck on 38 windows of 10 um of the 187. Six more draws
 of r13, ``signoff run signoff/gce.toml --only drc --seed N`` for N from 2 to
-5, each in its own folder, passed with 38 windows each. The draws overlap:
-compared by the extents of their shapes on each layer, the five draws hold
-112 distinct windows, and the other 75 windows have not been checked by the
+7, each in its own folder, passed with 38 windows each. The draws overlap:
+compared by the extents of their shapes on each layer, the seven draws hold
+123 distinct windows, and the other 64 windows have not been checked by the
 deck.
+
+Release check
+-------------
+
+``signoff run signoff/gce.toml --release --out build/signoff/release`` ran in
+r13's clone at commit 711100f, on the database of its ``make signoff``. The
+commits from b8dd579 to 711100f change only documents, runs/ (this record,
+the reports above and runs/signoff.csv with r13's figures) and the wording of
+the ``macro_power`` row of signoff/pending. It ended::
+
+   SIGNOFF PASS gce: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+The tag ``v1.0`` is on the commit that adds this section.

@@ -28,8 +28,12 @@ runs/signoff.csv. That `make signoff` gave
     SIGNOFF PASS gce: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
 
 and every own check passed (runs/r13/record.rst). The commits from b8dd579 to
-the tag change only documents and run records, and `signoff run --release`
-on r13 at the tag is recorded in the same record. The block is signed off at
+the tag change only documents, run records and the wording of a pending row.
+`signoff run signoff/gce.toml --release` on r13 at commit 711100f, whose
+files equal the tag's but for that record, gave
+
+    SIGNOFF PASS gce: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+ The block is signed off at
 the level `gce`. One item stays in `signoff/pending` under an own key, not a
 sign-off check: the sign-off analysis charges each macro its Liberty power
 plus 3 mW, where the specification sets 3 mW a macro, so the drop below errs
@@ -97,9 +101,9 @@ PASS:
 
 - DRC ran the flow's KLayout deck on 38 of the die's 187 windows of 10 um,
   and 33,484 markers in 16 rules that stock blocks also break are not judged.
-  Four further draws on r13 (`signoff run --only drc --seed 2` to `5`) passed
+  Six further draws on r13 (`signoff run --only drc --seed 2` to `7`) passed
   too. The draws overlap: compared by the extents of their shapes on each
-  layer, the five draws hold 112 distinct windows, so 75 windows of the die
+  layer, the seven draws hold 123 distinct windows, so 64 windows of the die
   have not been checked by the deck.
 - LVS traces the GDS's metal and vias to the cells' pins and extracts no
   device, since the kit has no LVS deck. The four macros are black boxes
