@@ -129,5 +129,9 @@ simulation, the four-state runs on RTL and netlist, the floorplan check, the
 views and their comparison in both modes at SS, TT and FF, the proof, and
 ``checks-bad``. The target ended with ``failed:signoff check-clocks``.
 
-Not done on r11: its views were written but not handed over, and no picture
-or report excerpt of r11 is kept, since the run is superseded.
+Kept from r11: its layout picture (final.png, scripts/layout_picture.py on
+6_final.odb) and signoff_excerpts.txt, the failing lines of signoff's slew and
+clock reports and the worst setup path's slack. Its views were written but
+are not handed over, since the run is superseded.
+
+.. image:: final.png

@@ -37,6 +37,11 @@ routing aim 10 ps over the setup bar. Placement is r11's.
      - 25 min
      - 25 min
 
+.. image:: final.png
+
+The routed r12 (scripts/layout_picture.py on 6_final.odb). signoff_excerpts.txt
+holds the lines of signoff's slew reports quoted below.
+
 Sign-off
 --------
 

@@ -49,28 +49,28 @@ database with extracted parasitics.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Pixel clock, setup at SS, extracted, 5% OCV | 909 ps, 27 ps uncertainty | +20.5 ps (TT +220.5, FF +294.9) | signoff |
-| Hold, functional mode | 8 ps uncertainty | +15.7 / +8.8 / +3.9 ps at SS / TT / FF | signoff |
-| Hold, shift mode | met | +15.7 / +8.8 / +3.9 ps at SS / TT / FF | signoff |
-| Port register skew, clk_pix, functional | at most 45.5 ps | 9.2 ps at SS | signoff |
-| Ring clock | 10 ns | met | signoff |
-| Max slew, data pins | 320 ps, the cells' Liberty limit | 260 ps at SS, 214 ps at TT, 220 ps at FF | signoff |
-| Clock slew at the sinks | at most 60 ps | 45.6 ps at TT | signoff, `make check-clocks` |
-| Pixel latency | at most 30 cycles | 18 cycles, constant | signoff bench `test=workload` |
-| Throughput | 1 pixel a cycle, 1.1 Gpix/s | 1.0 pixel a cycle, 1.1 Gpix/s (the bench runs clk_pix at 910 ps, its 1 ps resolution) | signoff bench `test=workload` |
-| Internal stage arrival | at least 55% of the period | lowest 72.2% (656.4 ps, stage 10 to 11) | `make check-stage` |
-| Register loads in the pixel path and table | at most 24 | worst 18 | `make check-fanout` |
-| SLVT share | at most 25% of cells | 5.07% | `make check-slvt` |
-| Utilization over the L shape | 53% on the synthesized netlist | 54.05% after global placement | `check_floorplan.py` |
-| Outline | 1.6:1, NE notch W/3 x 2H/5 | 161.892 x 101.25 um, notch 53.946 x 40.5 um, 16,391.6 um2 | signoff goals and limits |
-| Placed cells | about 48,000 | 46,331 | signoff |
-| Power, workload at TT | | 46.9 mW (estimate), 36.2 mW of it in the macros at 9.05 mW each (6.05 mW Liberty plus the 3 mW that signoff adds) | signoff |
-| Static IR drop | at most 3% a rail, 3 mW a macro | 1.09% VDD, 1.71% VSS (estimate, at 9.05 mW a macro) | signoff |
-| Routing layers | M1 to M7, supplies to M9 | met, no DRC violation in the windows checked | signoff |
-| Testbench | every run passes | 9 of 9 runs on RTL and on both netlists | signoff bench, gatesim |
-| Coverage | 90% of lines and branches | 100% and 100% | signoff coverage |
-| Mutants | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | signoff mutants |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS | signoff |
+| Pixel clock, setup at SS, extracted, 5% OCV | 909 ps, 27 ps uncertainty | +20.5 ps (TT +220.5, FF +294.9) | r13, signoff |
+| Hold, functional mode | 8 ps uncertainty | +15.7 / +8.8 / +3.9 ps at SS / TT / FF | r13, signoff |
+| Hold, shift mode | met | +15.7 / +8.8 / +3.9 ps at SS / TT / FF | r13, signoff |
+| Port register skew, clk_pix, functional | at most 45.5 ps | 9.2 ps at SS | r13, signoff |
+| Ring clock | 10 ns | met | r13, signoff |
+| Max slew, data pins | 320 ps, the cells' Liberty limit | 260 ps at SS, 214 ps at TT, 220 ps at FF | r13, signoff |
+| Clock slew at the sinks | at most 60 ps | 45.6 ps at TT | r13, signoff, `make check-clocks` |
+| Pixel latency | at most 30 cycles | 18 cycles, constant | r13, signoff bench `test=workload` |
+| Throughput | 1 pixel a cycle, 1.1 Gpix/s | 1.0 pixel a cycle, 1.1 Gpix/s (the bench runs clk_pix at 910 ps, its 1 ps resolution) | r13, signoff bench `test=workload` |
+| Internal stage arrival | at least 55% of the period | lowest 72.2% (656.4 ps, stage 10 to 11) | r13, `make check-stage` |
+| Register loads in the pixel path and table | at most 24 | worst 18 | r13, `make check-fanout` |
+| SLVT share | at most 25% of cells | 5.07% | r13, `make check-slvt` |
+| Utilization over the L shape | 53% on the synthesized netlist | 54.05% after global placement | r13, `check_floorplan.py` |
+| Outline | 1.6:1, NE notch W/3 x 2H/5 | 161.892 x 101.25 um, notch 53.946 x 40.5 um, 16,391.6 um2 | r13, signoff goals and limits |
+| Placed cells | about 48,000 | 46,331 | r13, signoff |
+| Power, workload at TT | | 46.9 mW (estimate), 36.2 mW of it in the macros at 9.05 mW each (6.05 mW Liberty plus the 3 mW that signoff adds) | r13, signoff |
+| Static IR drop | at most 3% a rail, 3 mW a macro | 1.09% VDD, 1.71% VSS (estimate, at 9.05 mW a macro) | r13, signoff |
+| Routing layers | M1 to M7, supplies to M9 | met, no DRC violation in the windows checked | r13, signoff |
+| Testbench | every run passes | 9 of 9 runs on RTL and on both netlists | r13, signoff bench, gatesim |
+| Coverage | 90% of lines and branches | 100% and 100% | r13, signoff coverage |
+| Mutants | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | r13, signoff mutants |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS | r13, signoff |
 
 The own checks stand in for what signoff does not measure: `make checks`
 runs the stage report, the register fanout, the SLVT share, the clock
@@ -118,15 +118,17 @@ Other weaknesses, listed in the run records and the integration notes:
 
 - The macros' clock pins are joined at the register-tree net nearest the
   median register arrival, and in r13 `hist.slice[2]`'s pins arrive 39 to 40 ps
-  after the median register at SS (`make check-clocks`), outside the flow's 10 ps window.
+  after the median register at SS (`make check-clocks`), outside the flow's
+  10 ps window.
 - The LEF abstract's SIZE is the bounding box of the L shape, and the GDS
   carries five placement-blockage boxes on layer 31/0.
 - The timing views carry no OCV derate, and one SPEF serves SS, TT and FF.
-- `scan_en` reaches its SE pins up to about 1.4 ns after its port at SS, which
-  no sign-off check times. The integration notes give the window.
-- The workload keeps DE high on 40.5% of cycles, so power at the full pixel
-  rate is not measured.
-- Placed cells are 46,331 against the specification's "about 48,000".
+- `scan_en` reaches its SE pins up to about 1.4 ns after its port at SS in r13
+  (`make report-scan-enable`), which no sign-off check times. The integration
+  notes give the window.
+- The workload keeps DE high on 40.5% of cycles (r13's power run), so power at
+  the full pixel rate is not measured.
+- Placed cells are 46,331 in r13 against the specification's "about 48,000".
 
 ## Documents
 
