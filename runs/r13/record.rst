@@ -170,3 +170,65 @@ the ``macro_power`` row of signoff/pending. It ended::
    SIGNOFF PASS gce: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
 
 The tag ``v1.0`` is on the commit that adds this section.
+
+Hold buffers by cause
+---------------------
+
+After the release, ``make check-hold-causes`` and ``make check-clock-branches``
+were run on two of r13's databases with the scripts as released, at the slow
+corner: 6_final.odb with its SPEF, and 4_1_cts.odb, the tree step's output with
+its hold repair, on parasitics estimated from placement. Their reports are
+kept as hold_buffers.txt, clock_branches.txt, hold_buffers_cts.txt and
+clock_branches_cts.txt. Only the paths in the first lines were shortened to
+the clone's own.
+
+Every one of the 1,637 hold buffers of the tree step is still in 6_final.odb,
+and global routing added 91, which gives 1,728. Each buffer is put down to the
+tightest hold path through it on the database that is read, so a buffer can
+change cause between the two columns. That is why the macro pins have seven
+fewer on the final database although no buffer was removed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cause
+     - After the tree
+     - Final
+   * - Register to register, between clock branches
+     - 565
+     - 645
+   * - Register to register, within a branch
+     - 8
+     - 15
+   * - Scan hop, between clock branches
+     - 35
+     - 39
+   * - Scan hop, within a branch
+     - 35
+     - 42
+   * - Scan input port to the first flop
+     - 42
+     - 42
+   * - Input port to register
+     - 171
+     - 171
+   * - Macro input pin
+     - 781
+     - 774
+   * - Total
+     - 1,637
+     - 1,728
+
+The macro inputs and the register paths between branches take 82% of the
+final count. The branch pairs with the most buffers are neighbouring pipeline
+stages, where the capturing stage's registers are clocked later::
+
+   buffers  arrival difference  launch branch -> capture branch
+             median      max
+       127     22.4     31.6   pixel_path.g_stage_gate[9].gated_clock -> pixel_path.g_stage_gate[10].gated_clock
+       101      4.5      6.7   pixel_path.g_stage_gate[7].gated_clock -> pixel_path.g_stage_gate[8].gated_clock
+        80     11.6     16.3   pixel_path.g_stage_gate[12].gated_clock -> pixel_path.g_stage_gate[13].gated_clock
+
+Scan takes 123 buffers, 7.1% of the final count, and 112 (6.8%) after the
+tree. No buffer serves an output port, a clock gate's enable or a path from a
+macro's read data.
