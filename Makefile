@@ -63,7 +63,8 @@ SIGNOFF_BUILD := $(CURDIR)/build/gce
 SIGNOFF_OUT := build/signoff/gce
 SIGNOFF_CORES ?= 8
 SIGNOFF_CHECKS := check-scan check-xcheck check-xcheck-netlist check-stage check-fanout check-slvt check-clocks \
-  check-floorplan report-scan-enable check-hold-causes check-clock-branches views check-views proofs checks-bad
+  check-floorplan report-scan-enable check-hold-causes check-clock-branches views check-views proofs check-macro-activity \
+  checks-bad
 
 signoff:
 	$(MAKE) final BUILD=$(SIGNOFF_BUILD)

@@ -89,10 +89,19 @@ check-xcheck-netlist:
 check-scan:
 	nice -n 10 scripts/scan_shift $(SCAN_NETLIST) --work $(CHECKS_OUT)/scan_shift
 
+# histogram macro clock pulses against their enable cycles, from the activity of signoff's power run
+.PHONY: check-macro-activity check-macro-activity-bad
+MACRO_ACTIVITY ?= $(SIGNOFF_OUT)/activity
+MACRO_ACTIVITY_NETLIST ?= $(CHECKS_RESULTS)/6_final.v
+
+check-macro-activity:
+	rm -f $(CHECKS_OUT)/macro_activity.txt
+	python3 scripts/macro_activity.py $(MACRO_ACTIVITY) $(MACRO_ACTIVITY_NETLIST) --report $(CHECKS_OUT)/macro_activity.txt
+
 # each check run once on a bad input, where it must report a failure
 checks-bad: check-stage-bad check-fanout-bad check-slvt-bad check-clocks-bad check-xcheck-bad check-xcheck-netlist-bad \
   check-scan-bad check-floorplan-bad check-hold-causes-bad check-clock-branches-bad report-scan-enable-bad \
-  check-views-bad proofs-bad
+  check-views-bad proofs-bad check-macro-activity-bad
 
 check-stage-bad:
 	mkdir -p $(CHECKS_OUT)/bad
@@ -197,3 +206,14 @@ report-scan-enable-bad:
 	  > $(CHECKS_OUT)/bad/scan_enable.log 2>&1
 	grep -q "^No min rise arrival of scan_en at tied/SE" $(CHECKS_OUT)/bad/scan_enable.txt
 	grep -q "scan enable report: FAIL" $(CHECKS_OUT)/bad/scan_enable.txt
+
+# the same activity with the write clock of one macro left ungated
+check-macro-activity-bad:
+	rm -rf $(CHECKS_OUT)/bad/macro_activity $(CHECKS_OUT)/bad/macro_activity.txt
+	python3 $(CHECKS_BAD)/macro_activity_bad.py $(MACRO_ACTIVITY) $(CHECKS_OUT)/bad/macro_activity \
+	  --pin 'hist.slice[0].bank.ram.macro.wclk'
+	! python3 scripts/macro_activity.py $(CHECKS_OUT)/bad/macro_activity $(MACRO_ACTIVITY_NETLIST) \
+	  --report $(CHECKS_OUT)/bad/macro_activity.txt > $(CHECKS_OUT)/bad/macro_activity.log 2>&1
+	grep -Eq '^hist\.slice\[0\]\.bank\.ram\.macro +wclk +[0-9]+ +wen_in +[0-9]+ +[1-9][0-9]* +FAIL$$' \
+	  $(CHECKS_OUT)/bad/macro_activity.txt
+	grep -q "^macro activity check: FAIL" $(CHECKS_OUT)/bad/macro_activity.txt
