@@ -101,7 +101,7 @@ check-macro-activity:
 # each check run once on a bad input, where it must report a failure
 checks-bad: check-stage-bad check-fanout-bad check-slvt-bad check-clocks-bad check-xcheck-bad check-xcheck-netlist-bad \
   check-scan-bad check-floorplan-bad check-hold-causes-bad check-clock-branches-bad report-scan-enable-bad \
-  check-views-bad proofs-bad check-macro-activity-bad
+  check-views-bad proofs-bad check-macro-activity-bad check-clocks-macro-bad
 
 check-stage-bad:
 	mkdir -p $(CHECKS_OUT)/bad
@@ -131,6 +131,18 @@ check-clocks-bad:
 	  $(CHECKS_OPENROAD) scripts/clock_report.tcl > $(CHECKS_OUT)/bad/clock.log 2>&1
 	grep -q "^clk_pix .* over the timer's limit of 10.0 ps" $(CHECKS_OUT)/bad/clock_report.txt
 	grep -q "clock report: FAIL" $(CHECKS_OUT)/bad/clock_report.txt
+
+# rclk of one macro behind three more buffers in the session, so that its wclk arrives first
+.PHONY: check-clocks-macro-bad
+check-clocks-macro-bad:
+	mkdir -p $(CHECKS_OUT)/bad
+	rm -f $(CHECKS_OUT)/bad/clock_macro_report.txt
+	! CHECK_DB=$(CHECK_DB) CHECK_SPEF=$(CHECK_SPEF) CHECK_EDIT=$(CHECKS_BAD)/clock_macro_bad.tcl \
+	  CHECK_REPORT=$(CHECKS_OUT)/bad/clock_macro_report.txt $(CHECKS_OPENROAD) scripts/clock_report.tcl \
+	  > $(CHECKS_OUT)/bad/clock_macro.log 2>&1
+	grep -q "^hist.slice\[0\].bank.ram.macro .* -[0-9.]*  FAIL$$" $(CHECKS_OUT)/bad/clock_macro_report.txt
+	grep -q "^wclk ahead of rclk at 1 of [0-9]* macros:" $(CHECKS_OUT)/bad/clock_macro_report.txt
+	grep -q "clock report: FAIL" $(CHECKS_OUT)/bad/clock_macro_report.txt
 
 check-xcheck-bad:
 	mkdir -p $(CHECKS_OUT)/bad

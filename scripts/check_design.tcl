@@ -16,6 +16,65 @@ proc give_up {message} {
   lappend ::lines "" $message ""
   write_report FAIL
 }
+
+# A path inside the checkout is given from its root, and one in another checkout's build folder from there.
+proc project_path {path} {
+  set path [file normalize $path]
+  if {[string first $::root/ $path] == 0} {
+    return [string range $path [string length $::root/] end]
+  }
+  if {[regexp {/(build/.*)$} $path -> tail]} {
+    return $tail
+  }
+  return $path
+}
+
+# lower and upper slew thresholds of a Liberty file, in percent of the swing
+proc slew_thresholds {path} {
+  set file [open $path rb]
+  if {[string match *.gz $path]} {
+    zlib push gunzip $file
+  }
+  set header [read $file 65536]
+  close $file
+  if {![regexp {slew_lower_threshold_pct_rise\s*:\s*([\d.]+)} $header -> lower] ||
+      ![regexp {slew_upper_threshold_pct_rise\s*:\s*([\d.]+)} $header -> upper]} {
+    error "no slew thresholds in $path"
+  }
+  return [list $lower $upper]
+}
+
+proc cells_of_master {master} {
+  return [get_cells -quiet -filter "ref_name == $master" *]
+}
+
+# clock gate that drives a clock pin, through clock buffers and inverters
+# Returns the gate (empty where the walk reaches a port or another cell first), the buffers and inverters passed,
+# and the cell that drives the pin.
+proc clock_gate_of {pin} {
+  set buffers 0
+  set first ""
+  while 1 {
+    set driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"]
+    if {[llength $driver] != 1} {
+      return [list "" $buffers $first]
+    }
+    set cell [get_cells -of_objects $driver]
+    if {$first eq ""} {
+      set first $cell
+    }
+    set master [get_property $cell ref_name]
+    if {[string match ICG* $master]} {
+      return [list $cell $buffers $first]
+    }
+    if {![regexp {^(BUF|INV|CKINV|HB)} $master]} {
+      return [list "" $buffers $first]
+    }
+    incr buffers
+    set pin [get_pins -of_objects $cell -filter "direction == input"]
+  }
+}
+
 set platform $::env(FLOW_HOME)/platforms/asap7
 
 # liberty of the corner
@@ -123,4 +182,9 @@ if {$spef ne ""} {
   set parasitics "estimated from placement"
 } else {
   set parasitics "none, the netlist is not placed"
+}
+
+# A bad input can change the design in the session, once design, constraints and parasitics are read.
+if {[info exists ::env(CHECK_EDIT)] && $::env(CHECK_EDIT) ne ""} {
+  source $::env(CHECK_EDIT)
 }

@@ -13,7 +13,7 @@ set signoff_slew 60.0
 
 set lines {}
 lappend lines "clock report, $corner_name corner"
-lappend lines "design: $::env(CHECK_DB)"
+lappend lines "design: [project_path $::env(CHECK_DB)]"
 
 set report_name "clock report"
 
@@ -24,8 +24,8 @@ lappend lines "libraries: $library and the others of its corner"
 if {![string match *_${library_corner}_* $library]} {
   give_up "The $corner_name corner needs the kit's $library_corner libraries, but $library is loaded."
 }
-lappend lines "constraints: $sdc, clocks [expr {$::clock_tree_built ? "propagated" : "ideal"}]"
-lappend lines "parasitics: $parasitics"
+lappend lines "constraints: [project_path $sdc], clocks [expr {$::clock_tree_built ? "propagated" : "ideal"}]"
+lappend lines "parasitics: [expr {$spef eq "" ? $parasitics : "extracted from [project_path $spef]"}]"
 if {!$::clock_tree_built} {
   give_up "The database has no clock tree."
 }
@@ -87,6 +87,7 @@ foreach clock $clocks {
     give_up "No register is clocked by $clock."
   }
   lassign [spread $register_arrivals] low median high
+  dict set register_spread $clock [expr {$high - $low}]
   lappend arrival_rows [format "%-9s %-10s %6d %8.1f %8.1f %8.1f %8.1f" $clock registers \
     [llength $register_arrivals] $low $median $high [expr {$high - $low}]]
 
@@ -119,6 +120,9 @@ foreach check {setup hold} {
     regexp {^Clock (\S+)$} $line -> clock
     regexp {source latency (\S+)} $line -> launch
     regexp {target latency (\S+)} $line -> capture
+    if {[regexp {^\s*([-\d.]+) clock uncertainty$} $line -> value]} {
+      dict set uncertainties $clock $check $value
+    }
     if {[regexp "^\\s*(\[-\\d.\]+) $check skew$" $line -> skew]} {
       dict set skews $clock $check [list $skew $launch $capture]
     }
@@ -182,6 +186,114 @@ foreach clock $clocks {
   lappend slew_rows [format "%-9s %-10s %6s %8.1f   %s" $clock "sinks" "" $worst_sink $worst_sink_pin]
 }
 
+# macro read and write clocks, and the gates that drive them
+# The solver reads and clears a word on one edge and relies on the macro reading first, so a macro whose wclk
+# arrives before its rclk returns the cleared word. Neither Liberty nor a zero-delay simulation shows it.
+set macro_master fakeregfile_128x64
+set macros [dict create]
+foreach cell [cells_of_master $macro_master] {
+  dict set macros [get_full_name $cell] $cell
+}
+if {![dict size $macros]} {
+  give_up "No macro of cell $macro_master."
+}
+
+# The timer gives a pin's slew between its own cell's thresholds, 20 and 80% for the macro and 10 and 90% for the
+# kit's cells, so macro pin slews are scaled to the cells' measure before any limit.
+lassign [slew_thresholds $platform/lib/NLDM/$macro_master.lib] macro_lower macro_upper
+lassign [slew_thresholds [lindex [glob $platform/lib/NLDM/asap7sc7p5t_INVBUF_LVT_${library_corner}_nldm_*.lib.gz] 0]] \
+  cell_lower cell_upper
+set slew_scale [expr {double($cell_upper - $cell_lower) / ($macro_upper - $macro_lower)}]
+
+set order_rows {}
+set order_failures {}
+set gate_rows {}
+foreach macro [lsort [dict keys $macros]] {
+  set arrivals [dict create]
+  foreach port {rclk wclk} {
+    set pin [get_pins -quiet -of_objects [dict get $macros $macro] -filter "name == $port"]
+    if {$pin eq ""} {
+      give_up "Macro $macro has no pin $port."
+    }
+    set name [get_full_name $pin]
+    dict set arrivals $port [late_arrival $pin]
+    set timer_slew [get_property $pin slew_max]
+    if {![string is double -strict $timer_slew]} {
+      give_up "No slew at $name."
+    }
+    set slew [expr {$timer_slew * $slew_scale}]
+
+    # A tree pin whose unscaled slew is over the limit is listed already.
+    set listed [expr {[dict exists $sinks $name] && $timer_slew > $signoff_slew}]
+    if {$corner_name eq $signoff_slew_corner && $slew > $signoff_slew && !$listed} {
+      lappend failures [list $slew [format "%-9s %-45s %8.1f  over signoff's clock slew limit of %.0f ps, scaled" \
+        macro $name $slew $signoff_slew]]
+    }
+
+    lassign [clock_gate_of $pin] gate buffers driver
+    if {$gate eq ""} {
+      set driven_by [expr {$driver eq "" ? "a port" : "[get_full_name $driver] ([get_property $driver ref_name])"}]
+      lappend gate_rows [format "%-40s %6.1f %9s %9s %8s  none, driven by %s" $name $slew - - - $driven_by]
+      continue
+    }
+    set gate_clock [get_pins -of_objects $gate -filter "name == CLK"]
+    set gate_output [get_pins -of_objects $gate -filter "direction == output"]
+    set gate_slew [get_property $gate_output slew_max]
+    if {![string is double -strict $gate_slew]} {
+      give_up "No slew at [get_full_name $gate_output]."
+    }
+    lappend gate_rows [format "%-40s %6.1f %9.1f %9.1f %8d  %s" $name $slew [late_arrival $gate_clock] $gate_slew \
+      $buffers [get_full_name $gate]]
+  }
+  set difference [expr {[dict get $arrivals wclk] - [dict get $arrivals rclk]}]
+  set row [format "%-40s %8.1f %8.1f %+11.1f" $macro [dict get $arrivals rclk] [dict get $arrivals wclk] $difference]
+  if {$difference < 0} {
+    append row "  FAIL"
+    lappend order_failures $row
+  }
+  lappend order_rows $row
+}
+
+# clk_pix skew against the stage budget
+# The stage budget counts 20 ps of skew beside the clock uncertainty, so the uncertainty that report_clock_skew and
+# every path end add is taken out again. Scan hops are left out, since they are timed for the shift mode. This is
+# reported, not judged.
+set stage_clock clk_pix
+set stage_skew 20.0
+set stage_registers {}
+foreach cell [all_registers -cells -clock $stage_clock] {
+  if {![get_property $cell is_memory]} {
+    lappend stage_registers $cell
+  }
+}
+set stage_rows {}
+set spread_value [dict get $register_spread $stage_clock]
+lappend stage_rows [format "%-38s %8.1f  %s" "register arrival spread, max less min" $spread_value \
+  [expr {$spread_value > $stage_skew ? "over" : "within"}]]
+foreach check {setup hold} {
+  if {![dict exists $uncertainties $stage_clock $check]} {
+    give_up "No $check uncertainty for $stage_clock from report_clock_skew."
+  }
+  set uncertainty [dict get $uncertainties $stage_clock $check]
+  set worst ""
+  foreach end [find_timing_paths -from $stage_registers -to $stage_registers -path_delay [dict get {setup max hold min} $check] \
+                 -group_path_count 1000000 -endpoint_path_count 1] {
+    if {[get_property [$end pin] lib_pin_name] eq "SI"} {
+      continue
+    }
+    set skew [expr {[$end clk_skew] * 1e12 - $uncertainty}]
+    if {$worst eq "" || ($check eq "setup" ? $skew > [lindex $worst 0] : $skew < [lindex $worst 0])} {
+      set worst [list $skew [get_full_name [[[$end path] start_path] pin]] [get_full_name [$end pin]]]
+    }
+  }
+  if {$worst eq ""} {
+    give_up "No $check path between $stage_clock registers."
+  }
+  lassign $worst skew launch capture
+  lappend stage_rows [format "%-38s %8.1f  %-6s  %s to %s" "worst register to register $check skew" $skew \
+    [expr {abs($skew) > $stage_skew ? "over" : "within"}] $launch $capture]
+}
+
 # report
 lappend lines ""
 lappend lines "Arrivals are late arrivals of the rising edge with the SDC's derates. Times are in ps."
@@ -192,9 +304,22 @@ lappend lines ""
 lappend lines "macro clock pin                               clock      arrival  from register median"
 lappend lines {*}$macro_rows
 lappend lines ""
+lappend lines "macro                                        rclk     wclk wclk - rclk"
+lappend lines {*}$order_rows
+lappend lines ""
+lappend lines "The gate is the clock gate that drives the pin, through the buffers counted, and gate CLK the arrival at its"
+lappend lines "clock pin. Slews are the worse of rise and fall, from [format %.0f $cell_lower] to [format %.0f $cell_upper]% of the swing. At the pins the timer"
+lappend lines "measures from [format %.0f $macro_lower] to [format %.0f $macro_upper]% as the macro's Liberty does, so its figure is scaled by [format %.2f $slew_scale]."
+lappend lines "macro clock pin                            slew  gate CLK  gate out  buffers  gate"
+lappend lines {*}$gate_rows
+lappend lines ""
 lappend lines "worst local skew on timed paths, with uncertainty and CRPR"
 lappend lines "clock     check      skew   launch to capture"
 lappend lines {*}$skew_rows
+lappend lines ""
+lappend lines "$stage_clock skew against the [format %.0f $stage_skew] ps of the stage budget, without uncertainty, reported only"
+lappend lines "Register paths are the worst setup and hold paths to each $stage_clock register's D pin, with CRPR."
+lappend lines {*}$stage_rows
 lappend lines ""
 lappend lines "clock tree slew"
 lappend lines "clock     pins         count    worst   at pin"
@@ -202,12 +327,20 @@ lappend lines {*}$slew_rows
 lappend lines ""
 lappend lines "Every pin of both trees must stay within the timer's slew limit (Liberty's max_transition, or the"
 lappend lines "SDC's set_max_transition where tighter). At the typical corner the sinks must also stay within"
-lappend lines "signoff's clock slew limit of [format %.0f $signoff_slew] ps. A report with a figure missing fails too."
+lappend lines "signoff's clock slew limit of [format %.0f $signoff_slew] ps, and so must the macro clock pins with their slews scaled."
+lappend lines "No macro's wclk may arrive before its rclk. A report with a figure missing fails too."
+if {[llength $order_failures]} {
+  lappend lines "wclk ahead of rclk at [llength $order_failures] of [dict size $macros] macros:"
+  lappend lines {*}$order_failures
+}
 if {[llength $failures]} {
   lappend lines "[llength $failures] pins over their slew limit, the worst of them:"
   foreach failure [lrange [lsort -real -decreasing -index 0 $failures] 0 19] {
     lappend lines [lindex $failure 1]
   }
+  write_report FAIL
+}
+if {[llength $order_failures]} {
   write_report FAIL
 }
 write_report PASS
