@@ -66,6 +66,7 @@ module gce_hist_bank
 
   gce_hist_ram ram (
     .clk        (clk),
+    .scan_en    (scan_en),
     .read       (read_issue),
     .read_word  (issue_word),
     .rdata      (ram_rdata),
