@@ -59,13 +59,28 @@ export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(GCE_ROOT)/flow/guides.tcl
 export PRE_RESIZE_TCL = $(GCE_ROOT)/flow/pre_resize.tcl
 export GCE_SCAN_CHAINS = 16
 export GCE_SCAN_LENGTH = 1000
-export POST_GLOBAL_PLACE_TCL = $(GCE_ROOT)/flow/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(GCE_ROOT)/flow/post_global_place.tcl
 export GCE_SCAN_ENABLE_BUFFER = BUFx4_ASAP7_75t_L
 export GCE_SCAN_PORT_BUFFER = BUFx2_ASAP7_75t_L
 
 # clock tree
+# Every clk_pix register hangs on a leaf driver placed among its sinks, a clone of its clock gate or a leaf buffer.
+# A leaf holds at most GCE_LEAF_LOAD register clock pins, counting GCE_LEAF_WIRE um of half perimeter as one more
+# pin. The first size that fits the count is placed, and the tree step resizes each driver within its list
+# (limit, cell pairs) to balance the leaves.
+export GCE_LEAF_LOAD = 24
+export GCE_LEAF_WIRE = 2.5
+export GCE_LEAF_GATE_CELLS = 8 ICGx2_ASAP7_75t_L 16 ICGx3_ASAP7_75t_L 24 ICGx4_ASAP7_75t_L 32 ICGx5_ASAP7_75t_L
+export GCE_LEAF_BUFFER_CELLS = 8 BUFx2_ASAP7_75t_L 16 BUFx3_ASAP7_75t_L 24 BUFx4_ASAP7_75t_L 32 BUFx5_ASAP7_75t_L
+# Slew at the registers at the slow corner; 60 ps at the typical corner is about 71 ps here.
+export GCE_LEAF_SLEW = 65
+# A macro clock pin is 25 fF, where ICGx1 gives about 195 ps of slew at the typical corner.
+export GCE_MACRO_GATE_CELL = ICGx5_ASAP7_75t_L
 export PRE_CTS_TCL = $(GCE_ROOT)/flow/pre_cts.tcl
-export GCE_MACRO_CLOCK_BUFFER = BUFx12_ASAP7_75t_L
+export CTS_CLUSTER_SIZE = 8
+export CTS_CLUSTER_DIAMETER = 25
+export GCE_MACRO_CLOCK_BUFFER = BUFx4_ASAP7_75t_L
+export GCE_MACRO_CLOCK_OFFSET = -20
 export GCE_MACRO_LEAF_WINDOW = 10
 export GCE_MACRO_LEAF_TRIALS = 12
 export GCE_STRAY_SINK_DISTANCE = 20

@@ -111,31 +111,117 @@ foreach clock {clk_pix clk_ring} {
 estimate_parasitics -placement
 
 # median register arrival
-set arrivals {}
-foreach pin [all_registers -clock_pins -clock clk_pix] {
-  set arrival [clock_arrival $pin]
-  if {$arrival ne "" && [string match SDFH* [get_property [get_cells -of_objects $pin] ref_name]]} {
-    lappend arrivals $arrival
+proc register_median {} {
+  set arrivals {}
+  foreach pin [all_registers -clock_pins -clock clk_pix] {
+    set arrival [clock_arrival $pin]
+    if {$arrival ne "" && [string match SDFH* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      lappend arrivals $arrival
+    }
+  }
+  set arrivals [lsort -real $arrivals]
+  return [lindex $arrivals [expr {[llength $arrivals] / 2}]]
+}
+
+# leaf drivers sized to the median
+# A leaf driver's delay follows its load, from about 30 ps for a few registers to 60 ps for a full leaf. Each
+# gate or leaf buffer takes the size of its kind that brings its registers' mean arrival closest to the median
+# register arrival, among the sizes that keep the slew at its registers within GCE_LEAF_SLEW. A gate's clock
+# pin has the same capacitance at every size, so the tree above does not move.
+proc leaf_arrival {pins} {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [clock_arrival $pin]}]
+  }
+  return [expr {$total / [llength $pins]}]
+}
+
+proc leaf_slew {pins} {
+  set worst 0.0
+  foreach pin $pins {
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
+  }
+  return $worst
+}
+set median [register_median]
+set resized 0
+foreach net $ungated {
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    if {[string match ICG* $master]} {
+      set cells $::env(GCE_LEAF_GATE_CELLS)
+      set output GCLK
+    } elseif {[string match clk_pix_leaf_buffer* [$inst getName]]} {
+      set cells $::env(GCE_LEAF_BUFFER_CELLS)
+      set output Y
+    } else {
+      continue
+    }
+    set pins {}
+    foreach load [[[$inst findITerm $output] getNet] getITerms] {
+      if {[$load isInputSignal] && [string match SDFH* [[[$load getInst] getMaster] getName]]} {
+        lappend pins [get_pins "[[$load getInst] getName]/CLK"]
+      }
+    }
+    if {![llength $pins]} {
+      continue
+    }
+    set best [$inst getMaster]
+    set best_offset 1e30
+    set original $best
+    foreach {limit cell} $cells {
+      set candidate [[ord::get_db] findMaster $cell]
+      $inst swapMaster $candidate
+      set offset [expr {abs([leaf_arrival $pins] - $median)}]
+      if {[leaf_slew $pins] > $::env(GCE_LEAF_SLEW)} {
+        set offset [expr {$offset + 1000.0}]
+      }
+      if {$offset < $best_offset} {
+        set best $candidate
+        set best_offset $offset
+      }
+    }
+    $inst swapMaster $best
+    if {$best ne $original} {
+      incr resized
+    }
   }
 }
-set arrivals [lsort -real $arrivals]
-set median [lindex $arrivals [expr {[llength $arrivals] / 2}]]
-
+estimate_parasitics -placement
+set median [register_median]
+utl::info FLW 965 [format "%d leaf drivers resized, median register arrival %.1f ps" $resized $median]
 
 # macros
-# Each macro gets a clock buffer beside its clock pins. The buffer is fed from the nearest ungated net of the tree that
-# clocks the macro within GCE_MACRO_LEAF_WINDOW of the median register arrival, trying the nearest nets first, or
-# else from the one that comes closest. A gated net is never used, because its gate serves other registers.
+# Each macro's two gates share one buffer, so both clock pins hang on one net with equal loads. The buffer is fed
+# from the nearest ungated net of the tree that clocks the macro within GCE_MACRO_LEAF_WINDOW of its target, the
+# median register arrival moved by GCE_MACRO_CLOCK_OFFSET, trying the nearest nets first, or else from the one
+# that comes closest. A gated net is never used, because its gate serves other registers.
 set window $::env(GCE_MACRO_LEAF_WINDOW)
+set target [expr {$median + $::env(GCE_MACRO_CLOCK_OFFSET)}]
 set buffer_master [[ord::get_db] findMaster $::env(GCE_MACRO_CLOCK_BUFFER)]
 set macros [dict create]
-foreach iterm $::macro_clock_pins {
-  dict lappend macros [$iterm getInst] $iterm
+foreach iterm $::macro_gate_pins {
+  set gate [$iterm getInst]
+  foreach load [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {[$load isInputSignal] && [[[$load getInst] getMaster] isBlock]} {
+      dict lappend macros [$load getInst] $iterm
+    }
+  }
 }
 dict for {macro pins} $macros {
-  set box [[lindex $pins 0] getBBox]
-  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  # The buffer stands a row above the read gate, which stands above the write gate, so wclk's wires are the
+  # longer ones and it cannot arrive ahead of rclk.
+  set x 0
+  set y 0
+  foreach iterm $pins {
+    set box [[$iterm getInst] getBBox]
+    set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0 / $dbu / [llength $pins]}]
+    set y [expr {max($y, ([$box yMin] + [$box yMax]) / 2.0 / $dbu + 0.27)}]
+  }
 
   set name [string map {\\ {} [ _ ] _ . _} [$macro getName]]
   set buffer [odb::dbInst_create $block $buffer_master ${name}_clock_buffer]
@@ -146,7 +232,7 @@ dict for {macro pins} $macros {
     $iterm connect $pin_net
   }
   set side [expr {[$macro getOrient] eq "MY" ? 1 : -1}]
-  $buffer setLocation [expr {round(($x + $side * ($::env(GCE_MACRO_HALO) + 0.5)) * $dbu)}] [expr {round($y * $dbu)}]
+  $buffer setLocation [expr {round(($x + $side * 1.0) * $dbu)}] [expr {round($y * $dbu)}]
   $buffer setPlacementStatus PLACED
 
   set nearest {}
@@ -155,7 +241,7 @@ dict for {macro pins} $macros {
     lappend nearest [list $net [expr {abs($net_x - $x) + abs($net_y - $y)}]]
   }
   set input [$buffer findITerm A]
-  set macro_pin [get_pins [$macro getName]/[[[lindex $pins 0] getMTerm] getName]]
+  set macro_pin [get_pins [$macro getName]/rclk]
   set best ""
   set best_offset 1e30
   foreach entry [lrange [lsort -real -index 1 $nearest] 0 [expr {$::env(GCE_MACRO_LEAF_TRIALS) - 1}]] {
@@ -164,7 +250,7 @@ dict for {macro pins} $macros {
     estimate_parasitics -placement
     set arrival [clock_arrival $macro_pin]
     $input disconnect
-    set offset [expr {abs($arrival - $median)}]
+    set offset [expr {abs($arrival - $target)}]
     if {$offset < $best_offset} {
       set best $net
       set best_offset $offset
@@ -176,8 +262,8 @@ dict for {macro pins} $macros {
     }
   }
   $input connect $best
-  utl::info FLW 962 [format "%s clocked at %.1f ps from %s at %.1f um, median register %.1f ps" \
-    [$macro getName] $best_arrival [$best getName] $best_distance $median]
+  utl::info FLW 962 [format "%s clocked at %.1f ps from %s at %.1f um, target %.1f ps, median register %.1f ps" \
+    [$macro getName] $best_arrival [$best getName] $best_distance $target $median]
 }
 estimate_parasitics -placement
 
