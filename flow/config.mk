@@ -83,6 +83,7 @@ export GCE_MACRO_CLOCK_BUFFER = BUFx4_ASAP7_75t_L
 export GCE_MACRO_CLOCK_OFFSET = -20
 export GCE_MACRO_LEAF_WINDOW = 10
 export GCE_MACRO_LEAF_TRIALS = 12
+export GCE_MACRO_JOIN_DISTANCE = 40
 export GCE_STRAY_SINK_DISTANCE = 20
 # Left to itself the tree builder characterizes BUFx24 alone and builds every tree from it, also the 64 gated
 # branches of the table that hold 12 to 36 flops each.

@@ -44,6 +44,16 @@ proc net_driver_location {net dbu} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
 }
 
+# clock arrival at the output of a net's driver, none for a port
+proc net_arrival {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [clock_arrival [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]]
+    }
+  }
+  return ""
+}
+
 # stray registers
 # The tree builder can hang a lone register on an upper net of a tree, tens of microns from its driver, where the
 # clock reaches it early and with a slew over the clock limit. Such a register is moved to the nearest leaf net.
@@ -197,9 +207,10 @@ utl::info FLW 965 [format "%d leaf drivers resized, median register arrival %.1f
 
 # macros
 # Each macro's two gates share one buffer, so both clock pins hang on one net with equal loads. The buffer is fed
-# from the nearest ungated net of the tree that clocks the macro within GCE_MACRO_LEAF_WINDOW of its target, the
-# median register arrival moved by GCE_MACRO_CLOCK_OFFSET, trying the nearest nets first, or else from the one
-# that comes closest. A gated net is never used, because its gate serves other registers.
+# from an ungated net of the tree within GCE_MACRO_JOIN_DISTANCE um that clocks the macro within
+# GCE_MACRO_LEAF_WINDOW of its target, the median register arrival moved by GCE_MACRO_CLOCK_OFFSET. Nets are tried
+# in the order of their expected arrival, from the delay through buffer and gates on the nearest net, and the
+# closest one is kept. A gated net is never used, because its gate serves other registers.
 set window $::env(GCE_MACRO_LEAF_WINDOW)
 set target [expr {$median + $::env(GCE_MACRO_CLOCK_OFFSET)}]
 set buffer_master [[ord::get_db] findMaster $::env(GCE_MACRO_CLOCK_BUFFER)]
@@ -242,9 +253,27 @@ dict for {macro pins} $macros {
   }
   set input [$buffer findITerm A]
   set macro_pin [get_pins [$macro getName]/rclk]
+  set nearest [lsort -real -index 1 $nearest]
+
+  # delay through the buffer and gates, from the nearest net
+  lassign [lindex $nearest 0] net distance
+  $input connect $net
+  estimate_parasitics -placement
+  set through [expr {[clock_arrival $macro_pin] - [net_arrival $net]}]
+  $input disconnect
+
+  # nets within reach, the likeliest first
+  set ranked {}
+  foreach entry $nearest {
+    lassign $entry net distance
+    set arrival [net_arrival $net]
+    if {$distance <= $::env(GCE_MACRO_JOIN_DISTANCE) && $arrival ne ""} {
+      lappend ranked [list $net $distance [expr {abs($arrival + $through - $target)}]]
+    }
+  }
   set best ""
   set best_offset 1e30
-  foreach entry [lrange [lsort -real -index 1 $nearest] 0 [expr {$::env(GCE_MACRO_LEAF_TRIALS) - 1}]] {
+  foreach entry [lrange [lsort -real -index 2 $ranked] 0 [expr {$::env(GCE_MACRO_LEAF_TRIALS) - 1}]] {
     lassign $entry net distance
     $input connect $net
     estimate_parasitics -placement
