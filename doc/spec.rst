@@ -243,8 +243,9 @@ loads, and the replicas are kept apart in synthesis. The leaves give the
 active-high ``rst_pix`` and ``rst_ring`` copies, and the root is the early
 indication that is sent to the other domain. A port change therefore reaches
 the logic on the sixth edge of its clock, or the seventh when the first
-synchronizer stage resolves late. Every clock gate is open while its reset copy
-is high, so gated registers take their reset values on the same edge.
+synchronizer stage resolves late. A clock gate in front of registers with a
+reset is open while its reset copy is high, so those registers take their reset
+values on the same edge (see Clock gating).
 
 Reset hold
 ~~~~~~~~~~
@@ -367,6 +368,64 @@ Every crossing path is bounded by ``set_max_delay -ignore_clock_latency`` of one
 synchronizer samples a glitch. A qualified word is stable from before its
 toggle changes until the far end has loaded it, so the bound leaves it settled. No scan chain ends on a first synchronizer stage.
 
+Clock gating
+------------
+
+Every clock gate is an instance of ``gce_clock_gate``, which wraps one ICGx1
+cell. The cell's test enable is driven by ``scan_en``, so every gate is open in
+shift mode. The wrapper ORs its reset input into the enable. That input is the
+reset copy of the domain where the registers behind the gate have a reset, and
+it is tied low where they have none and at the histogram macros.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 40 20
+
+   * - Clocked through the gate
+     - Enable
+     - Open in reset
+   * - data registers of pixel stage n
+     - DE of stage n - 1 (``pix_in_de`` for stage 1)
+     - yes
+   * - coefficient copies
+     - flagged SOF pixel sampled at stage 1
+     - yes
+   * - shadow and active fields of each table sector
+     - solver or indirect write of the field, bank swap
+     - yes
+   * - histogram control, update slices, solver and divider
+     - activity of the unit
+     - yes
+   * - staging and access registers of ``gce_regs``
+     - register write while open, access start and acknowledge
+     - yes
+   * - snapshot, access and result registers of ``gce_pix_config``
+     - commit capture, access start, result load
+     - no (no reset)
+   * - ``rclk`` of each histogram macro
+     - ``read_issue`` of its update slice
+     - no
+   * - ``wclk`` of each histogram macro
+     - ``write_issue`` of its update slice
+     - no
+
+Each histogram macro has a gate on ``rclk`` (``read_gate``) and another on
+``wclk`` (``write_gate``), both in ``gce_hist_ram``. Their netlist names are
+``hist.slice[m].bank.ram.read_gate.icg`` and
+``hist.slice[m].bank.ram.write_gate.icg``, and the layout flow finds them by
+these names. The enables are the registers that also drive ``ren_in`` and
+``wen_in``, so a macro receives a clock edge only on the edges at which it is
+read or written. ``read_issue`` and ``write_issue`` are flip-flops on the
+ungated ``clk_pix`` with a synchronous reset, and no logic lies between them
+and the gates, so each enable meets the gate's setup at its clock pin with
+nearly a whole period. Pixel updates, indirect accesses and the solver's reads
+and clears all reach a macro through these two registers.
+
+The macro gates are not opened in reset, because the macro has no reset state
+and an open gate would clock it in cycles with no access. Both enable registers
+are cleared on the first edge at which the slice's reset copy is high, so a
+macro receives no clock edge from the next edge until its first access.
+
 Histogram update
 ----------------
 
@@ -417,6 +476,14 @@ of a word being written needs no forwarding, because the write is masked.
 The macro must return the stored word in every bit when a word is read on the
 edge that writes it, which the simulation model does. The scan of the solver
 relies on the same property (see Solver sequence).
+
+Each macro's ``rclk`` and ``wclk`` have a clock gate of their own, enabled by
+``read_issue`` and ``write_issue`` of the slice, so the macro is clocked only
+on edges at which it is read or written. The gates are open in shift mode and
+are not opened by reset (see Clock gating). Because the two pins are gated
+apart, a read on the edge that writes the same word returns the stored word
+only if ``wclk`` reaches the macro no earlier than ``rclk``. The clock tree must
+keep that order at every corner.
 
 The histogram keeps its own copies of ``stats_enable``, ``hist_hold``,
 ``chroma_shift``, ``solver_enable``, ``iir_shift``, ``percentile``,
