@@ -7,7 +7,10 @@ could be shown with a failing case are listed. DR-01 to DR-20 were found before
 design work started. DR-21 to DR-32 were found when the later architecture
 changes (16 sectors, the 18-stage cut, the commit snapshot, the hold bit and
 the load-only command) were checked the same way, from the requirements, the
-specification and the interface alone. Each finding
+specification and the interface alone. DR-33 to DR-38 were found when the plan
+of release 1.1 (each histogram macro clocked only when it is read or written,
+and a ``clk_pix`` tree without the delay chain at its root) was checked against
+the released design. Each finding
 below has the failing case, its severity, the change that was made, the
 testbench run, model test or flow run that covers it, and the state of that
 check. Bench runs are named by their plusargs (``test=ring``) and model tests
@@ -45,7 +48,8 @@ on the run named.
      - Gated table and staging registers have synchronous resets, so with their
        clocks gated off they kept their power-up values after reset.
      - high
-     - Every clock gate is open while its domain's reset is asserted.
+     - Every clock gate in front of registers with a reset is open while its
+       domain's reset is asserted.
      - bench ``test=resets`` (identity table after each reset), gate-level runs
        from random starts
      - passes, gate-level on the r13 netlists
@@ -342,6 +346,72 @@ on the run named.
        arrives at 631.7 ps (69.5%) or more.
      - ``make check-stage`` on runs r5, r6, r10, r12 and r13
      - passes on r5, r6, r7, r10, r12 and r13
+   * - DR-33
+     - The solver's scan reads and clears each word on one edge and needs the
+       macro to return the stored word. With ``rclk`` and ``wclk`` behind
+       separate gates, each joined to the tree at its own arrival, ``wclk``
+       can reach the macro tens of ps ahead of ``rclk``, and the read then
+       returns the cleared word. Neither the macro's Liberty nor a zero-delay
+       simulation shows this.
+     - high
+     - Both gates of a macro are placed side by side on one tree net with
+       equal loads. The clock report gives ``wclk`` minus ``rclk`` at each
+       macro and fails where ``wclk`` arrives first.
+     - clock report (``make check-clocks``) at SS, TT and FF
+     - open, covered once run r14 is built
+   * - DR-34
+     - An ICGx1 driving a macro clock pin of 25 fF, or a group of 12 to 36
+       flops, gives about 195 ps of slew at TT against the 60 ps limit at
+       clock sinks. ``ICG*`` cells are on the flow's don't-use list, so no
+       repair upsizes the gate.
+     - high
+     - A tree buffer follows each gate's output, or the flow places a stronger
+       gate where the wrapper is instantiated. The wrapper itself keeps ICGx1.
+     - clock report (``make check-clocks``), clock slew of sign-off
+     - open, covered once run r14 is built
+   * - DR-35
+     - A macro gate's enable stuck at 1, or the read and write enables ORed
+       into both gates, changes no output. Sign-off counts such a mutant as
+       proved equivalent, and the power moves by only about 2.6 mW.
+     - high
+     - An own check counts each macro's clock pulses on the sign-off workload
+       against the cycles with ``ren_in`` or ``wen_in`` high and fails on any
+       extra pulse. A gate held open is its bad input and must fail it.
+     - ``make check-macro-activity`` in ``make signoff``
+     - open, covered once run r14 is built
+   * - DR-36
+     - Without the delay chain at the root of ``clk_pix`` the block's mean
+       clock arrival moves by up to 125 ps at SS. The port budgets count from
+       that mean, so every block check passes, but an SoC balanced to the
+       latency of release 1.0 sees ``pix_out_*`` early (hold) and has less
+       time for ``pix_in_*``.
+     - medium
+     - The integration notes and the timing views give the new latency at
+       each corner as a change from release 1.0. Release 1.1 replaces 1.0
+       unchanged in pins and outline only.
+     - integration notes, comparison of the timing views with release 1.0
+     - open, covered once run r14 is built
+   * - DR-37
+     - Clock gates cloned at the tree step share each gate's flops among the
+       clones in placement order, after the chains were stitched by clock
+       branch. Many more shift paths then cross branches, and the scan hold
+       buffers grow.
+     - medium
+     - Gates are cloned before the chains are stitched, and the scan share of
+       the hold buffers stays at or under that of run r13.
+     - hold-buffer report by cause (``make check-hold-causes``)
+     - open, covered once run r14 is built
+   * - DR-38
+     - A power target of 30 mW at TT on the workload would still pass with one
+       macro clock pin left ungated.
+     - medium
+     - The target is 27 mW. Run r13's 46.9 mW less the ungated macro clock
+       edges leaves about 23.7 mW, and gated edges at 2.69 pJ for the
+       workload's accesses add about 3 mW, so the estimate is near 26 mW.
+       One ungated pin adds about 3 mW more. These figures rest on the
+       macro's typical-only Liberty and are estimates.
+     - sign-off power at TT on the workload
+     - open, covered once run r14 is built
 
 The review also worked through the port budgets, the histogram increment
 loop, the macro paths, the pins per edge, the scan chain lengths and the
