@@ -98,6 +98,15 @@ check-macro-activity:
 	rm -f $(CHECKS_OUT)/macro_activity.txt
 	python3 scripts/macro_activity.py $(MACRO_ACTIVITY) $(MACRO_ACTIVITY_NETLIST) --report $(CHECKS_OUT)/macro_activity.txt
 
+# windows of the die covered by signoff's DRC draws, each given as SEED=FOLDER
+.PHONY: drc-windows
+DRC_DRAWS ?= 1=$(SIGNOFF_OUT)
+PYTHON_EXE ?= python3
+
+drc-windows:
+	rm -f $(CHECKS_OUT)/drc_windows.txt
+	$(PYTHON_EXE) scripts/drc_windows.py $(DRC_DRAWS) --report $(CHECKS_OUT)/drc_windows.txt
+
 # each check run once on a bad input, where it must report a failure
 checks-bad: check-stage-bad check-fanout-bad check-slvt-bad check-clocks-bad check-xcheck-bad check-xcheck-netlist-bad \
   check-scan-bad check-floorplan-bad check-hold-causes-bad check-clock-branches-bad report-scan-enable-bad \
