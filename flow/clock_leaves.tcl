@@ -7,7 +7,6 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set leaf_load $::env(GCE_LEAF_LOAD)
 set leaf_wire [expr {$::env(GCE_LEAF_WIRE) * $dbu}]
-set macro_gate_master [[ord::get_db] findMaster $::env(GCE_MACRO_GATE_CELL)]
 
 proc pin_location {iterm} {
   set box [[$iterm getInst] getBBox]
@@ -144,10 +143,10 @@ foreach group [split_sinks [register_sinks $root] $leaf_load $leaf_wire] {
 }
 
 # macro gates
-# Each macro's read and write gates stand side by side just outside the halo at its clock pins, so both clock
-# pins are driven over the same short wire.
+# Each macro's read and write gates stand side by side just outside the halo at its clock pins. The write gate is
+# one drive step below the read gate, with the same clock pin load, so wclk follows rclk by a few ps at every
+# corner and a read on the edge of a write to its word always sees the stored word.
 foreach gate $macro_gates {
-  $gate swapMaster $macro_gate_master
   foreach load [[[$gate findITerm GCLK] getNet] getITerms] {
     if {![$load isInputSignal]} {
       continue
@@ -158,7 +157,10 @@ foreach gate $macro_gates {
     set x [expr {([$box xMin] + [$box xMax]) / 2 + $side * round(($::env(GCE_MACRO_HALO) + 0.5) * $dbu)}]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
     if {[[$load getMTerm] getName] eq "wclk"} {
+      $gate swapMaster [[ord::get_db] findMaster $::env(GCE_MACRO_WRITE_GATE_CELL)]
       set y [expr {$y - round(0.27 * $dbu)}]
+    } else {
+      $gate swapMaster [[ord::get_db] findMaster $::env(GCE_MACRO_READ_GATE_CELL)]
     }
     place_at $gate [list $x $y]
   }

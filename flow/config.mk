@@ -74,16 +74,20 @@ export GCE_LEAF_GATE_CELLS = 8 ICGx2_ASAP7_75t_L 16 ICGx3_ASAP7_75t_L 24 ICGx4_A
 export GCE_LEAF_BUFFER_CELLS = 8 BUFx2_ASAP7_75t_L 16 BUFx3_ASAP7_75t_L 24 BUFx4_ASAP7_75t_L 32 BUFx5_ASAP7_75t_L
 # Slew at the registers at the slow corner; 60 ps at the typical corner is about 71 ps here.
 export GCE_LEAF_SLEW = 65
-# A macro clock pin is 25 fF, where ICGx1 gives about 195 ps of slew at the typical corner.
-export GCE_MACRO_GATE_CELL = ICGx5_ASAP7_75t_L
+# A macro clock pin is 25 fF, where ICGx1 gives about 195 ps of slew at the typical corner. At SS the read gate
+# gives rclk 40 ps of slew and the write gate one step down gives wclk 48 ps, about 4 ps after rclk.
+export GCE_MACRO_READ_GATE_CELL = ICGx6p67DC_ASAP7_75t_L
+export GCE_MACRO_WRITE_GATE_CELL = ICGx5p33DC_ASAP7_75t_L
 export PRE_CTS_TCL = $(GCE_ROOT)/flow/pre_cts.tcl
 export CTS_CLUSTER_SIZE = 8
 export CTS_CLUSTER_DIAMETER = 25
-export GCE_MACRO_CLOCK_BUFFER = BUFx4_ASAP7_75t_L
-export GCE_MACRO_CLOCK_OFFSET = -20
+# The macros are clocked about 30 ps ahead of the median register, against their 50 ps input hold from registers
+# clocked at the median, while their inputs and read data keep over 500 ps of setup slack. The tree nets that
+# reach the macro row that early are the level above the leaves, 55 to 65 um away.
+export GCE_MACRO_CLOCK_OFFSET = -30
 export GCE_MACRO_LEAF_WINDOW = 10
 export GCE_MACRO_LEAF_TRIALS = 12
-export GCE_MACRO_JOIN_DISTANCE = 40
+export GCE_MACRO_JOIN_DISTANCE = 70
 export GCE_STRAY_SINK_DISTANCE = 20
 # Left to itself the tree builder characterizes BUFx24 alone and builds every tree from it, also the 64 gated
 # branches of the table that hold 12 to 36 flops each.

@@ -133,6 +133,88 @@ proc register_median {} {
   return [lindex $arrivals [expr {[llength $arrivals] / 2}]]
 }
 
+# macros
+# Each macro's two gates hang side by side on one net of the tree, as equal loads. The net is the ungated net
+# within GCE_MACRO_JOIN_DISTANCE um that brings rclk within GCE_MACRO_LEAF_WINDOW of its target, the median
+# register arrival moved by GCE_MACRO_CLOCK_OFFSET, or else closest to it. Nets are tried in the order of their
+# expected arrival, from the delay through the gates on the nearest net. A gated net is never used, because its
+# gate serves other registers.
+set median [register_median]
+set window $::env(GCE_MACRO_LEAF_WINDOW)
+set target [expr {$median + $::env(GCE_MACRO_CLOCK_OFFSET)}]
+set macros [dict create]
+foreach iterm $::macro_gate_pins {
+  set gate [$iterm getInst]
+  foreach load [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {[$load isInputSignal] && [[[$load getInst] getMaster] isBlock]} {
+      dict lappend macros [$load getInst] $iterm
+    }
+  }
+}
+proc join_gates {pins net} {
+  foreach iterm $pins {
+    if {$net eq "NULL"} {
+      $iterm disconnect
+    } else {
+      $iterm connect $net
+    }
+  }
+  estimate_parasitics -placement
+}
+dict for {macro pins} $macros {
+  set x 0
+  set y 0
+  foreach iterm $pins {
+    set box [[$iterm getInst] getBBox]
+    set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0 / $dbu / [llength $pins]}]
+    set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0 / $dbu / [llength $pins]}]
+  }
+  set nearest {}
+  foreach net $ungated {
+    lassign [net_driver_location $net $dbu] net_x net_y
+    lappend nearest [list $net [expr {abs($net_x - $x) + abs($net_y - $y)}]]
+  }
+  set nearest [lsort -real -index 1 $nearest]
+  set macro_pin [get_pins [$macro getName]/rclk]
+
+  # delay through the gates, from the nearest net
+  lassign [lindex $nearest 0] net distance
+  join_gates $pins $net
+  set through [expr {[clock_arrival $macro_pin] - [net_arrival $net]}]
+  join_gates $pins NULL
+
+  # nets within reach, the likeliest first
+  set ranked {}
+  foreach entry $nearest {
+    lassign $entry net distance
+    set arrival [net_arrival $net]
+    if {$distance <= $::env(GCE_MACRO_JOIN_DISTANCE) && $arrival ne ""} {
+      lappend ranked [list $net $distance [expr {abs($arrival + $through - $target)}]]
+    }
+  }
+  set best ""
+  set best_offset 1e30
+  foreach entry [lrange [lsort -real -index 2 $ranked] 0 [expr {$::env(GCE_MACRO_LEAF_TRIALS) - 1}]] {
+    lassign $entry net distance
+    join_gates $pins $net
+    set arrival [clock_arrival $macro_pin]
+    join_gates $pins NULL
+    set offset [expr {abs($arrival - $target)}]
+    if {$offset < $best_offset} {
+      set best $net
+      set best_offset $offset
+      set best_arrival $arrival
+      set best_distance $distance
+    }
+    if {$offset <= $window} {
+      break
+    }
+  }
+  join_gates $pins $best
+  utl::info FLW 962 [format "%s clocked at %.1f ps from %s at %.1f um, target %.1f ps, median register %.1f ps" \
+    [$macro getName] $best_arrival [$best getName] $best_distance $target $median]
+}
+
 # leaf drivers sized to the median
 # A leaf driver's delay follows its load, from about 30 ps for a few registers to 60 ps for a full leaf. Each
 # gate or leaf buffer takes the size of its kind that brings its registers' mean arrival closest to the median
@@ -204,97 +286,6 @@ foreach net $ungated {
 estimate_parasitics -placement
 set median [register_median]
 utl::info FLW 965 [format "%d leaf drivers resized, median register arrival %.1f ps" $resized $median]
-
-# macros
-# Each macro's two gates share one buffer, so both clock pins hang on one net with equal loads. The buffer is fed
-# from an ungated net of the tree within GCE_MACRO_JOIN_DISTANCE um that clocks the macro within
-# GCE_MACRO_LEAF_WINDOW of its target, the median register arrival moved by GCE_MACRO_CLOCK_OFFSET. Nets are tried
-# in the order of their expected arrival, from the delay through buffer and gates on the nearest net, and the
-# closest one is kept. A gated net is never used, because its gate serves other registers.
-set window $::env(GCE_MACRO_LEAF_WINDOW)
-set target [expr {$median + $::env(GCE_MACRO_CLOCK_OFFSET)}]
-set buffer_master [[ord::get_db] findMaster $::env(GCE_MACRO_CLOCK_BUFFER)]
-set macros [dict create]
-foreach iterm $::macro_gate_pins {
-  set gate [$iterm getInst]
-  foreach load [[[$gate findITerm GCLK] getNet] getITerms] {
-    if {[$load isInputSignal] && [[[$load getInst] getMaster] isBlock]} {
-      dict lappend macros [$load getInst] $iterm
-    }
-  }
-}
-dict for {macro pins} $macros {
-  # The buffer stands a row above the read gate, which stands above the write gate, so wclk's wires are the
-  # longer ones and it cannot arrive ahead of rclk.
-  set x 0
-  set y 0
-  foreach iterm $pins {
-    set box [[$iterm getInst] getBBox]
-    set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0 / $dbu / [llength $pins]}]
-    set y [expr {max($y, ([$box yMin] + [$box yMax]) / 2.0 / $dbu + 0.27)}]
-  }
-
-  set name [string map {\\ {} [ _ ] _ . _} [$macro getName]]
-  set buffer [odb::dbInst_create $block $buffer_master ${name}_clock_buffer]
-  set pin_net [odb::dbNet_create $block ${name}_clock]
-  $pin_net setSigType CLOCK
-  [$buffer findITerm Y] connect $pin_net
-  foreach iterm $pins {
-    $iterm connect $pin_net
-  }
-  set side [expr {[$macro getOrient] eq "MY" ? 1 : -1}]
-  $buffer setLocation [expr {round(($x + $side * 1.0) * $dbu)}] [expr {round($y * $dbu)}]
-  $buffer setPlacementStatus PLACED
-
-  set nearest {}
-  foreach net $ungated {
-    lassign [net_driver_location $net $dbu] net_x net_y
-    lappend nearest [list $net [expr {abs($net_x - $x) + abs($net_y - $y)}]]
-  }
-  set input [$buffer findITerm A]
-  set macro_pin [get_pins [$macro getName]/rclk]
-  set nearest [lsort -real -index 1 $nearest]
-
-  # delay through the buffer and gates, from the nearest net
-  lassign [lindex $nearest 0] net distance
-  $input connect $net
-  estimate_parasitics -placement
-  set through [expr {[clock_arrival $macro_pin] - [net_arrival $net]}]
-  $input disconnect
-
-  # nets within reach, the likeliest first
-  set ranked {}
-  foreach entry $nearest {
-    lassign $entry net distance
-    set arrival [net_arrival $net]
-    if {$distance <= $::env(GCE_MACRO_JOIN_DISTANCE) && $arrival ne ""} {
-      lappend ranked [list $net $distance [expr {abs($arrival + $through - $target)}]]
-    }
-  }
-  set best ""
-  set best_offset 1e30
-  foreach entry [lrange [lsort -real -index 2 $ranked] 0 [expr {$::env(GCE_MACRO_LEAF_TRIALS) - 1}]] {
-    lassign $entry net distance
-    $input connect $net
-    estimate_parasitics -placement
-    set arrival [clock_arrival $macro_pin]
-    $input disconnect
-    set offset [expr {abs($arrival - $target)}]
-    if {$offset < $best_offset} {
-      set best $net
-      set best_offset $offset
-      set best_arrival $arrival
-      set best_distance $distance
-    }
-    if {$offset <= $window} {
-      break
-    }
-  }
-  $input connect $best
-  utl::info FLW 962 [format "%s clocked at %.1f ps from %s at %.1f um, target %.1f ps, median register %.1f ps" \
-    [$macro getName] $best_arrival [$best getName] $best_distance $target $median]
-}
-estimate_parasitics -placement
 
 # Port budgets count from the mean arrival of the built tree, so the constraints are read again before repair.
 set ::clock_tree_built 1
