@@ -982,34 +982,68 @@ channel they multiply.
 Clock trees and scan
 ~~~~~~~~~~~~~~~~~~~~
 
-Both clocks enter at the south centre. The flow's tree builder builds each tree
-with its clock wires estimated on M5 and LVT buffers of x4, x8 and x12 drive.
-Buffers of x24 are left out because the builder otherwise uses nothing else,
-even on the table's branches of 12 to 36 flops, where they crowd the table's
-wiring (run r8 put 224 of them there). The trunks of clk_pix and clk_ring and
-their delay nets are routed with double spacing. The small trees below the
-clock gates are routed at the default rule, because the table's 64 gated trees
-each span the table, whose registers are placed by bit beside the read
-multiplexers. At double spacing they left the detailed router unable to finish
-the table's window in runs r7 to r9, and run r10 finished it at the default
-rule. The clk_pix tree drives about 100 clock gates and the ungated
-registers. The macros' clock pins are taken off the clock before the tree is
-built, because the builder would otherwise put them on the tree of the clock
-gates, well ahead of the registers. After the tree is built each macro is
-joined through a BUFx12 to the register-tree net that
-brings its arrival nearest to the median register arrival. Before that, a
-register that the builder hangs on an upper net of a tree more than 20 um from
-that net's driver is moved to the nearest leaf net, because its clock would
-otherwise arrive early and slow (in run r11 two such registers, 62 and 71 um
-from their drivers, saw a clock slew of 112 ps at TT). The constraints
-are then read again, so that the port budgets count from the built tree, and
-setup and hold are repaired.
+Both clocks enter at the south centre. The ``clk_pix`` tree has two parts: a
+leaf level that the flow builds among the registers, and an upper tree that the
+flow's tree builder builds down to the leaf level.
+
+Every ``clk_pix`` register is driven by a leaf driver placed at the centre of
+its registers. A register behind a clock gate hangs on that gate or on one of
+its clones, and an ungated register on a leaf buffer. The leaves are formed
+right after global placement, before the scan chains are stitched. Each gate's
+registers are split across their wider extent into groups of nearly equal
+size, until each group's load, counted in register clock pins with every
+2.5 um of half perimeter as one more pin, is at most 24. Leaves of equal load
+have nearly equal delay, whether a few registers lie far apart (the table's
+bit-sliced fields) or many lie close together (a pipeline stage). A clone has
+the gate's enable, test enable and clock, so the registers behind it see
+exactly the gate's function.
+
+The tree builder then sees only leaf drivers on the root net, all at the same
+depth, and the leaf nets are excluded from its work. Gated and ungated
+registers are therefore balanced without the chain of delay buffers that run
+r13 needed at the root of its register tree (five BUFx8, 125 ps at SS), and
+the builder's latency balancing inserts nothing on ``clk_pix``. It builds with
+the clock wires estimated on M5, LVT buffers of x4, x8 and x12 drive, and
+clusters of at most 8 leaf drivers within 25 um. Buffers of x24 are left out
+because the builder otherwise uses nothing else.
+
+After the tree is built, each leaf driver is resized within its kind (ICGx1 to
+ICGx5 for a gate, BUFx2 to BUFx5 for a leaf buffer) to the size that brings the
+mean arrival of its registers closest to the median register arrival, among
+the sizes that keep the slew at its registers within 65 ps at SS. A gate's
+clock pin has the same capacitance at every size, so the resizing leaves the
+tree above unchanged.
+
+Each histogram macro's read and write gates stand side by side just outside
+the macro's halo at its clock pins and hang on one net of the tree as equal
+loads. The read gate is an ICGx6p67DC and the write gate an ICGx5p33DC. Both
+have the same clock pin load, and the weaker write gate delays ``wclk`` behind
+``rclk`` by about 4 ps at SS, so a read on the edge of a write to its word sees
+the stored word whatever the placement. The join is chosen from the paths at
+the macro. Its inputs come straight from registers and need 50 ps of hold
+(55 ps with the derate of a typical-only view), while its inputs and its read
+data into the update slice have more than 500 ps of setup slack. The macros are
+therefore joined about 30 ps ahead of the median register arrival, to the tree
+net that comes closest to that target. Only the level above the leaves is that
+early near the macro row, 55 to 65 um from the gates.
+
+The trunks of clk_pix and clk_ring and their delay nets are routed with double
+spacing, and every other clock net at the default rule, because the table's
+gated clock nets span the table, whose registers are placed by bit beside the
+read multiplexers. At double spacing they left the detailed router unable to
+finish the table's window in runs r7 to r9. Before the macros are joined, a
+register that the builder hangs on an upper net of a ``clk_ring`` tree more
+than 20 um from that net's driver is moved to the nearest leaf net, because its
+clock would otherwise arrive early and slow (in run r11 two such registers, 62
+and 71 um from their drivers, saw a clock slew of 112 ps at TT). The
+constraints are then read again, so that the port budgets count from the built
+tree, and setup and hold are repaired.
 
 There are 16 scan chains. Chain 15 holds the clk_ring flops and chains 0 to 14
 hold the clk_pix flops, about 400 each. The clk_pix flops are grouped by the
-clock branch that they sit on, the branches are taken from west to east, and
-the sequence is cut into the 15 chains, so a chain changes branch only a few
-times and few shift paths cross the skew between two clock gates. Each chain
+leaf net that they sit on, the leaves are taken from west to east, and the
+sequence is cut into the 15 chains, so a chain changes leaf only where its
+registers do and few shift paths cross the skew between two leaves. Each chain
 ends on a flop with a synchronous reset, never on a first synchronizer stage,
 so that ``scan_out`` is known after reset. Each scan port has a buffer beside
 its pin, put in when the chains are stitched, and the hold of each ``scan_in``

@@ -172,6 +172,16 @@ Utilization counts cells, taps and macros over the L-shaped core, as scripts/che
      - 0 after the 8th iteration
      - 7,870
      - 54.05% after global placement
+   * - :doc:`r14 <r14/record>`
+     - c3a2adc and 7bb211f, clean clone, ``make signoff``, release 1.1 RTL
+     - 5_1 global routing, stopped in detailed routing
+     - not routed
+     - not routed
+     - 1,429 + 23 hold buffers
+     - 0 (global routing)
+     - not routed
+     - not measured
+     - not measured
 
 Overflow is the global placer's final density overflow, with its estimate of routing overflow (GPL-0041) in
 parentheses, or the global router's overflow from r6 routed on. The DRC count is the detailed placer's violation
