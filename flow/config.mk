@@ -82,12 +82,13 @@ export PRE_CTS_TCL = $(GCE_ROOT)/flow/pre_cts.tcl
 export CTS_CLUSTER_SIZE = 8
 export CTS_CLUSTER_DIAMETER = 25
 # The macros are clocked about 30 ps ahead of the median register, against their 50 ps input hold from registers
-# clocked at the median, while their inputs and read data keep over 500 ps of setup slack. The tree nets that
-# reach the macro row that early are the level above the leaves, 55 to 65 um away.
+# clocked at the median, while their inputs and read data keep over 500 ps of setup slack. Only the tree's first
+# levels are that early, 60 to 90 um from the macro row, so each macro's gates get a BUFx12 at that net's driver.
+export GCE_MACRO_CLOCK_BUFFER = BUFx12_ASAP7_75t_L
 export GCE_MACRO_CLOCK_OFFSET = -30
 export GCE_MACRO_LEAF_WINDOW = 10
 export GCE_MACRO_LEAF_TRIALS = 12
-export GCE_MACRO_JOIN_DISTANCE = 70
+export GCE_MACRO_JOIN_DISTANCE = 100
 export GCE_STRAY_SINK_DISTANCE = 20
 # Left to itself the tree builder characterizes BUFx24 alone and builds every tree from it, also the 64 gated
 # branches of the table that hold 12 to 36 flops each.

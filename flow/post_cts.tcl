@@ -134,11 +134,12 @@ proc register_median {} {
 }
 
 # macros
-# Each macro's two gates hang side by side on one net of the tree, as equal loads. The net is the ungated net
-# within GCE_MACRO_JOIN_DISTANCE um that brings rclk within GCE_MACRO_LEAF_WINDOW of its target, the median
-# register arrival moved by GCE_MACRO_CLOCK_OFFSET, or else closest to it. Nets are tried in the order of their
-# expected arrival, from the delay through the gates on the nearest net. A gated net is never used, because its
-# gate serves other registers.
+# Each macro's two gates hang side by side on one buffer, as equal loads. The buffer stands at the driver of an
+# ungated net of the tree within GCE_MACRO_JOIN_DISTANCE um, so that the wire to the macro row loads the buffer
+# and not the net, and the net is the one that brings rclk within GCE_MACRO_LEAF_WINDOW of its target, the
+# median register arrival moved by GCE_MACRO_CLOCK_OFFSET, or else closest to it. Nets are tried in the order of
+# their expected arrival, from the delay through buffer and gates on the nearest net. A gated net is never used,
+# because its gate serves other registers.
 set median [register_median]
 set window $::env(GCE_MACRO_LEAF_WINDOW)
 set target [expr {$median + $::env(GCE_MACRO_CLOCK_OFFSET)}]
@@ -151,13 +152,15 @@ foreach iterm $::macro_gate_pins {
     }
   }
 }
-proc join_gates {pins net} {
-  foreach iterm $pins {
-    if {$net eq "NULL"} {
-      $iterm disconnect
-    } else {
-      $iterm connect $net
-    }
+set buffer_master [[ord::get_db] findMaster $::env(GCE_MACRO_CLOCK_BUFFER)]
+proc join_buffer {buffer net dbu} {
+  set input [$buffer findITerm A]
+  if {$net eq "NULL"} {
+    $input disconnect
+  } else {
+    lassign [net_driver_location $net $dbu] x y
+    $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $input connect $net
   }
   estimate_parasitics -placement
 }
@@ -169,6 +172,16 @@ dict for {macro pins} $macros {
     set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0 / $dbu / [llength $pins]}]
     set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0 / $dbu / [llength $pins]}]
   }
+  set name [string map {\\ {} [ _ ] _ . _} [$macro getName]]
+  set buffer [odb::dbInst_create $block $buffer_master ${name}_clock_buffer]
+  set pin_net [odb::dbNet_create $block ${name}_clock]
+  $pin_net setSigType CLOCK
+  [$buffer findITerm Y] connect $pin_net
+  foreach iterm $pins {
+    $iterm connect $pin_net
+  }
+  $buffer setPlacementStatus PLACED
+
   set nearest {}
   foreach net $ungated {
     lassign [net_driver_location $net $dbu] net_x net_y
@@ -177,11 +190,11 @@ dict for {macro pins} $macros {
   set nearest [lsort -real -index 1 $nearest]
   set macro_pin [get_pins [$macro getName]/rclk]
 
-  # delay through the gates, from the nearest net
+  # delay through buffer and gates, from the nearest net
   lassign [lindex $nearest 0] net distance
-  join_gates $pins $net
+  join_buffer $buffer $net $dbu
   set through [expr {[clock_arrival $macro_pin] - [net_arrival $net]}]
-  join_gates $pins NULL
+  join_buffer $buffer NULL $dbu
 
   # nets within reach, the likeliest first
   set ranked {}
@@ -196,9 +209,9 @@ dict for {macro pins} $macros {
   set best_offset 1e30
   foreach entry [lrange [lsort -real -index 2 $ranked] 0 [expr {$::env(GCE_MACRO_LEAF_TRIALS) - 1}]] {
     lassign $entry net distance
-    join_gates $pins $net
+    join_buffer $buffer $net $dbu
     set arrival [clock_arrival $macro_pin]
-    join_gates $pins NULL
+    join_buffer $buffer NULL $dbu
     set offset [expr {abs($arrival - $target)}]
     if {$offset < $best_offset} {
       set best $net
@@ -210,7 +223,7 @@ dict for {macro pins} $macros {
       break
     }
   }
-  join_gates $pins $best
+  join_buffer $buffer $best $dbu
   utl::info FLW 962 [format "%s clocked at %.1f ps from %s at %.1f um, target %.1f ps, median register %.1f ps" \
     [$macro getName] $best_arrival [$best getName] $best_distance $target $median]
 }
