@@ -1015,17 +1015,22 @@ clock pin has the same capacitance at every size, so the resizing leaves the
 tree above unchanged.
 
 Each histogram macro's read and write gates stand side by side just outside
-the macro's halo at its clock pins and hang on one net of the tree as equal
-loads. The read gate is an ICGx6p67DC and the write gate an ICGx5p33DC. Both
-have the same clock pin load, and the weaker write gate delays ``wclk`` behind
-``rclk`` by about 4 ps at SS, so a read on the edge of a write to its word sees
-the stored word whatever the placement. The join is chosen from the paths at
-the macro. Its inputs come straight from registers and need 50 ps of hold
-(55 ps with the derate of a typical-only view), while its inputs and its read
-data into the update slice have more than 500 ps of setup slack. The macros are
-therefore joined about 30 ps ahead of the median register arrival, to the tree
-net that comes closest to that target. Only the level above the leaves is that
-early near the macro row, 55 to 65 um from the gates.
+the macro's halo at its clock pins and hang as equal loads on a clock net of
+their own, driven by a BUFx12. The read gate is an ICGx6p67DC and the write
+gate an ICGx5p33DC. Both have the same clock pin load, and the weaker write
+gate delays ``wclk`` behind ``rclk`` by about 4 ps at SS, so a read on the edge
+of a write to its word sees the stored word whatever the placement. The join is
+chosen from the paths at the macro. Its inputs come straight from registers and
+need 50 ps of hold (55 ps with the derate of a typical-only view), while its
+inputs and its read data into the update slice have more than 500 ps of setup
+slack. The macros are therefore clocked about 30 ps ahead of the median
+register arrival. Near the macro row only the first levels of the tree are
+that early, 60 to 90 um away, so the BUFx12 stands at the driver of the chosen
+tree net and the wire to the macro row loads the buffer rather than the net.
+The net is the one within 100 um that brings ``rclk`` closest to the target,
+and the macros are joined before the leaf drivers are resized. In run r15, where
+the gates hung on level-3 nets directly, the added wire slowed those subtrees
+and the registers spread over 62 ps after the tree.
 
 The trunks of clk_pix and clk_ring and their delay nets are routed with double
 spacing, and every other clock net at the default rule, because the table's
