@@ -94,7 +94,9 @@ export GCE_STRAY_SINK_DISTANCE = 20
 # branches of the table that hold 12 to 36 flops each.
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
-export HOLD_SLACK_MARGIN = 10
+# Hold is repaired 15 ps over the bar. With 10 ps, extraction left scan_in[10] to solver.state_old[14] 1 ps short
+# at FF in run r15, and other scan port paths within 3 ps; r13 met hold at FF by 3.9 ps.
+export HOLD_SLACK_MARGIN = 15
 export POST_CTS_TCL = $(GCE_ROOT)/flow/post_cts.tcl
 
 # repair
