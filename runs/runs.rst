@@ -182,6 +182,16 @@ Utilization counts cells, taps and macros over the L-shaped core, as scripts/che
      - not routed
      - not measured
      - not measured
+   * - :doc:`r15 <r15/record>`
+     - ac1bd32, clean clone, ``make signoff``
+     - 6 final, SIGNOFF FAIL (hold at FF by 1 ps, record)
+     - +12.9 (SS, extracted)
+     - 0
+     - -1.0 func and shift FF, 554 + 103 hold buffers
+     - 0 (global routing)
+     - 0 after the 7th iteration
+     - 6,538
+     - not measured
 
 Overflow is the global placer's final density overflow, with its estimate of routing overflow (GPL-0041) in
 parentheses, or the global router's overflow from r6 routed on. The DRC count is the detailed placer's violation
