@@ -56,6 +56,15 @@ def box_um(box, block):
     return [microns(value, block) for value in (box.xMin(), box.yMin(), box.xMax(), box.yMax())]
 
 
+# The clock leaves are tree cells put in after global placement, like the tree's buffers later on, so the
+# utilization of the synthesized netlist leaves them out.
+def leaf_level(inst):
+    name = inst.getName()
+    master = inst.getMaster().getName()
+    return (master.startswith("ICG") and re.search(r"_leaf\d+$", name) is not None) \
+        or name.startswith("clk_pix_leaf_buffer_")
+
+
 def check_utilization(block, config, findings):
     width, height = float(config["GCE_WIDTH"]), float(config["GCE_HEIGHT"])
     core = outline.area(outline.polygon(width, height, outline.MARGIN))
@@ -65,6 +74,8 @@ def check_utilization(block, config, findings):
         area = microns(master.getWidth(), block) * microns(master.getHeight(), block)
         if master.isBlock():
             macros += area
+        elif leaf_level(inst):
+            continue
         elif master.getType() not in ("CORE_SPACER",) and not master.isFiller():
             cells += area
     percent = 100 * (cells + macros) / core

@@ -115,7 +115,11 @@ proc spread {values} {
 set ungated "$clock (ungated)"
 set rows {}
 set gated_arrivals {}
+set macro_branches [lsort -unique [lmap entry $macro_pins {lindex $entry 3}]]
 foreach branch [list $ungated {*}[dict keys $gates]] {
+  if {![dict exists $sinks $branch] && [lsearch -exact $macro_branches $branch] >= 0} {
+    continue
+  }
   if {![dict exists $sinks $branch]} {
     give_up "No register on branch $branch."
   }
