@@ -104,4 +104,28 @@ other scan port paths also came within 3 ps at FF, and the macro fix removes
 the late subtree. The record failed as expected, since release 1.1 moves the
 power, the cell area and the timed endpoints by design.
 
-r15's own checks are in its clone, and the release run r16 repeats them.
+Own checks
+----------
+
+The own checks of r15's ``make signoff`` passed but for two, which ended it
+with ``failed:signoff check-floorplan check-clock-branches``. Both were faults
+of the checks on the new tree, mended in 3f54b69 and run again on r15's
+databases:
+
+* check-floorplan counted the gate clones and leaf buffers put in after global
+  placement and read 55.23% against 53% within 1.5 points. Like the tree's
+  buffers they are not part of the synthesized netlist, and without them r15
+  reads 54.19%. check-floorplan-bad still fails on r15's placed database.
+* check-clock-branches gave up on ``hist.slice[3].bank.ram.read_clk``, a gated
+  branch that clocks only a macro pin. Such a branch is now listed in the
+  macro pin table only, and the report completes.
+
+The macro activity check passed on r15's workload (every macro clock pulse
+matches a cycle with its enable high, 2,672 to 3,226 pulses a pin against
+22,729 cycles), and checks-bad saw it fail with one pin ungated. By cause,
+r15's 657 hold buffers are 204 at macro pins, 137 on input ports, 149 and 17
+between registers of different and of the same branch, and 150 for scan (100
+hops between branches, 1 within one, 49 at the scan ports), against r13's 774,
+171, 645, 15 and 123. The scan count is higher than r13's because the chains
+are stitched along 623 leaves instead of about 120 branches, so a chain
+changes leaf every ten flops or so.
