@@ -18,9 +18,11 @@ CLOCK_GATE = re.compile(r"^ICG")
 REGISTER = re.compile(r"^(SDF|DFF|DHL|DLL)")
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 
-# The tree builder names its buffers and dummy loads, and the flow names the buffer beside each macro's clock pins.
+# The tree builder names its buffers and dummy loads, and the flow names its leaf buffers and the buffer that
+# drives each macro's clock gates.
 CLOCK_KINDS = {
     "tree buffers (clkbuf)": re.compile(r"^clkbuf_"),
+    "leaf buffers": re.compile(r"^clk_pix_leaf_buffer_\d+$"),
     "delay buffers (delaybuf)": re.compile(r"^delaybuf_"),
     "dummy loads (clkload)": re.compile(r"^clkload\d"),
     "macro clock buffers": re.compile(r"_clock_buffer$"),
@@ -75,9 +77,9 @@ def main():
     lines = [
         f"power by instance group, from signoff's power/{options.table.name}",
         "",
-        "Power is in mW. Clock buffers and inverters are the tree builder's buffers and dummy loads and the",
-        "buffer beside each macro's clock pins. Macros are given by their Liberty power alone. Fill, decap and tap",
-        "cells are not counted.",
+        "Power is in mW. Clock buffers and inverters are the tree builder's buffers and dummy loads, the leaf",
+        "buffers and the buffers that drive the macros' clock pins or gates. Macros are given by their Liberty power",
+        "alone. Fill, decap and tap cells are not counted.",
         "",
         f"{'group':<28} {'cells':>7} {'internal':>9} {'switching':>9} {'leakage':>8} {'total':>8} {'share':>6}",
     ]
