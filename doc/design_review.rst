@@ -358,7 +358,8 @@ on the run named.
        equal loads. The clock report gives ``wclk`` minus ``rclk`` at each
        macro and fails where ``wclk`` arrives first.
      - clock report (``make check-clocks``) at SS, TT and FF
-     - open, covered once run r14 is built
+     - passes on r16: ``wclk`` follows ``rclk`` by 4.0 to 4.5 ps at SS, 2.4 to
+       2.8 ps at TT and 1.4 to 1.9 ps at FF at every macro
    * - DR-34
      - An ICGx1 driving a macro clock pin of 25 fF, or a group of 12 to 36
        flops, gives about 195 ps of slew at TT against the 60 ps limit at
@@ -368,7 +369,8 @@ on the run named.
      - A tree buffer follows each gate's output, or the flow places a stronger
        gate where the wrapper is instantiated. The wrapper itself keeps ICGx1.
      - clock report (``make check-clocks``), clock slew of sign-off
-     - open, covered once run r14 is built
+     - passes on r16: the macro gates are ICGx6p67DC and ICGx5p33DC and every leaf
+       gate is sized after the tree; clock slew at the sinks 50.2 ps at TT
    * - DR-35
      - A macro gate's enable stuck at 1, or the read and write enables ORed
        into both gates, changes no output. Sign-off counts such a mutant as
@@ -378,7 +380,8 @@ on the run named.
        against the cycles with ``ren_in`` or ``wen_in`` high and fails on any
        extra pulse. A gate held open is its bad input and must fail it.
      - ``make check-macro-activity`` in ``make signoff``
-     - open, covered once run r14 is built
+     - passes on r16: 0 of 8 macro clock pins pulse more than their enable is
+       high, and the check fails on its bad input
    * - DR-36
      - Without the delay chain at the root of ``clk_pix`` the block's mean
        clock arrival moves by up to 125 ps at SS. The port budgets count from
@@ -390,7 +393,8 @@ on the run named.
        each corner as a change from release 1.0. Release 1.1 replaces 1.0
        unchanged in pins and outline only.
      - integration notes, comparison of the timing views with release 1.0
-     - open, covered once run r14 is built
+     - stated for r16: mean ``clk_pix`` arrival 221.5, 162.0 and 128.2 ps at SS,
+       TT and FF against 273.4, 199.5 and 157.2 ps in release 1.0
    * - DR-37
      - Clock gates cloned at the tree step share each gate's flops among the
        clones in placement order, after the chains were stitched by clock
@@ -400,7 +404,9 @@ on the run named.
      - Gates are cloned before the chains are stitched, and the scan share of
        the hold buffers stays at or under that of run r13.
      - hold-buffer report by cause (``make check-hold-causes``)
-     - open, covered once run r14 is built
+     - open: the gates are cloned before the stitch, but r16's scan share is 311
+       of 1,270 hold buffers against r13's 123 of 1,728, because the chains
+       change leaf every ten flops or so (tb/pending)
    * - DR-38
      - A power target of 30 mW at TT on the workload would still pass with one
        macro clock pin left ungated.
@@ -411,7 +417,7 @@ on the run named.
        One ungated pin adds about 3 mW more. These figures rest on the
        macro's typical-only Liberty and are estimates.
      - sign-off power at TT on the workload
-     - open, covered once run r14 is built
+     - passes on r16: 25.97 mW (estimate)
 
 The review also worked through the port budgets, the histogram increment
 loop, the macro paths, the pins per edge, the scan chain lengths and the
