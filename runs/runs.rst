@@ -190,15 +190,25 @@ Utilization counts cells, taps and macros over the L-shaped core, as scripts/che
      - -1.0 func and shift FF, 554 + 103 hold buffers
      - 0 (global routing)
      - 0 after the 7th iteration
-     - 6,538
-     - not measured
+     - 6,538 cells
+     - 54.19% after global placement
+   * - :doc:`r16 <r16/record>`
+     - a444a27, clean clone, ``make signoff``, release 1.1
+     - 6 final, SIGNOFF PASS
+     - +25.2 (SS, extracted)
+     - 0
+     - +8.0 func and shift FF, 1,220 + 50 hold buffers
+     - 0 (global routing)
+     - 0 after the 7th iteration
+     - 6,583 cells
+     - 54.19% after global placement
 
 Overflow is the global placer's final density overflow, with its estimate of routing overflow (GPL-0041) in
 parentheses, or the global router's overflow from r6 routed on. The DRC count is the detailed placer's violation
 count up to r6 and the detailed router's after that. The routed r6 and r10 to r13 are timed by signoff with extracted
-parasitics, slow (SS), typical (TT) and fast (FF) corners and 5% OCV. runs/signoff.csv holds r13's sign-off figures,
-which ``signoff run signoff/gce.toml --record`` wrote in r13's clone after its ``make signoff``, whose record
-had passed against r12's figures.
+parasitics, slow (SS), typical (TT) and fast (FF) corners and 5% OCV. runs/signoff.csv holds r16's sign-off figures,
+which ``signoff run signoff/gce.toml --record`` wrote in r16's clone after its ``make signoff``, whose record
+had passed against r15's figures.
 
 The RTL copy and a run are made with the flow's own targets, and the analyses read the run's database::
 

@@ -158,6 +158,14 @@ compared by the extents of their shapes on each layer, the seven draws hold
 123 distinct windows, and the other 64 windows have not been checked by the
 deck.
 
+Placed on the die's grid by their vias (scripts/drc_windows.py, whose output on
+these seven draws is drc_windows.txt), the 187 windows are 17 by 11 of
+9.523 x 9.205 um, and 20 of them lie wholly in the notch and hold no layout.
+Of the 64 windows not drawn, 44 are windows of the die and 20 the notch's.
+Two further draws on r13 (seeds 8 and 9) added 4 windows, leaving 40 of the
+die's 167 undrawn. The draws favour densely routed windows, so the north row
+and the windows over the macros are seldom drawn.
+
 Release check
 -------------
 
@@ -169,7 +177,7 @@ the ``macro_power`` row of signoff/pending. It ended::
 
    SIGNOFF PASS gce: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
 
-The tag ``v1.0`` is on the commit that adds this section.
+Release 1.0 is commit 0429ef0, which adds this section. A tag was made on it in the clone where it was made, and a tag does not travel with the repository.
 
 Hold buffers by cause
 ---------------------
