@@ -7,8 +7,9 @@ the clone::
 
    git clone <repository> clean-r16 && cd clean-r16 && mkdir build && make signoff
 
-The clone was moved to commit ec0b373 before its sign-off started. The commits
-between touch no flow input: run records, the floorplan check and the clock
+The clone was moved to commit ec0b373 about two minutes after its sign-off had
+started (the corners and slack checks had passed), before the record check and
+the own checks ran. The commits between touch no flow input: run records, the floorplan check and the clock
 branch report (both mended on run r15), the power split script and
 runs/signoff.csv, which then held run r15's figures as written by ``signoff
 run --record`` in r15's clone. Against r15, r16 carries two changes: each
@@ -210,3 +211,17 @@ not been built.
 Clock-network power fell from 3.30 to 2.97 mW. The 483 gate clones, the 40
 leaf buffers and the resized gates replace the 5 delay buffers and most of the
 gated subtrees' buffers of r13.
+
+DRC draws
+---------
+
+Signoff's DRC ran the deck on 38 windows of the 187. Twelve more draws of
+r16, ``signoff run signoff/gce.toml --only drc --seed N`` for N from 2 to 13,
+each in its own folder, passed with 38 windows each. ``make drc-windows``
+places each draw's window clips on the die's grid (drc_windows.txt, with the
+windows of every seed): the thirteen draws cover 140 of the die's 167 windows
+(20 of the 187 lie wholly in the notch), and 27 were never drawn. The draws
+favour densely routed windows, and the undrawn ones lie over and beside the
+macros, in the east column under the notch and in the north row. Seeds 8 and 9
+on r13 had added 3 and 1 new windows, so covering the rest by further draws
+would take hundreds of them. The 27 windows stand in tb/pending.

@@ -5,106 +5,114 @@ pipe. It takes one 36-bit linear RGB pixel on every cycle of a 1.1 GHz pixel
 clock, converts it to an opponent space, finds its hue sector and chroma,
 compresses chroma above a per-sector knee, and mixes the result back into RGB.
 Every pixel is counted into a 16-sector by 64-bin histogram held in four
-fakeregfile_128x64 SRAM macros, and a solver turns each frame's histogram into
-the next frame's knees and slopes during vertical blank. A 16-bit register ring
-on its own 100 MHz clock configures the block. It is one flat ASAP7 block,
-built with OpenROAD-flow-scripts and the project's own floorplan, grid, scan and
-repair scripts.
+fakeregfile_128x64 SRAM macros, each clocked only in the cycles in which it is
+read or written, and a solver turns each frame's histogram into the next
+frame's knees and slopes during vertical blank. A 16-bit register ring on its
+own 100 MHz clock configures the block. It is one flat ASAP7 block, built with
+OpenROAD-flow-scripts and the project's own floorplan, grid, scan, clock leaf
+and repair scripts.
 
-![routed layout, run r13](runs/r13/final.png)
+![routed layout, run r16](runs/r16/final.png)
 
-The picture is the routed run r13: the four macros in two facing pairs on the
+The picture is the routed run r16: the four macros in two facing pairs on the
 north edge with their update slices between them, the solver below them, the
 pixel path from west to east, the parameter table south of the notch and the
-ring node at the south centre.
+ring node at the south centre. Clock cells, the gate clones and leaf buffers
+among them, are green.
 
-Release 1.0 is the tag `v1.0`. Its design is that of commit 9e8c23f, the last
-commit that changed an input of the flow, and run r13 is its release run. Run
-r13 was built by `make signoff` from a clean clone at 9e8c23f with build/
-empty and NUM_CORES pinned at 12, and its sign-off ran after the clone was
-moved to commit b8dd579, whose changes touch only documents, runs/ and
-runs/signoff.csv. That `make signoff` gave
+## Releases
+
+A release is named by its commit and its run. Each release's design stays
+buildable from its commit with `make signoff`.
+
+| Release | Commit | Flow inputs of | Run | Sign-off of its `make signoff` |
+|---|---|---|---|---|
+| 1.0 | 0429ef0 | 9e8c23f | r13 | SIGNOFF PASS, 28 passed, every own check passed |
+| 1.1 | {REL11} | a444a27 | r16 | SIGNOFF PASS, 28 passed, every own check passed |
+
+Release 1.1 clocks each histogram macro only in the cycles in which it is read
+or written, and builds the `clk_pix` tree without the delay chain at its root:
+every register hangs on a leaf driver among its registers (a clone of its clock
+gate or a leaf buffer), so gated and ungated registers reach the same depth.
+Pins, outline, function, register map and the pixel latency of 18 cycles are as
+in release 1.0. The block's `clk_pix` insertion is shorter, so an SoC balanced
+to release 1.0 must balance to the new latency (integration notes, Clocks).
+
+Run r16 was built by `make signoff` from a clean clone at commit a444a27 with
+build/ empty and NUM_CORES pinned at 12. About two minutes after its sign-off
+had started, and before the record check and the own checks ran, the clone was
+moved to commit ec0b373, whose changes from a444a27 touch no flow input: run
+records, two own checks (mended on run r15), the power split script and
+runs/signoff.csv, which then held run r15's figures as written by `signoff run
+--record`. That `make signoff` gave
 
     SIGNOFF PASS gce: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
 
-and every own check passed (runs/r13/record.rst). The commits from b8dd579 to
-the tag change only documents, run records and the wording of a pending row.
-`signoff run signoff/gce.toml --release` on r13 at commit 711100f, whose
-files equal the tag's but for that record, gave
-
-    SIGNOFF PASS gce: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
- The block is signed off at
-the level `gce`. One item stays in `signoff/pending` under an own key, not a
-sign-off check: the sign-off analysis charges each macro its Liberty power
-plus 3 mW, where the specification sets 3 mW a macro, so the drop below errs
-on the safe side. The RTL and the outline are frozen (see the specification's
-Size and Floorplan sections).
+and every own check and report passed (runs/r16/record.rst), ending with
+`own checks passed: check-scan ... check-macro-activity checks-bad`.
+runs/signoff.csv holds r16's figures, written by `signoff run --record`
+in r16's clone. The rows of `tb/pending` stand under own keys, none under a
+sign-off check: the macro power that the sign-off analysis charges, two missed
+hold-buffer targets of release 1.1 and the DRC windows never drawn (below).
+The RTL and the outline are frozen (see the specification's Size and Floorplan
+sections).
 
 ## Targets and measured results
 
-Every figure below comes from run r13 (commit 9e8c23f, signed off at b8dd579):
-signoff's run of its `make signoff`, which also runs the testbench on the RTL
-and on both netlists, and the own checks of that `make signoff` on its final
-database with extracted parasitics.
+Release 1.1's figures come from run r16 (flow inputs of a444a27, signed off at
+ec0b373), release 1.0's from run r13: signoff's run of each `make signoff`,
+which also runs the testbench on the RTL and on both netlists, and the own
+checks of that `make signoff` on its final database with extracted parasitics.
 
-| Target | Specification | Measured | Source |
-|---|---|---|---|
-| Pixel clock, setup at SS, extracted, 5% OCV | 909 ps, 27 ps uncertainty | +20.5 ps (TT +220.5, FF +294.9) | r13, signoff |
-| Hold, functional mode | 8 ps uncertainty | +15.7 / +8.8 / +3.9 ps at SS / TT / FF | r13, signoff |
-| Hold, shift mode | met | +15.7 / +8.8 / +3.9 ps at SS / TT / FF | r13, signoff |
-| Port register skew, clk_pix, functional | at most 45.5 ps | 9.2 ps at SS | r13, signoff |
-| Ring clock | 10 ns | met | r13, signoff |
-| Max slew, data pins | 320 ps, the cells' Liberty limit | 260 ps at SS, 214 ps at TT, 220 ps at FF | r13, signoff |
-| Clock slew at the sinks | at most 60 ps | 45.6 ps at TT | r13, signoff, `make check-clocks` |
-| Pixel latency | at most 30 cycles | 18 cycles, constant | r13, signoff bench `test=workload` |
-| Throughput | 1 pixel a cycle, 1.1 Gpix/s | 1.0 pixel a cycle, 1.1 Gpix/s (the bench runs clk_pix at 910 ps, its 1 ps resolution) | r13, signoff bench `test=workload` |
-| Internal stage arrival | at least 55% of the period | lowest 72.2% (656.4 ps, stage 10 to 11) | r13, `make check-stage` |
-| Register loads in the pixel path and table | at most 24 | worst 18 | r13, `make check-fanout` |
-| SLVT share | at most 25% of cells | 5.07% | r13, `make check-slvt` |
-| Utilization over the L shape | 53% on the synthesized netlist | 54.05% after global placement | r13, `check_floorplan.py` |
-| Outline | 1.6:1, NE notch W/3 x 2H/5 | 161.892 x 101.25 um, notch 53.946 x 40.5 um, 16,391.6 um2 | r13, signoff goals and limits |
-| Placed cells | about 48,000 | 46,331 | r13, signoff |
-| Power, workload at TT | | 46.9 mW (estimate), 36.2 mW of it in the macros at 9.05 mW each (6.05 mW Liberty plus the 3 mW that signoff adds) | r13, signoff |
-| Static IR drop | at most 3% a rail, 3 mW a macro | 1.09% VDD, 1.71% VSS (estimate, at 9.05 mW a macro) | r13, signoff |
-| Routing layers | M1 to M7, supplies to M9 | met, no DRC violation in the windows checked | r13, signoff |
-| Testbench | every run passes | 9 of 9 runs on RTL and on both netlists | r13, signoff bench, gatesim |
-| Coverage | 90% of lines and branches | 100% and 100% | r13, signoff coverage |
-| Mutants | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | r13, signoff mutants |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS | r13, signoff |
+| Target | Specification | 1.1, run r16 | 1.0, run r13 | Source |
+|---|---|---|---|---|
+| Pixel clock, setup at SS, extracted, 5% OCV | 909 ps, 27 ps uncertainty | +25.2 ps (TT +244.8, FF +313.2) | +20.5 ps (TT +220.5, FF +294.9) | signoff |
+| Hold, both modes | 8 ps uncertainty | +24.8 / +15.7 / +8.0 ps at SS / TT / FF | +15.7 / +8.8 / +3.9 ps | signoff |
+| Power, workload at TT | at most 27 mW (release 1.1) | 25.97 mW (estimate), 15.60 mW of it in the macros | 46.89 mW, 36.18 mW in the macros | signoff |
+| `clk_pix` register skew at SS | at most 40 ps (release 1.1) | 33.0 ps | 72.1 ps | signoff, `make check-clocks` |
+| `clk_pix` mean arrival, SS / TT / FF | balanced by the SoC | 221.5 / 162.0 / 128.2 ps | 273.4 / 199.5 / 157.2 ps | signoff |
+| Delay buffers ahead of a `clk_pix` branch | none (release 1.1) | 0 | 5 (125 ps at SS) | flow log |
+| Hold buffers | fewer than r13's 1,728 | 1,220 + 50 = 1,270; 506 between branches (r13: 645), 311 for scan (r13: 123) | 1,637 + 91 | flow log, `make check-hold-causes` |
+| Macro `wclk` less `rclk` | never negative | +4.0 to +4.5 ps at SS, +2.4 to +2.8 at TT, +1.4 to +1.9 at FF | +0.1 to +1.0 ps | `make check-clocks` |
+| Macro clock pulses against enable cycles | none more | 0 of 8 pins | every cycle (ungated) | `make check-macro-activity` |
+| Port register skew, clk_pix, functional | at most 45.5 ps | 16.1 ps at SS | 9.2 ps | signoff |
+| Ring clock | 10 ns | met | met | signoff |
+| Max slew, capacitance, fanout | Liberty and SDC limits | met | met | signoff |
+| Clock slew at the sinks | at most 60 ps at TT | 50.2 ps | 45.6 ps | signoff |
+| Pixel latency | at most 30 cycles | 18 cycles, constant | 18 cycles | signoff bench `test=workload` |
+| Throughput | 1 pixel a cycle, 1.1 Gpix/s | 1.0 pixel a cycle, 1.1 Gpix/s (the bench runs clk_pix at 910 ps, its 1 ps resolution) | same | signoff bench `test=workload` |
+| Internal stage arrival | at least 55% of the period | lowest 69.8% (634.6 ps, stage 12 to 13) | lowest 72.2% | `make check-stage` |
+| Register loads in the pixel path and table | at most 24 | worst 18 | worst 18 | `make check-fanout` |
+| SLVT share | at most 25% of cells | 5.45% | 5.07% | `make check-slvt` |
+| Utilization over the L shape | 53% on the synthesized netlist | 54.19% after global placement, clock leaf cells left out | 54.05% | `check_floorplan.py` |
+| Outline | 1.6:1, NE notch W/3 x 2H/5 | 161.892 x 101.25 um, notch 53.946 x 40.5 um | same | signoff goals and limits |
+| Placed cells | about 48,000 | 45,142 | 46,331 | signoff |
+| Static IR drop | at most 3% a rail, 3 mW a macro | 0.54% VDD, 0.78% VSS (estimate) | 1.09% VDD, 1.71% VSS | signoff |
+| Routing layers | M1 to M7, supplies to M9 | met, no DRC violation in the windows drawn | met | signoff |
+| Testbench | every run passes | 9 of 9 runs on RTL and on both netlists | same | signoff bench, gatesim |
+| Coverage | 90% of lines and branches | 100% and 100% | same | signoff coverage |
+| Mutants | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | same | signoff mutants |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | signoff |
 
-The own checks stand in for what signoff does not measure: `make checks`
-runs the stage report, the register fanout, the SLVT share, the clock
-report, the floorplan check, the four-state run and the scan shift
-simulation, `make signoff` adds the `scan_en` arrival report and the
-hold-buffer and clock-branch reports, and `make checks-bad` shows each of
-them failing on a bad input. The four-state check cannot decide a pixel reset
-of exactly its minimum length, where the reset hold reaches the pixel domain
-unknown for one cycle; that case rests on an argument over the two values and
-is not simulated.
-
-One mutant of the control draw survives the testbench: the `rst` term of
-`enable | rst` in an update slice's data gate (`hist.slice[3].bank.data_gate`).
-It changes no port, because that gate clocks only registers without a reset,
-and each is read only behind a stage valid that the reset clears. `make proofs`
-proves this with SymbiYosys on two slices that share their inputs and the
-macro's read data, from any power-up state followed by a reset, and
-`make proofs-bad` shows the proof failing when the `enable` term is stuck at 0
-instead. The proof is at slice level and rests on how the histogram uses the
-slice, which its miter states as an assumption. Signoff also proved 3 mutants
-equivalent and set 21 aside by its own rule without proof, each of which
-changes only a macro's idle pins, unused reads or word order, or scan mode.
+The power targets and the register skew target are release 1.1's own. Power
+and drop rest on the macros' typical-only Liberty plus the 3 mW a macro that
+signoff adds, so they are estimates. The macro power moved from 36.18 to
+15.60 mW: each macro's Liberty power fell from 6.05 to 0.90 mW at the workload
+once its clock pins pulse only on an access.
 
 ## What the sign-off does not cover
 
-Signoff states these limits in its notes on r13, and they stand beside the
+Signoff states these limits in its notes on r16, and they stand beside the
 PASS:
 
-- DRC ran the flow's KLayout deck on 38 of the die's 187 windows of 10 um,
-  and 33,484 markers in 16 rules that stock blocks also break are not judged.
-  Six further draws on r13 (`signoff run --only drc --seed 2` to `7`) passed
-  too. The draws overlap: compared by the extents of their shapes on each
-  layer, the seven draws hold 123 distinct windows, so 64 windows of the die
-  have not been checked by the deck.
+- DRC ran the flow's KLayout deck on 38 of the die's 187 windows. Twelve
+  further draws on r16 (`signoff run --only drc --seed 2` to `13`, each in its
+  own folder) passed too. Placed on the die's grid (`make drc-windows`,
+  runs/r16/drc_windows.txt), the thirteen draws cover 140 of the die's 167
+  windows (20 more lie in the notch), and 27 windows over and beside the macros
+  and on the north edge were never drawn. They stand in `tb/pending`. Release
+  1.0's seven draws had covered 123 of the die's 167. Markers in 17 rules that stock blocks also break (32,702 in r16) are not
+  judged.
 - LVS traces the GDS's metal and vias to the cells' pins and extracts no
   device, since the kit has no LVS deck. The four macros are black boxes
   taken from their LEF pins, and the kit has no antenna rules.
@@ -114,21 +122,30 @@ PASS:
 - Equivalence and the RTL comparison hold `scan_en` at 0, and the scan chains
   are checked by the own scan shift simulation.
 
+Targets of release 1.1 that r16 misses, listed in `tb/pending` with their
+figures and causes, after runs r14, r15 and r16 on the new tree:
+
+- Hold buffers between clock branches: 506 against at most 322 (half of r13's
+  645). Run r15, with the hold repair 10 ps over the bar, had 149 but missed
+  hold at FF by 1 ps. r16 repairs 15 ps over the bar.
+- Scan share of the hold buffers: 311 of 1,270 against r13's 123 of 1,728,
+  because the chains are stitched along 623 leaves.
+
 Other weaknesses, listed in the run records and the integration notes:
 
-- The macros' clock pins are joined at the register-tree net nearest the
-  median register arrival, and in r13 `hist.slice[2]`'s pins arrive 39 to 40 ps
-  after the median register at SS (`make check-clocks`), outside the flow's
-  10 ps window.
+- The worst local skew on register-to-register paths is 50.2 ps for setup and
+  79.2 ps for hold at SS (`make check-clocks`), against the 20 ps that the
+  specification's stage budget assumes. Release 1.0 had 76.7 and 101.3 ps.
 - The LEF abstract's SIZE is the bounding box of the L shape, and the GDS
-  carries five placement-blockage boxes on layer 31/0.
+  carries placement-blockage boxes on layer 31/0.
 - The timing views carry no OCV derate, and one SPEF serves SS, TT and FF.
-- `scan_en` reaches its SE pins up to about 1.4 ns after its port at SS in r13
-  (`make report-scan-enable`), which no sign-off check times. The integration
-  notes give the window.
-- The workload keeps DE high on 40.5% of cycles (r13's power run), so power at
-  the full pixel rate is not measured.
-- Placed cells are 46,331 in r13 against the specification's "about 48,000".
+- `scan_en` reaches its SE pins up to about 1.4 ns after its port at SS
+  (`make report-scan-enable`), which no sign-off check times. It now drives
+  612 clock gates. The integration notes give the window.
+- The workload keeps DE high on 40.5% of its cycles, so the sign-off power is
+  not that of the full pixel rate. The integration notes give the power over
+  the workload's active lines from the same run's activity.
+- Placed cells are 45,142 in r16 against the specification's "about 48,000".
 
 ## Documents
 
@@ -163,9 +180,11 @@ installs pytest if Python lacks it, and calls `make ci`.
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | flow stages into `build/gce` |
 | `make test` | model tests, the proofs and the testbench |
 | `make ci-flow` | flow through global placement, early sign-off, floorplan check |
-| `make checks` | stage report, register fanout, SLVT share, clock report, floorplan check, four-state run, scan shift |
+| `make checks` | stage report, register fanout, SLVT share, clock report (with each macro's `wclk` less `rclk`), floorplan check, four-state run, scan shift |
 | `make checks-bad` | each own check on its bad input, where it must fail |
-| `make check-hold-causes`, `check-clock-branches`, `report-scan-enable` | hold buffers by the endpoint they serve, clock insertion by branch, `scan_en` arrival at the SE pins at SS, TT and FF (reports) |
+| `make check-hold-causes`, `check-clock-branches`, `report-scan-enable` | hold buffers by the endpoint they serve, clock insertion by branch and leaf, `scan_en` arrival at the SE pins at SS, TT and FF (reports) |
+| `make check-macro-activity` | each macro clock pin's pulses on signoff's gate-level workload against the cycles with its enable high; fails on any pulse more |
+| `make drc-windows DRC_DRAWS='SEED=FOLDER ...'` | the die's 10 um windows that signoff's DRC draws covered, and those never drawn |
 | `make proofs`, `proofs-bad` | the formal proof that the surviving mutant of the update slice's data gate changes no pin of the slice, and its failing bad input |
 | `make eco` | timing repair on the routed database into `5_4_eco.odb`, with incremental routing of the touched nets; not part of `make signoff` |
 | `make views` | GDS, L-shaped LEF abstract, timing models of both modes at SS, TT and FF, netlist, SPEF, mode SDCs and manifest in `build/views` |
