@@ -17,8 +17,8 @@ and repair scripts.
 The picture is the routed run r16: the four macros in two facing pairs on the
 north edge with their update slices between them, the solver below them, the
 pixel path from west to east, the parameter table south of the notch and the
-ring node at the south centre. Clock cells, the gate clones and leaf buffers
-among them, are green.
+ring node at the south centre. Clock gates, their clones among them, and the
+tree's buffers are green.
 
 ## Releases
 
@@ -111,8 +111,8 @@ PASS:
   runs/r16/drc_windows.txt), the thirteen draws cover 140 of the die's 167
   windows (20 more lie in the notch), and 27 windows over and beside the macros
   and on the north edge were never drawn. They stand in `tb/pending`. Release
-  1.0's seven draws had covered 123 of the die's 167. Markers in 17 rules that stock blocks also break (32,702 in r16) are not
-  judged.
+  1.0's seven draws had covered 123 of the die's 167. Markers in 17 rules
+  that stock blocks also break (32,702 in r16) are not judged.
 - LVS traces the GDS's metal and vias to the cells' pins and extracts no
   device, since the kit has no LVS deck. The four macros are black boxes
   taken from their LEF pins, and the kit has no antenna rules.
