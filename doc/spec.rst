@@ -1047,8 +1047,10 @@ tree, and setup and hold are repaired.
 There are 16 scan chains. Chain 15 holds the clk_ring flops and chains 0 to 14
 hold the clk_pix flops, about 400 each. The clk_pix flops are grouped by the
 leaf net that they sit on, the leaves are taken from west to east, and the
-sequence is cut into the 15 chains, so a chain changes leaf only where its
-registers do and few shift paths cross the skew between two leaves. Each chain
+sequence is cut into the 15 chains, so each chain walks a leaf whole before it
+moves to the next. With about ten registers a leaf, a chain changes leaf every
+ten flops or so, and those hops carry most of the scan hold buffers (257 of
+311 in run r16). Each chain
 ends on a flop with a synchronous reset, never on a first synchronizer stage,
 so that ``scan_out`` is known after reset. Each scan port has a buffer beside
 its pin, put in when the chains are stitched, and the hold of each ``scan_in``
