@@ -225,3 +225,11 @@ favour densely routed windows, and the undrawn ones lie over and beside the
 macros, in the east column under the notch and in the north row. Seeds 8 and 9
 on r13 had added 3 and 1 new windows, so covering the rest by further draws
 would take hundreds of them. The 27 windows stand in tb/pending.
+
+Release
+-------
+
+Release 1.1 is commit 21e89d5, whose runs/signoff.csv holds r16's figures as
+written by ``signoff run signoff/gce.toml --record`` in r16's clone, which
+gave SIGNOFF PASS with 27 passed and the record itself not applicable while
+recording. Its flow inputs equal those of a444a27, where r16 started.

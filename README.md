@@ -23,12 +23,14 @@ tree's buffers are green.
 ## Releases
 
 A release is named by its commit and its run. Each release's design stays
-buildable from its commit with `make signoff`.
+buildable from its commit with `make signoff`. Release 1.1 is commit 21e89d5,
+the last before this table was filled in; the commits after it change only
+this README and the closing records.
 
 | Release | Commit | Flow inputs of | Run | Sign-off of its `make signoff` |
 |---|---|---|---|---|
 | 1.0 | 0429ef0 | 9e8c23f | r13 | SIGNOFF PASS, 28 passed, every own check passed |
-| 1.1 | {REL11} | a444a27 | r16 | SIGNOFF PASS, 28 passed, every own check passed |
+| 1.1 | 21e89d5 | a444a27 | r16 | SIGNOFF PASS, 28 passed, every own check passed |
 
 Release 1.1 clocks each histogram macro only in the cycles in which it is read
 or written, and builds the `clk_pix` tree without the delay chain at its root:
