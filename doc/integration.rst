@@ -23,7 +23,7 @@ from 46.89 mW (run r13) to 25.97 mW (run r16, see Power and drop).
 The figures below come from run r16, the release run of 1.1, and are read
 from its final database, its sign-off reports and the project's own reports on
 it. Each figure names its run. Figures of run r13, the release run of 1.0
-(tag v1.0), are given only where the SoC must compare the two releases. Run
+(commit 0429ef0), are given only where the SoC must compare the two releases. Run
 r16 is signed off. Its verdict is SIGNOFF PASS from ``make signoff`` in a clean
 clone, with 28 checks passed and lock, frozen, antenna, rebuilt, levels and
 faults not applicable, and the project's own checks in ``make signoff`` passed.
