@@ -190,7 +190,8 @@ ignore writes.
 Registers
 ---------
 
-All registers are 16 bits wide. Bits not listed read as 0 and ignore writes.
+This is the register map of release 1.2. All registers are 16 bits wide. Bits
+not listed read as 0 and ignore writes.
 Reset values are those after a ring reset. The configuration registers are
 staging registers: software writes them and then commits them, and the pixel
 domain uses a copy that changes only at a committed frame boundary. Their reset
@@ -391,6 +392,13 @@ come from the pixel domain are up to four ``clk_ring`` cycles old.
      - ``table_swapped``
      - sticky
      - the active bank was loaded from the shadow bank
+   * - 13
+     - ``frame_skipped``
+     - sticky
+     - a SOF that would otherwise have started a counted frame came while a
+       solver run (solve, clear or load-only) had not ended, or before the
+       frame ahead of it had reached the solver, so the frame was not counted
+       (Pinhel-GCE specification, Skipped frames). Added in release 1.2
 
 Commit
 ------
@@ -641,4 +649,5 @@ A pixel reset sets ``reset_hold`` no later than 5 ``clk_ring`` cycles after
 ``rst_pix_n`` falls, and ``reset_hold`` clears no later than 9 ``clk_ring``
 cycles after ``rst_pix_n`` rises. After a ring reset, ``reset_hold`` is clear
 by the time the ring logic leaves reset. Pixel-domain events (``late_sof``,
-``table_swapped``) that occur while ``reset_hold`` is set are not recorded.
+``table_swapped``, ``frame_skipped``) that occur while ``reset_hold`` is set are
+not recorded.

@@ -255,7 +255,7 @@ end clears while the other still holds it would read as a new request or
 acknowledge. ``gce_regs`` therefore forms a ring-domain hold from the ring root
 and from the synchronized pixel root, and ``gce_pix_config`` receives it
 through its own synchronizer. The hold clears both ends of both handshakes and
-the two status event toggles. A pixel reset also clears the commit and access
+the three status event toggles. A pixel reset also clears the commit and access
 state of ``gce_pix_config`` at once, but its toggles only when the hold arrives,
 when the ring end is already held. Every toggle is thus cleared while the ring
 end is held, and the ring end follows the returning values without taking them
@@ -346,7 +346,8 @@ Crossings
    * - ``commit_ack``, ``access_ack``
      - pixel to ring
      - synchronizer, toggle
-   * - ``late_sof_toggle``, ``swap_toggle``
+   * - ``late_sof_toggle``, ``frame_skipped_toggle``,
+       ``swap_toggle``
      - pixel to ring
      - synchronizer, toggle
    * - ``status_solver_busy``, ``status_table_ready``,
@@ -597,8 +598,10 @@ late. Counting stops, ``late_sof`` pulses for one cycle, and once the update
 pipeline is empty the histogram is cleared without a solve, so the table is left
 unchanged. The frame that the late SOF starts is not counted.
 
-A frame whose SOF arrives while the solver is busy is not counted. The solver
-holds ``table_ready`` low while it runs, so the frame causes no swap either.
+A frame whose SOF arrives while the solver is busy is not counted, and
+``frame_skipped`` pulses unless another rule refuses the frame (see Skipped
+frames). The solver holds ``table_ready`` low while it runs, so the frame causes
+no swap either.
 After a solve, ``table_ready`` stays high until the pixel path reports the swap
 at the next SOF (``table_swap``).
 
@@ -668,6 +671,10 @@ the clear run that follows the release wipes it.
    * - ``late_sof``
      - pulse
      - a counted frame was discarded by a late SOF
+   * - ``frame_skipped``
+     - pulse
+     - a frame was not counted because a solver run had not ended or was
+       about to start
    * - ``solver_busy``
      - level
      - a solve, clear or load-only run is in progress
@@ -677,6 +684,86 @@ the clear run that follows the release wipes it.
    * - ``hist_held``
      - level
      - the bins of a finished frame are held
+
+Skipped frames
+~~~~~~~~~~~~~~
+
+A frame is skipped when every other frame rule would count it but the solver is
+not free, because the counted frame before it still drains into the solver or a
+run has not ended in time. ``frame_skipped`` pulses for one cycle when a SOF
+pixel is in the input register of the histogram and all of the following hold:
+
+* the active ``stats_enable`` is set, with a commit taken at this SOF already
+  applied,
+* ``hist_held`` is low,
+* no counted frame is in progress, so the SOF is not late,
+* a counted frame has ended or been discarded and is not yet handed to the
+  solver, because the update pipeline still drains, or ``solver_busy`` was high
+  in at least one of the four cycles from the one in which the SOF pixel is in
+  stage 8 up to the one in which it is in the input register.
+
+``frame_skipped`` is high in the cycle after the one in which the SOF pixel is
+in the input register, as is ``late_sof``. The skipped frame is neither counted
+nor swapped. A SOF pixel that meets the first three conditions therefore either
+starts a counted frame or pulses ``frame_skipped``, never both. A late SOF, a SOF
+with ``stats_enable`` clear and a SOF while ``hist_held`` is high do not pulse
+it, whatever the solver is doing.
+
+Every kind of run counts, so the cases are these:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 22 50
+
+   * - Case
+     - Length in ``clk_pix`` cycles
+     - A SOF pixel is skipped when it comes
+   * - solve
+     - 1,456 to 1,840
+     - less than the solve's length plus 10 cycles after the pixel that
+       carries the last counted EOL
+   * - clear run of a frame counted with ``solver_enable`` and ``hist_hold``
+       clear
+     - 128
+     - less than 138 cycles after the pixel that carries the last counted EOL
+   * - load-only run
+     - 1
+     - with its SOF pixel in stage 8 in the run's cycle or in one of the three
+       cycles before it
+   * - clear run that a pixel reset starts
+     - 128, from the edge at which the solver leaves reset
+     - with its SOF pixel in stage 8 no later than the last cycle of the clear
+   * - drain after the last counted EOL, before the solver starts
+     - 6
+     - 1 to 6 cycles after the pixel that carries the last counted EOL, while
+       ``solver_busy`` is still low
+
+The 10 cycles are those that Solver sequence adds to the solve for the shortest
+vertical blank. The drain lasts from the cycle after the one in which the last
+counted EOL is in the input register up to the ``solve_start`` cycle. In these
+6 cycles the histogram's frame state is past counting and ``solver_busy`` is
+still low. The clear run after a late SOF and the clear run after the release of
+``hist_held`` are skipped over in the same way as the other clear runs.
+
+For a solve, ``frame_skipped`` thus means a vertical blank shorter than that
+solve needs. A solve takes 91 cycles for each sector with ``st <= G`` and 115
+for each other sector (see Solver sequence), so the shortest vertical blank
+depends on the counts and on the boundaries in the shadow bank. It is at most
+1,850 cycles.
+With the reset table every boundary is 4095, which no ``st`` exceeds, so a solve
+takes 1,456 cycles and a SOF at least 1,466 cycles after the last counted EOL is
+counted.
+
+With ``hist_hold`` set for the frame, a SOF pixel that reaches the input
+register after ``hist_held`` has risen is refused for ``hist_held`` alone.
+``hist_held`` rises on the edge that ends the solve, so such a solve skips a SOF
+pixel that comes less than its length plus 7 cycles after the last counted EOL.
+With the solver disabled it rises at the end of the drain, and only the drain
+skips a frame.
+
+A pixel reset returns ``stats_enable`` to 0, so a frame is skipped over the
+clear that follows the reset only if its SOF takes a commit that sets
+``stats_enable``.
 
 Pixel pipeline
 --------------
