@@ -1,0 +1,22 @@
+include = ["signoff/gce.limits.toml", "signoff/gce_block.toml"]
+design = "eco/design.json"
+
+[files]
+synth = "build/gce_eco/results/1_2_yosys.v"
+odb = "build/gce_eco/results/6_final.odb"
+gds = "build/gce_eco/results/6_final.gds"
+
+# clock domain crossings between clk_ring and clk_pix
+[[crossing]]
+scheme = "synchroniser"
+from = ["regs.commit_req", "regs.access_req", "regs.ring_hold", "pix_config.commit_ack", "pix_config.access_ack",
+        "pix_config.swap_toggle", "pix_config.late_sof_toggle", "pix_config.frame_skipped_toggle",
+        "pix_config.status_frame_counted", "pix_config.status_hist_held", "pix_config.status_solver_busy",
+        "pix_config.status_table_ready"]
+reason = "request and acknowledge toggles, the reset hold and single status bits, each through a two-flop gce_sync"
+
+# Release 1.2 is release 1.1's routed database with the cells of the frame_skipped change. No base cell is moved,
+# resized or removed; the ECO takes all fill out first and puts it back last.
+[frozen]
+start = "build/gce/results/6_final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "placement"]
