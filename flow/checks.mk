@@ -1,5 +1,5 @@
-CHECKS_RESULTS ?= $(BUILD)/results
-CHECKS_OUT ?= $(CURDIR)/build/checks
+CHECKS_RESULTS ?= $(LEVEL_BUILD)/results
+CHECKS_OUT ?= $(CURDIR)/build/checks/$(LEVEL)
 
 # Interactive runs take the furthest placed database, with the SPEF only for the final one. make signoff sets
 # CHECK_REQUIRE_FINAL=1, which names the final database, SPEF and netlist outright, so a missing one fails.
@@ -15,7 +15,7 @@ CHECK_SPEF ?= $(if $(filter %6_final.odb,$(CHECK_DB)),$(wildcard $(CHECKS_RESULT
 CHECK_NETLIST ?= $(lastword $(wildcard $(addprefix $(CHECKS_RESULTS)/,1_2_yosys.v 6_final.v)))
 endif
 SCAN_NETLIST ?= $(CHECKS_RESULTS)/6_final.v
-FLOORPLAN_DB ?= $(CHECKS_RESULTS)/3_3_place_gp.odb
+FLOORPLAN_DB ?= $(BUILD)/results/3_3_place_gp.odb
 
 CHECKS_OPENROAD := nice -n 10 openroad -no_splash -exit -threads 2
 CHECKS_BAD := tests/checks
@@ -77,11 +77,16 @@ report-scan-enable:
 	done; \
 	exit $$status
 
+# release 1.1's placed database for both levels, since the ECO moves no base cell
 check-floorplan:
-	$(CHECKS_OPENROAD) -python scripts/check_floorplan.py $(FLOORPLAN_DB)
+	mkdir -p $(CHECKS_OUT)
+	echo "floorplan of $(FLOORPLAN_DB), for gce and gce_eco: the ECO keeps the placement of every base cell" \
+	  > $(CHECKS_OUT)/check_floorplan.log
+	$(CHECKS_OPENROAD) -python scripts/check_floorplan.py $(FLOORPLAN_DB) >> $(CHECKS_OUT)/check_floorplan.log 2>&1; \
+	status=$$?; cat $(CHECKS_OUT)/check_floorplan.log; exit $$status
 
 check-xcheck:
-	nice -n 10 scripts/xcheck --work $(CHECKS_OUT)/xcheck_rtl
+	nice -n 10 scripts/xcheck --design-file $(DESIGN_FILE) --work $(CHECKS_OUT)/xcheck_rtl
 
 check-xcheck-netlist:
 	nice -n 10 scripts/xcheck --netlist $(CHECK_NETLIST) --work $(CHECKS_OUT)/xcheck_netlist
@@ -110,7 +115,7 @@ drc-windows:
 # each check run once on a bad input, where it must report a failure
 checks-bad: check-stage-bad check-fanout-bad check-slvt-bad check-clocks-bad check-xcheck-bad check-xcheck-netlist-bad \
   check-scan-bad check-floorplan-bad check-hold-causes-bad check-clock-branches-bad report-scan-enable-bad \
-  check-views-bad proofs-bad check-macro-activity-bad check-clocks-macro-bad
+  check-views-bad compare-releases-bad proofs-bad check-macro-activity-bad check-clocks-macro-bad
 
 check-stage-bad:
 	mkdir -p $(CHECKS_OUT)/bad

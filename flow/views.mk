@@ -1,8 +1,8 @@
-VIEWS_OUT ?= build/views
+VIEWS_OUT ?= build/views/$(LEVEL)
 
-# the checkout that built BUILD, whose commit the manifest records
+# the checkout that built the level, whose commit the manifest records
 VIEWS_CHECKOUT ?= $(CURDIR)
-VIEWS_RESULTS = $(BUILD)/results
+VIEWS_RESULTS = $(LEVEL_BUILD)/results
 VIEWS_DB = $(VIEWS_RESULTS)/6_final.odb
 VIEWS_WORK = $(VIEWS_OUT)/work
 VIEWS_CHECK = $(VIEWS_OUT)/check
@@ -24,7 +24,7 @@ views_liberty = export VIEWS_CELLS=$(VIEWS_WORK)/liberty \
 views_session = VIEWS_DB=$(VIEWS_DB) VIEWS_SPEF=$(VIEWS_OUT)/gce.spef VIEWS_MODE=$$mode VIEWS_CORNER=$$corner \
 	$(1) $(VIEWS_OPENROAD) scripts/views/$(strip $(2)).tcl > $(strip $(3)) 2>&1 || { tail -n 20 $(strip $(3)); exit 1; }
 
-.PHONY: views check-views check-views-bad
+.PHONY: views check-views check-views-bad compare-releases compare-releases-bad
 
 # The constraints and timing models are written without set_driving_cell, because write_timing_model counts the clock
 # port's driving cell into every arc, and the SoC drives the ports itself.
@@ -54,7 +54,7 @@ views:
 	  done; \
 	done
 
-	python3 scripts/views/manifest.py $(VIEWS_OUT) $(BUILD) $(call platform_variable,RCX_RULES) $(VIEWS_CHECKOUT)
+	python3 scripts/views/manifest.py $(VIEWS_OUT) $(LEVEL_BUILD) $(call platform_variable,RCX_RULES) $(VIEWS_CHECKOUT)
 
 # Every model against the block's own timing of the same ports, each mode and corner reported even after a failure.
 check-views:
@@ -92,3 +92,29 @@ check-views-bad:
 	grep -q "^FAIL  setup pix_in_rgb\[0\] rise (clk_pix) .* 1\.000 " $(VIEWS_CHECK)/bad/compare.txt
 	grep -q "^FAIL  clock_to_output ring_out_data\[0\] rise (clk_ring): not found" $(VIEWS_CHECK)/bad/compare.txt
 	grep -q "^compare models: FAIL (3 of " $(VIEWS_CHECK)/bad/compare.txt
+
+# Release 1.1's models against release 1.2's, for each mode and corner. Arc values may move, but a port or an arc
+# found in one release only, or a table whose first load moved, fails.
+RELEASE_VIEWS_BEFORE ?= build/views/gce
+RELEASE_VIEWS_AFTER ?= build/views/gce_eco
+
+compare-releases:
+	mkdir -p $(CHECKS_OUT)
+	rm -f $(CHECKS_OUT)/compare_releases.txt
+	python3 scripts/views/compare_releases.py $(RELEASE_VIEWS_BEFORE) $(RELEASE_VIEWS_AFTER) --labels 1.1 1.2 \
+	  > $(CHECKS_OUT)/compare_releases.txt 2>&1 || { grep '^FAIL\|^compare' $(CHECKS_OUT)/compare_releases.txt; exit 1; }
+	tail -n 1 $(CHECKS_OUT)/compare_releases.txt
+	grep -q "^compare releases: PASS" $(CHECKS_OUT)/compare_releases.txt
+
+# Release 1.1's models against a copy with one output pin renamed in the TT shift model, which must fail as a port
+# of each release only.
+compare-releases-bad:
+	rm -rf $(CHECKS_OUT)/bad/compare_releases
+	mkdir -p $(CHECKS_OUT)/bad/compare_releases
+	cp $(RELEASE_VIEWS_BEFORE)/gce_*_*.lib $(CHECKS_OUT)/bad/compare_releases/
+	sed -i 's/pin("ring_out_data\[0\]")/pin("ring_out_spare")/' $(CHECKS_OUT)/bad/compare_releases/gce_shift_TT.lib
+	! python3 scripts/views/compare_releases.py $(RELEASE_VIEWS_BEFORE) $(CHECKS_OUT)/bad/compare_releases \
+	  > $(CHECKS_OUT)/bad/compare_releases.txt 2>&1
+	grep -q "^FAIL  port ring_out_data\[0\] only in before" $(CHECKS_OUT)/bad/compare_releases.txt
+	grep -q "^FAIL  port ring_out_spare only in after" $(CHECKS_OUT)/bad/compare_releases.txt
+	grep -q "^compare releases: FAIL" $(CHECKS_OUT)/bad/compare_releases.txt
