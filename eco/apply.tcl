@@ -508,9 +508,9 @@ proc wire_geometry {wire} {
 }
 
 # Detailed routing keeps every wire that it finds, so each net whose pins changed since the snapshot loses its
-# wire first; a net left with its driver alone keeps none. The router writes every net back and drops the patches
-# (min-area rectangles) of the nets that it did not route, so each other net keeps a copy of its wire, and gets
-# it back where the router left its geometry as it was. A net that the router moved keeps the new route.
+# wire first; a net left with its driver alone keeps none. The router writes every net back, so each other net
+# keeps a copy of its wire, patches included, and gets it back where the router left its geometry as it was. A
+# net that the router moved keeps the new route.
 # Where the router still leaves violations, the nets on both sides of each lose their wires and are routed again,
 # up to three times.
 proc route_changes {block before stage} {
@@ -609,7 +609,7 @@ proc route_changes {block before stage} {
     $copy attach $net
     incr restored
   }
-  utl::info FLW 989 "$stage: $restored wires restored with their patches, $moved nets moved by the router"
+  utl::info FLW 989 "$stage: $restored wires put back as they were, $moved nets moved by the router"
   return $changed
 }
 
@@ -617,9 +617,25 @@ set touched [route_changes $block $base_nets placed]
 
 # Hold repair on extracted parasitics, one SPEF read for each corner. A hold miss on a path through a new cell or
 # a rerouted net gets delay buffers in front of its endpoint. Base paths elsewhere are not repaired here.
-proc extract {} {
+# Extraction puts every wire into an order of its own and drops its patches (min-area rectangles), so the wires
+# are copied before it and put back after it, without the parasitics that it stored on the nets.
+proc extract {block} {
+  set copies {}
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      set copy [odb::dbWire_create $block]
+      $copy append $wire
+      lappend copies $net $copy
+    }
+  }
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $::env(RESULTS_DIR)/6_0_eco.spef
+  foreach {net copy} $copies {
+    $net destroyParasitics
+    odb::dbWire_destroy [$net getWire]
+    $copy attach $net
+  }
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner $::env(RESULTS_DIR)/6_0_eco.spef
   }
@@ -643,7 +659,7 @@ set hold_master [$db findMaster $::env(ECO_HOLD_BUFFER)]
 set hold_buffers {}
 set dbu [$block getDbUnitsPerMicron]
 for {set round 1} {$round <= 3} {incr round} {
-  extract
+  extract $block
   set new_names [dict create]
   foreach inst [concat $cells $hold_buffers] {
     dict set new_names [plain_name [$inst getName]] 1
