@@ -202,6 +202,16 @@ Utilization counts cells, taps and macros over the L-shaped core, as scripts/che
      - 0 after the 7th iteration
      - 6,583 cells
      - 54.19% after global placement
+   * - :doc:`r17 <r17/record>`
+     - r16's database, ``make eco`` trials a to f, release 1.2 in progress
+     - ECO of 33 cells to GDS, SIGNOFF FAIL (routing, one marker)
+     - +25.3 (SS, extracted)
+     - 0
+     - +6.1 func and shift FF, no hold buffer added
+     - 0 (incremental)
+     - 0 after the 4th iteration (trial f)
+     - 6,588 cells
+     - release 1.1's placement, unchanged
 
 Overflow is the global placer's final density overflow, with its estimate of routing overflow (GPL-0041) in
 parentheses, or the global router's overflow from r6 routed on. The DRC count is the detailed placer's violation

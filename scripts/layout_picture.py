@@ -1,6 +1,7 @@
 """Draws a placed or routed database as a PNG: die outline with the notch, macros, cells coloured by unit, and pins.
 
 Run as: openroad -no_splash -exit -python scripts/layout_picture.py DATABASE.odb PICTURE.png [PIXELS_PER_UM]
+[--new-against BASE.odb]. With a base database, every cell that the base lacks (an ECO's) is framed in black.
 """
 
 import os
@@ -27,6 +28,7 @@ PALETTE = [
     ("tap", (210, 210, 210)),
     ("macro", (90, 90, 90)),
     ("pin", (255, 0, 255)),
+    ("new", (0, 0, 0)),
 ]
 INDEX = {name: number for number, (name, _) in enumerate(PALETTE)}
 UNITS = {
@@ -122,8 +124,17 @@ class Canvas:
 
 
 def main():
-    if len(sys.argv) not in (3, 4):
-        raise SystemExit("usage: layout_picture.py DATABASE.odb PICTURE.png [PIXELS_PER_UM]")
+    arguments = sys.argv[1:]
+    base_names = None
+    if "--new-against" in arguments:
+        where = arguments.index("--new-against")
+        base = odb.dbDatabase.create()
+        odb.read_db(base, arguments[where + 1])
+        base_names = {inst.getName() for inst in base.getChip().getBlock().getInsts()}
+        del arguments[where:where + 2]
+    if len(arguments) not in (2, 3):
+        raise SystemExit("usage: layout_picture.py DATABASE.odb PICTURE.png [PIXELS_PER_UM] [--new-against BASE.odb]")
+    sys.argv[1:] = arguments
     scale = float(sys.argv[3]) if len(sys.argv) == 4 else 4.0
     db = odb.dbDatabase.create()
     odb.read_db(db, sys.argv[1])
@@ -153,6 +164,17 @@ def main():
             box = inst.getBBox()
             canvas.box(um(box.xMin()), um(box.yMin()), um(box.xMax()), um(box.yMax()), "macro")
 
+    # new cells framed 1.5 um out, so that single cells show at this scale
+    new_cells = 0
+    if base_names is not None:
+        for inst in block.getInsts():
+            if inst.getName() in base_names or inst.getMaster().getType() in ("CORE_SPACER", "CORE_WELLTAP"):
+                continue
+            box = inst.getBBox()
+            canvas.box(um(box.xMin()) - 1.5, um(box.yMin()) - 1.5, um(box.xMax()) + 1.5, um(box.yMax()) + 1.5, "new",
+                       outline_only=True)
+            new_cells += 1
+
     # die outline, the polygon where the database has one
     polygon = block.getDieAreaPolygon() if hasattr(block, "getDieAreaPolygon") else None
     points = [(um(point.getX()), um(point.getY())) for point in polygon.getPoints()] if polygon is not None else []
@@ -173,6 +195,8 @@ def main():
     canvas.write(sys.argv[2])
     counts = Counter(found.values())
     print("layout picture: " + ", ".join(f"{name} {count}" for name, count in sorted(counts.items(), key=lambda item: str(item[0]))))
+    if base_names is not None:
+        print(f"layout picture: {new_cells} cells not in the base framed")
     return 0
 
 
