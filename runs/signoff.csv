@@ -15,3 +15,19 @@ gce,setup_slack_ns,0.025235
 gce,synth_cells,43590
 gce,timed_endpoints,27766
 gce,wire_length_um,240838
+gce_eco,bench_latency_cycles,18
+gce_eco,bench_pixels_per_cycle,1
+gce_eco,cell_area_um2,6588.24
+gce_eco,core_area_um2,15827.8
+gce_eco,die_area_um2,16391.6
+gce_eco,excepted_endpoints,1076
+gce_eco,exceptions,16
+gce_eco,hold_slack_ns,0.006052
+gce_eco,max_delays_ns,0.909
+gce_eco,period_ns,0.909
+gce_eco,pixel_rate_gpix_s,1.10011
+gce_eco,power_mw,25.9755
+gce_eco,setup_slack_ns,0.025302
+gce_eco,synth_cells,43248
+gce_eco,timed_endpoints,27790
+gce_eco,wire_length_um,241089
