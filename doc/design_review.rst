@@ -10,7 +10,9 @@ the load-only command) were checked the same way, from the requirements, the
 specification and the interface alone. DR-33 to DR-38 were found when the plan
 of release 1.1 (each histogram macro clocked only when it is read or written,
 and a ``clk_pix`` tree without the delay chain at its root) was checked against
-the released design. Each finding
+the released design. DR-39 to DR-43 were found when the plan of release 1.2
+(the ``frame_skipped`` status bit, made as an ECO on release 1.1's routed
+database) was read against the requirements and release 1.1. Each finding
 below has the failing case, its severity, the change that was made, the
 testbench run, model test or flow run that covers it, and the state of that
 check. Bench runs are named by their plusargs (``test=ring``) and model tests
@@ -418,6 +420,56 @@ on the run named.
        macro's typical-only Liberty and are estimates.
      - sign-off power at TT on the workload
      - passes on r16: 25.97 mW (estimate)
+
+   * - DR-39
+     - A SOF four idle cycles after the last counted EOL finds
+       ``solver_busy`` and ``solver_was_busy`` both 0 while the frame's counts
+       still drain into the solver's start, so a rule on the solver alone
+       leaves the refused frame unreported.
+     - high
+     - The bit is set on every SOF that statistics, ``hist_held`` and the
+       late-SOF rule would let through but that is refused, the drain states
+       of the frame counter included (specification, Skipped frames).
+     - bench ``test=frame_skipped``, its drain-window case
+     - passes on the patched RTL and on both netlists of run r17 (trial f)
+   * - DR-40
+     - The 1,850-cycle figure is the worst-case solve. With the reset table a
+       solve ends near 1,466 cycles, so a test that places the SOF by the
+       worst case never sees the edge of the actual run.
+     - medium
+     - The bench measures the run's end in its own count of idle cycles and
+       places the SOF one cycle before and one after it.
+     - bench ``test=frame_skipped``, its solve, clear-run and load-only cases
+     - passes on the patched RTL and on both netlists of run r17 (trial f)
+   * - DR-41
+     - Release 1.1's routed database is filled, so a new cell or an upsized
+       base cell lands on fill or a neighbour, and legalizing shifts base
+       cells.
+     - high
+     - The ECO takes all fill out first, locks every base cell, legalizes the
+       new cells alone, repairs with new cells only and puts fill back last.
+     - signoff's ``frozen`` on ``gce_eco`` (ports, pins, pin order, outline,
+       placement)
+     - passes on run r17 (trial f): 33 cells added, none removed, resized
+       or moved
+   * - DR-42
+     - The own checks read the base build's final files, signoff's base
+       activity and the unpatched design file, so on the ECO they would judge
+       release 1.1 again.
+     - high
+     - ``make signoff`` runs each own check on each level with that level's
+       database, netlist, SPEF, activity and design file.
+     - ``make signoff`` (``signoff-level`` for ``gce`` and ``gce_eco``)
+     - the ECO level's own checks passed on run r17 (trial f), each run by
+       hand; no ``make signoff`` of both levels has run yet
+   * - DR-43
+     - Clear runs and load-only runs also make the solver busy, so a bit
+       defined by the solve alone would miss frames refused during them.
+     - medium
+     - The bit is defined by any solver run that has not ended, and each kind
+       of run has its case in the bench.
+     - bench ``test=frame_skipped``, its solve, clear-run and load-only cases
+     - passes on the patched RTL and on both netlists of run r17 (trial f)
 
 The review also worked through the port budgets, the histogram increment
 loop, the macro paths, the pins per edge, the scan chain lengths and the

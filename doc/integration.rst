@@ -20,6 +20,19 @@ in release 1.0 (run r16 against run r13), and the SoC must balance its clock
 tree to the new figures (see Clocks). The power on the sign-off workload falls
 from 46.89 mW (run r13) to 25.97 mW (run r16, see Power and drop).
 
+Release 1.2 is in progress and not signed off. It adds bit 13 of ``STATUS``,
+``frame_skipped`` (interface, Registers), and changes nothing else at the
+block's pins: the register map gains that bit, and a read of ``STATUS``
+returns it. It is made as an ECO on release 1.1's routed layout, so outline,
+pins, supply straps and the placement of every release 1.1 cell stay as they
+are, and 33 cells are added. In its development run r17 (trial f) the
+``clk_pix`` register skew, the mean clock arrivals and the macro clock pins
+moved by at most 0.6 ps, and the largest change of a timing model arc against
+release 1.1 is +12.4 ps on the setup of ``ring_in_valid`` at SS, which feeds
+the new read path, against the 4.5 ns budget of the ring ports. The pixel
+input arcs moved by at most 1.4 ps (``pix_in_de``). The figures below are
+release 1.1's until release 1.2 has its release run.
+
 The figures below come from run r16, the release run of 1.1, and are read
 from its final database, its sign-off reports and the project's own reports on
 it. Each figure names its run. Figures of run r13, the release run of 1.0

@@ -10,7 +10,8 @@ read or written, and a solver turns each frame's histogram into the next
 frame's knees and slopes during vertical blank. A 16-bit register ring on its
 own 100 MHz clock configures the block. It is one flat ASAP7 block, built with
 OpenROAD-flow-scripts and the project's own floorplan, grid, scan, clock leaf
-and repair scripts.
+and repair scripts. Release 1.2, not yet signed off, adds the `frame_skipped`
+status bit as an ECO on release 1.1's routed layout.
 
 ![routed layout, run r16](runs/r16/final.png)
 
@@ -31,6 +32,7 @@ this README and the closing records.
 |---|---|---|---|---|
 | 1.0 | 0429ef0 | 9e8c23f | r13 | SIGNOFF PASS, 28 passed, every own check passed |
 | 1.1 | 21e89d5 | a444a27 | r16 | SIGNOFF PASS, 28 passed, every own check passed |
+| 1.2 | not released | | r17 (development, on r16's database) | `gce_eco`: SIGNOFF FAIL, 28 passed, one routing marker; no release run yet |
 
 Release 1.1 clocks each histogram macro only in the cycles in which it is read
 or written, and builds the `clk_pix` tree without the delay chain at its root:
@@ -58,6 +60,55 @@ sign-off check: the macro power that the sign-off analysis charges, two missed
 hold-buffer targets of release 1.1 and the DRC windows never drawn (below).
 The RTL and the outline are frozen (see the specification's Size and Floorplan
 sections).
+
+## Release 1.2, in progress
+
+Release 1.2 makes `STATUS[13]` the sticky `frame_skipped` bit: it is set when
+a SOF that every other frame rule would count is refused because the last
+counted frame's solver run (a solve, a clear run or a load-only run) has not
+ended, or its counts still drain into that run (specification, Skipped
+frames). It is done as a late change on a frozen layout. `rtl/`, `tb/`,
+`tests/cases/` and the flow scripts stay as release 1.1 built them, so `make`
+rebuilds release 1.1's database, and the change is a stage on that database:
+
+- `eco/rtl.patch` and `eco/tb.patch`, applied to a copy in `build/gce_eco/src`
+  by `make eco-source`; the model has no status register and needs no patch.
+  `eco/design.json` names the patched RTL and bench and adds the bench run
+  `test=frame_skipped`.
+- `make eco`: the flow's own synthesis of the patched RTL, `eco/derive.py`,
+  which finds the cells that it adds to release 1.1's netlist by function (six
+  scan flops, 27 gates, one register input reconnected), and `eco/apply.tcl`,
+  which places them beside the cells they connect to with every base cell
+  locked, joins each new flop to a leaf of its register group (within 24
+  register pins) and to its clock's scan chain, routes the changed nets and the
+  nets near them, repairs hold on extracted parasitics with new cells only,
+  and writes the database, netlist, SPEF and GDS into `build/gce_eco`.
+- `signoff/gce_eco.toml` (level `gce_eco`) with the same limits and a
+  `[frozen]` table on release 1.1's routed database that keeps ports, pins,
+  pin order, outline and placement, with no exception.
+- `make signoff` signs off `gce`, then builds the ECO and signs off `gce_eco`,
+  and runs every own check on each level with that level's files.
+
+The development run r17 (runs/r17/record.rst) took six trials on r16's
+database. Its last, trial f, added 33 cells and removed, resized or moved
+none, rerouted 3,381 nets, added no hold buffer, and left every `clk_pix`
+clock figure within 0.6 ps of r16's. Its sign-off gave `SIGNOFF FAIL gce_eco:
+28 passed; failed: routing` on one M3 corner spacing marker between a net
+routed again near the change and a held wire, listed in `tb/pending`. Every
+own check of the level passed, each run by hand. Release 1.2 is signed off
+only by one `make signoff` of both levels from a clean checkout, which has not
+been run; release 1.1 stays the signed-off design.
+
+| Figure | r17 trial f (`gce_eco`) | r16 (release 1.1) |
+|---|---|---|
+| Setup at SS / TT / FF | +25.3 / +244.7 / +312.9 ps | +25.2 / +244.8 / +313.2 ps |
+| Hold at SS / TT / FF, both modes | +24.9 / +13.7 / +6.1 ps | +24.8 / +15.7 / +8.0 ps |
+| Power at TT on the workload | 25.98 mW (estimate) | 25.97 mW |
+| `clk_pix` register skew at SS | 32.8 ps | 33.0 ps |
+| Mean `clk_pix` arrival SS / TT / FF | 221.9 / 162.3 / 128.4 ps | 221.5 / 162.0 / 128.2 ps |
+| Cells added / removed / resized / moved | 33 / 0 / 0 / 0 | |
+| Testbench, coverage, mutants | 10 of 10 runs on RTL and both netlists, 100% / 100%, 30 of 30 and 19 of 20 | 9 of 9, 100% / 100%, 30 and 19 |
+| Routing and DRC | one routing marker; DRC and LVS passed | clean |
 
 ## Targets and measured results
 
@@ -167,12 +218,15 @@ The project needs the tools of the machine it is built on: Yosys with its
 slang front end, OpenROAD and OpenROAD-flow-scripts (`FLOW_HOME`), the ASAP7
 platform of that flow, Verilator, Icarus Verilog, KLayout, SymbiYosys with ABC
 and Z3, Python 3 with pytest, and the `signoff` command, which is the project's sign-off. Only a
-`SIGNOFF PASS` from `signoff run signoff/gce.toml` is a sign-off.
+`SIGNOFF PASS` from `signoff run signoff/gce.toml` (and, for release 1.2, from
+`signoff run signoff/gce_eco.toml`) is a sign-off.
 
 ## Building and testing
 
 The test command is `make ci`. It runs the model tests, the testbench through
-`signoff run signoff/gce.toml --only lock,design,bench,coverage,mutants`, and the flow through
+`signoff run signoff/gce.toml --only lock,design,bench,coverage,mutants`, the
+patched testbench on the patched RTL (`make test-bench-eco`, which fails when a
+patch no longer applies), and the flow through
 global placement followed by `signoff run --early` on the placed database and
 the floorplan check. `.ci/run` stops if one of the tools below is missing,
 installs pytest if Python lacks it, and calls `make ci`.
@@ -188,7 +242,12 @@ installs pytest if Python lacks it, and calls `make ci`.
 | `make check-macro-activity` | each macro clock pin's pulses on signoff's gate-level workload against the cycles with its enable high; fails on any pulse more |
 | `make drc-windows DRC_DRAWS='SEED=FOLDER ...'` | the die's 10 um windows that signoff's DRC draws covered, and those never drawn |
 | `make proofs`, `proofs-bad` | the formal proof that the surviving mutant of the update slice's data gate changes no pin of the slice, and its failing bad input |
-| `make eco` | timing repair on the routed database into `5_4_eco.odb`, with incremental routing of the touched nets; not part of `make signoff` |
-| `make views` | GDS, L-shaped LEF abstract, timing models of both modes at SS, TT and FF, netlist, SPEF, mode SDCs and manifest in `build/views` |
+| `make eco-source` | the RTL, bench and model copied to `build/gce_eco/src` and patched from `eco/` |
+| `make eco` | release 1.2's ECO on release 1.1's routed database: synthesis of the patched RTL, the cell list (`eco-cells`), the ECO stage (`eco-layout`) and the flow's final report and GDS, in `build/gce_eco` |
+| `make test-bench-eco` | the patched testbench on the patched RTL through signoff (also in `make test`) |
+| `make check-eco-clocks` | `clk_pix` register skew, mean arrivals and macro pin arrivals of the ECO within 2 ps of release 1.1's |
+| `make compare-releases` | release 1.1's timing models against release 1.2's, port by port |
+| `LEVEL=gce_eco` | runs an own check, or `make views`, on the ECO's level and files |
+| `make views` | GDS, L-shaped LEF abstract, timing models of both modes at SS, TT and FF, netlist, SPEF, mode SDCs and manifest in `build/views/gce` (or `build/views/gce_eco` with `LEVEL=gce_eco`) |
 | `make check-views` | the timing models' port arcs against the block's own timing at each corner |
-| `make signoff` | flow to the GDS, every signoff check, then every own check and report on the final database with its SPEF, the views, the proofs and `checks-bad`; it fails unless signoff gives `SIGNOFF PASS` and every own check passes |
+| `make signoff` | flow to the GDS, sign-off of `gce` and its own checks, then `make eco`, sign-off of `gce_eco` and its own checks; it fails unless both levels give `SIGNOFF PASS` and every own check passes |
