@@ -25,8 +25,11 @@ tree's buffers are green.
 
 A release is named by its commit and its run. Each release's design stays
 buildable from its commit with `make signoff`. Release 1.1 is commit 21e89d5,
-the last before this table was filled in; the commits after it change only
-this README and the closing records.
+the last before this table was filled in; the commits after it up to de74bc4
+change only this README and the closing records. The later commits add
+release 1.2's ECO and change no input of release 1.1's flow (`rtl/`,
+`constraints/`, `design.json`, `flow/config.mk` and the flow's scripts), apart
+from taking out an unused timing ECO (`flow/eco.mk`, `flow/eco.tcl`).
 
 | Release | Commit | Flow inputs of | Run | Sign-off of its `make signoff` |
 |---|---|---|---|---|
