@@ -128,7 +128,10 @@ trial f (build/signoff/eco-dev3)::
 net2128 is one of the nets routed again near the change, and _14684_ one that
 kept its wire. The router reported no violation, so the marker is between a
 route of this ECO and a wire that the router held. It is listed in
-tb/pending and is the next fix before the release run.
+tb/pending and is the next fix before the release run. The step that puts
+held wires back compares their segments and vias, not their patches, so a
+patch that the router moved or took out beside a new route would come back
+with the old wire; the next trial compares the patches too.
 
 .. list-table::
    :header-rows: 1
