@@ -508,9 +508,9 @@ proc wire_geometry {wire} {
 }
 
 # Detailed routing keeps every wire that it finds, so each net whose pins changed since the snapshot loses its
-# wire first; a net left with its driver alone keeps none. The router writes every net back, so each other net
-# keeps a copy of its wire, patches included, and gets it back where the router left its geometry as it was. A
-# net that the router moved keeps the new route.
+# wire first; a net left with its driver alone keeps none. A held net whose segments or vias the router moved is
+# counted with the rerouted ones. Putting held wires back after the router (run r17, trial f) restored patches
+# that the router had changed beside new routes, and left an M3 corner spacing marker.
 # Where the router still leaves violations, the nets on both sides of each lose their wires and are routed again,
 # up to three times.
 proc route_changes {block before stage} {
@@ -561,15 +561,13 @@ proc route_changes {block before stage} {
   }
   utl::info FLW 990 "$stage: $count nets near the changed ones routed again"
 
-  set copies [dict create]
+  set held [dict create]
   foreach net [$block getNets] {
     set wire [$net getWire]
     if {$wire eq "NULL" || [$net getSigType] in {POWER GROUND}} {
       continue
     }
-    set copy [odb::dbWire_create $block]
-    $copy append $wire
-    dict set copies [$net getName] [list $copy [wire_geometry $wire]]
+    dict set held [$net getName] [wire_geometry $wire]
   }
   orfs_write_db $::env(RESULTS_DIR)/6_0_eco_$stage.odb
   global_route -end_incremental
@@ -591,25 +589,15 @@ proc route_changes {block before stage} {
   }
   set changed [lsort -unique $changed]
 
-  set restored 0
   set moved 0
-  dict for {name entry} $copies {
-    lassign $entry copy geometry
-    set net [$block findNet $name]
-    set wire [$net getWire]
-    if {$name in $changed || $wire eq "NULL" || [wire_geometry $wire] ne $geometry} {
-      if {$name ni $changed} {
-        lappend changed $name
-        incr moved
-      }
-      odb::dbWire_destroy $copy
-      continue
+  dict for {name geometry} $held {
+    set wire [[$block findNet $name] getWire]
+    if {$name ni $changed && ($wire eq "NULL" || [wire_geometry $wire] ne $geometry)} {
+      lappend changed $name
+      incr moved
     }
-    odb::dbWire_destroy $wire
-    $copy attach $net
-    incr restored
   }
-  utl::info FLW 989 "$stage: $restored wires put back as they were, $moved nets moved by the router"
+  utl::info FLW 989 "$stage: [expr {[dict size $held] - $moved}] held nets kept their segments and vias, $moved nets moved by the router"
   return $changed
 }
 
