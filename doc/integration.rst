@@ -25,7 +25,7 @@ Release 1.2 is in progress and not signed off. It adds bit 13 of ``STATUS``,
 block's pins: the register map gains that bit, and a read of ``STATUS``
 returns it. It is made as an ECO on release 1.1's routed layout, so outline,
 pins, supply straps and the placement of every release 1.1 cell stay as they
-are, and 33 cells are added. In its development run r17 (trial f) the
+are, and 33 cells are added. In its development run r17 (trials f and g) the
 ``clk_pix`` register skew, the mean clock arrivals and the macro clock pins
 moved by at most 0.6 ps, and the largest change of a timing model arc against
 release 1.1 is +12.4 ps on the setup of ``ring_in_valid`` at SS, which feeds

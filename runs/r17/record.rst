@@ -64,9 +64,14 @@ Trials
      - 14,282 after the first iteration
      - stopped once d was clean
    * - f
-     - d, with every wire copied before extraction and put back after it
+     - d, with every wire copied before extraction and put back after it,
+       and held wires put back after the router
      - 3,185, 226, 171, 14, 0
      - sign-off fails one routing marker, every other check passes
+   * - g
+     - f without putting held wires back after the router
+     - 3,185, 226, 171, 14, 0
+     - sign-off passes every check but the record (see below)
 
 The DRT-1231 stop also comes on release 1.1's database alone, with no change,
 so the pin's net is routed again whenever the router stops on it. Through the
@@ -128,10 +133,33 @@ trial f (build/signoff/eco-dev3)::
 net2128 is one of the nets routed again near the change, and _14684_ one that
 kept its wire. The router reported no violation, so the marker is between a
 route of this ECO and a wire that the router held. It is listed in
-tb/pending and is the next fix before the release run. The step that puts
-held wires back compares their segments and vias, not their patches, so a
-patch that the router moved or took out beside a new route would come back
-with the old wire; the next trial compares the patches too.
+tb/pending for trial f. The step that put held wires back after the router
+compared their segments and vias, not their patches, so a patch that the
+router had changed beside a new route came back with the old wire.
+
+Trial g
+-------
+
+Trial g leaves the router's wires as they are: the router keeps the patches
+of the nets that it does not move (78,121 patch rectangles in trial g's DEF),
+so only extraction needed the copies. It is eco/apply.tcl as committed, with
+the same cells, leaves, scan neighbours, routing and hold result as trial f::
+
+   [INFO FLW-0989] placed: 41057 held nets kept their segments and vias, 33 nets moved by the router
+
+``signoff run signoff/gce_eco.toml`` on trial g (build/signoff/eco-dev4)
+failed its routing check only on the pending row of trial f's marker, under
+which nothing failed any more, and passed every other check it had reached
+by then (lock, placement, grid, size, macros, structure, parasitics,
+electrical, crossings, slack, corners, equiv, design, frozen, lvs, clocks,
+constrained, sdc, exceptions, drc, rtl, bench, coverage, gatesim)::
+
+   FAIL  routing      6 of 7 items passed
+           fail pending/rules/Corner_Spacing/M3: nothing fails under the pending row gce_eco:routing:rules/Corner_Spacing/M3: remove the row
+
+The row is removed. The own checks of the level that read the layout were
+run again on trial g (scan shift, stage, fanout, SLVT, clock report, hold
+buffers by cause) and passed; the others were run on trial f only.
 
 .. list-table::
    :header-rows: 1

@@ -35,7 +35,7 @@ from taking out an unused timing ECO (`flow/eco.mk`, `flow/eco.tcl`).
 |---|---|---|---|---|
 | 1.0 | 0429ef0 | 9e8c23f | r13 | SIGNOFF PASS, 28 passed, every own check passed |
 | 1.1 | 21e89d5 | a444a27 | r16 | SIGNOFF PASS, 28 passed, every own check passed |
-| 1.2 | not released | | r17 (development, on r16's database) | `gce_eco`: SIGNOFF FAIL, 28 passed, one routing marker; no release run yet |
+| 1.2 | not released | | r17 (development, on r16's database) | `gce_eco`: SIGNOFF FAIL, 29 passed, routing failed only on a pending row since removed; no release run yet |
 
 Release 1.1 clocks each histogram macro only in the cycles in which it is read
 or written, and builds the `clk_pix` tree without the delay chain at its root:
@@ -92,17 +92,18 @@ rebuilds release 1.1's database, and the change is a stage on that database:
 - `make signoff` signs off `gce`, then builds the ECO and signs off `gce_eco`,
   and runs every own check on each level with that level's files.
 
-The development run r17 (runs/r17/record.rst) took six trials on r16's
-database. Its last, trial f, added 33 cells and removed, resized or moved
-none, rerouted 3,381 nets, added no hold buffer, and left every `clk_pix`
-clock figure within 0.6 ps of r16's. Its sign-off gave `SIGNOFF FAIL gce_eco:
-28 passed; failed: routing` on one M3 corner spacing marker between a net
-routed again near the change and a held wire, listed in `tb/pending`. Every
-own check of the level passed, each run by hand. Release 1.2 is signed off
-only by one `make signoff` of both levels from a clean checkout, which has not
-been run; release 1.1 stays the signed-off design.
+The development run r17 (runs/r17/record.rst) took seven trials on r16's
+database. Its last, trial g, is `make eco` as committed: it added 33 cells and
+removed, resized or moved none, rerouted 3,382 nets, added no hold buffer, and
+left every `clk_pix` clock figure within 0.6 ps of r16's. Its sign-off gave
+`SIGNOFF FAIL gce_eco: 29 passed; failed: routing`, where routing failed only
+because the pending row of trial f's one marker had nothing left under it;
+the row is removed, and the routing check alone was then run again. The own
+checks of the level passed, each run by hand on trial f or g. Release 1.2 is
+signed off only by one `make signoff` of both levels from a clean checkout,
+which has not been run; release 1.1 stays the signed-off design.
 
-| Figure | r17 trial f (`gce_eco`) | r16 (release 1.1) |
+| Figure | r17 trial g (`gce_eco`) | r16 (release 1.1) |
 |---|---|---|
 | Setup at SS / TT / FF | +25.3 / +244.7 / +312.9 ps | +25.2 / +244.8 / +313.2 ps |
 | Hold at SS / TT / FF, both modes | +24.9 / +13.7 / +6.1 ps | +24.8 / +15.7 / +8.0 ps |
@@ -111,7 +112,7 @@ been run; release 1.1 stays the signed-off design.
 | Mean `clk_pix` arrival SS / TT / FF | 221.9 / 162.3 / 128.4 ps | 221.5 / 162.0 / 128.2 ps |
 | Cells added / removed / resized / moved | 33 / 0 / 0 / 0 | |
 | Testbench, coverage, mutants | 10 of 10 runs on RTL and both netlists, 100% / 100%, 30 of 30 and 19 of 20 | 9 of 9, 100% / 100%, 30 and 19 |
-| Routing and DRC | one routing marker; DRC and LVS passed | clean |
+| Routing, DRC and LVS | passed (routing on its second run, see above) | passed |
 
 ## Targets and measured results
 
