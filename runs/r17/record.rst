@@ -102,7 +102,7 @@ back after it, and its DEF holds 78,120 patch rectangles.
 Trial f
 -------
 
-Trial f is ``make eco`` as committed: eco/apply.tcl on the cell list above,
+Trial f is ``make eco`` at commit 3b21ea0: eco/apply.tcl on the cell list above,
 with hold repaired on extracted parasitics at a margin of 0 ps. Its layout,
 with the 33 new cells framed in black (scripts/layout_picture.py with
 ``--new-against`` release 1.1's database), shows them in the ring node's area
