@@ -157,7 +157,8 @@ constrained, sdc, exceptions, drc, rtl, bench, coverage, gatesim)::
    FAIL  routing      6 of 7 items passed
            fail pending/rules/Corner_Spacing/M3: nothing fails under the pending row gce_eco:routing:rules/Corner_Spacing/M3: remove the row
 
-The row is removed. The own checks of the level that read the layout were
+The row is removed, and ``signoff run signoff/gce_eco.toml --only routing``
+on trial g then gave ``PASS  routing      6 of 6 items passed``. The own checks of the level that read the layout were
 run again on trial g (scan shift, stage, fanout, SLVT, clock report, hold
 buffers by cause) and passed; the others were run on trial f only.
 

@@ -98,7 +98,7 @@ removed, resized or moved none, rerouted 3,382 nets, added no hold buffer, and
 left every `clk_pix` clock figure within 0.6 ps of r16's. Its sign-off gave
 `SIGNOFF FAIL gce_eco: 29 passed; failed: routing`, where routing failed only
 because the pending row of trial f's one marker had nothing left under it;
-the row is removed, and the routing check alone was then run again. The own
+the row is removed, and the routing check alone then passed (6 of 6). The own
 checks of the level passed, each run by hand on trial f or g. Release 1.2 is
 signed off only by one `make signoff` of both levels from a clean checkout,
 which has not been run; release 1.1 stays the signed-off design.
@@ -112,7 +112,7 @@ which has not been run; release 1.1 stays the signed-off design.
 | Mean `clk_pix` arrival SS / TT / FF | 221.9 / 162.3 / 128.4 ps | 221.5 / 162.0 / 128.2 ps |
 | Cells added / removed / resized / moved | 33 / 0 / 0 / 0 | |
 | Testbench, coverage, mutants | 10 of 10 runs on RTL and both netlists, 100% / 100%, 30 of 30 and 19 of 20 | 9 of 9, 100% / 100%, 30 and 19 |
-| Routing, DRC and LVS | passed (routing on its second run, see above) | passed |
+| Routing, DRC and LVS | passed (routing on its second run, 6 of 6) | passed |
 
 ## Targets and measured results
 
