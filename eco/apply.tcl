@@ -1,5 +1,5 @@
 # The cells of the patched RTL on release 1.1's routed database. Base cells stay where they are, in their sizes;
-# only the new cells are legalized, and only the nets that they touch are routed again.
+# only the new cells are legalized, and only the nets that they touch and the nets near them are routed again.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_0_base.odb 6_0_base.sdc
 set_propagated_clock [all_clocks]
@@ -36,9 +36,8 @@ foreach net [$block getNets] {
 }
 set locked [lmap inst [$block getInsts] {if {[$inst getPlacementStatus] ne "PLACED"} continue; set inst}]
 
-# The routed database keeps its guides but no router state. Global routing of the whole block gives the
-# incremental routing below a state to start from; without it the changed nets reach the detailed router with no
-# guides or with release 1.1's, and it leaves shorts that no pass removes.
+# The routed database keeps its guides but no router state, so the whole block is routed globally first, to give
+# the incremental routing below a state to start from. It routes no net, since every net has wires.
 set arguments {}
 append_env_var arguments dbProcessNode -db_process_node 1
 append_env_var arguments VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
@@ -345,8 +344,8 @@ foreach inst $new_registers {
 
 global_connect
 
-# Legalize the new cells alone. A new cell that abuts a base cell can take the access point of one of its pins
-# (DRT-1231 on a base flop's SE pin), so each keeps one site free on either side.
+# Legalize the new cells alone, each with one site free on either side. The padding was added against a DRT-1231
+# stop on a base flop's SE pin, which later came with release 1.1's database alone as well; it is kept as routed.
 proc legalize {block insts locked} {
   set_placement_padding -left 1 -right 1 -instances [get_cells [lmap inst $insts {$inst getName}]]
   foreach inst $locked {
@@ -523,8 +522,8 @@ proc route_changes {block before stage} {
     destroy_wire $block $name
   }
   # Every net with a pin within ECO_WINDOW um of a changed net's cells is routed again with them. With the
-  # changed nets alone, 169 shorts and spacing violations stayed through three passes, since the router moves no
-  # wire that it was not asked to route. Clock nets keep their wires unless their pins changed.
+  # changed nets alone, 169 shorts and spacing violations stayed through three passes, since the router moves few
+  # wires that it was not asked to route. Clock nets keep their wires unless their pins changed.
   set margin [expr {int($::env(ECO_WINDOW) * [$block getDbUnitsPerMicron])}]
   set boxes {}
   foreach name $changed {
@@ -643,7 +642,6 @@ proc on_change {end new_names touched} {
 
 set margin $::env(ECO_HOLD_MARGIN)
 set step $::env(ECO_HOLD_STEP)
-set hold_master [$db findMaster $::env(ECO_HOLD_BUFFER)]
 set hold_buffers {}
 set dbu [$block getDbUnitsPerMicron]
 for {set round 1} {$round <= 3} {incr round} {
