@@ -139,6 +139,10 @@ class Netlist:
         master, pins = self.cells[name]
         return [pin for pin in pins if self.directions[master][pin] != "OUTPUT"]
 
+    def outputs(self, name):
+        master, pins = self.cells[name]
+        return [pin for pin in pins if self.directions[master][pin] == "OUTPUT"]
+
     def value(self, net, leaves):
         stack = [net]
         while stack:
@@ -306,19 +310,15 @@ def main():
             patch[name] = None
             master, pins = patched.cells[name]
             cell = ["gate", "eco_" + re.sub(r"[^A-Za-z0-9_]", "_", name).strip("_"), master]
-            for pin in patched.inputs(name):
-                cell.append([pin, *reference(pins[pin])])
-            for pin in pins:
-                if directions[master][pin] == "OUTPUT":
-                    cell.append([pin, *new_net(pins[pin])])
+            cell += [[pin, *reference(pins[pin])] for pin in patched.inputs(name)]
+            cell += [[pin, *new_net(pins[pin])] for pin in patched.outputs(name)]
             order.append(cell)
         return new_net(net)
 
     # registers that the new ones reach; these are proved, the others compared by simulation
     new_registers = sorted(patched_leaves - base_leaves)
     reached = set()
-    front = [net for name in new_registers for pin, net in patched.cells[name][1].items()
-             if directions[patched.cells[name][0]][pin] == "OUTPUT"]
+    front = [patched.cells[name][1][pin] for name in new_registers for pin in patched.outputs(name)]
     seen = set(front)
     while front:
         net = front.pop()
@@ -326,8 +326,9 @@ def main():
             if patched.leaf(name):
                 reached.add(name)
                 continue
-            for pin, out in patched.cells[name][1].items():
-                if directions[patched.cells[name][0]][pin] == "OUTPUT" and out not in seen:
+            for pin in patched.outputs(name):
+                out = patched.cells[name][1][pin]
+                if out not in seen:
                     seen.add(out)
                     front.append(out)
 
@@ -350,11 +351,8 @@ def main():
         if master not in SCAN_TWIN:
             sys.exit(f"derive: new register {name} is a {master}, which has no scan twin here")
         cell = ["register", db_name(name), SCAN_TWIN[master]]
-        for pin in patched.inputs(name):
-            cell.append([pin, *reference(pins[pin])])
-        for pin in pins:
-            if directions[master][pin] == "OUTPUT":
-                cell.append([pin, *new_net(pins[pin])])
+        cell += [[pin, *reference(pins[pin])] for pin in patched.inputs(name)]
+        cell += [[pin, *new_net(pins[pin])] for pin in patched.outputs(name)]
         lines.append(cell)
     for port, direction in sorted(patched.ports.items()):
         if direction == "output" and patched.value(port, leaves) != base.value(port, leaves):
