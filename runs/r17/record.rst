@@ -140,7 +140,7 @@ router had changed beside a new route came back with the old wire.
 Trial g
 -------
 
-Trial g leaves the router's wires as they are: the router keeps the patches
+Trial g is ``make eco`` at commit 030f031. It leaves the router's wires as they are: the router keeps the patches
 of the nets that it does not move (78,121 patch rectangles in trial g's DEF),
 so only extraction needed the copies. It is eco/apply.tcl as committed, with
 the same cells, leaves, scan neighbours, routing and hold result as trial f::
@@ -215,6 +215,9 @@ with release 1.1's, and check-eco-clocks (eco_clocks.txt: no figure moved by
 more than 0.6 ps). The largest change of a model arc is +12.4 ps on the setup
 of ``ring_in_valid`` at SS, which feeds the new read path, and +1.4 ps on
 ``pix_in_de``.
+
+No trial found a hold miss on the change, so the ECO's hold repair (delay
+buffers in front of an endpoint, then routing again) has not run in any trial.
 
 Not run: ``make signoff`` of both levels from a clean checkout (the release
 run), and the checks of release 1.1's level on this checkout, which r16 ran.

@@ -93,7 +93,8 @@ rebuilds release 1.1's database, and the change is a stage on that database:
   and runs every own check on each level with that level's files.
 
 The development run r17 (runs/r17/record.rst) took seven trials on r16's
-database. Its last, trial g, is `make eco` as committed: it added 33 cells and
+database. Its last, trial g, is `make eco` at commit 030f031 (flow inputs of
+release 1.1 from a444a27): it added 33 cells and
 removed, resized or moved none, rerouted 3,382 nets, added no hold buffer, and
 left every `clk_pix` clock figure within 0.6 ps of r16's. Its sign-off gave
 `SIGNOFF FAIL gce_eco: 29 passed; failed: routing`, where routing failed only
@@ -103,7 +104,14 @@ checks of the level passed, each run by hand on trial f or g. Release 1.2 is
 signed off only by one `make signoff` of both levels from a clean checkout,
 which has not been run; release 1.1 stays the signed-off design.
 
-| Figure | r17 trial g (`gce_eco`) | r16 (release 1.1) |
+Also listed in `tb/pending`: the ECO routes 3,382 nets again, not only the
+changed ones, since with the changed nets alone the router left 169
+violations (run r17, trials a to c); its hold repair step has added no buffer
+in any trial, so that step has not run; and one base gate (`_60865_`), which
+fed the ring output bit that the change rewires, stays in place with no load,
+since no base cell is removed.
+
+| Figure | r17 trial g (`gce_eco`, ECO at 030f031) | r16 (release 1.1, a444a27) |
 |---|---|---|
 | Setup at SS / TT / FF | +25.3 / +244.7 / +312.9 ps | +25.2 / +244.8 / +313.2 ps |
 | Hold at SS / TT / FF, both modes | +24.9 / +13.7 / +6.1 ps | +24.8 / +15.7 / +8.0 ps |
