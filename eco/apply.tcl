@@ -628,12 +628,14 @@ proc extract {block} {
   }
 }
 
+# A path's port pins have no cell, and a top port's net is no object for get_full_name.
 proc on_change {end new_names touched} {
   foreach pin [[$end path] pins] {
     set inst ""
+    set net ""
     catch {set inst [get_full_name [get_cells -of_objects $pin]]}
-    set net [get_nets -quiet -of_objects $pin]
-    if {[dict exists $new_names $inst] || ($net ne "" && [dict exists $touched [get_full_name $net]])} {
+    catch {set net [get_full_name [get_nets -of_objects $pin]]}
+    if {[dict exists $new_names $inst] || [dict exists $touched $net]} {
       return 1
     }
   }
@@ -657,10 +659,12 @@ for {set round 1} {$round <= 3} {incr round} {
   set misses {}
   foreach end [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
                  -slack_max [expr {$margin - 0.001}]] {
+    # the path end gives its slack in seconds
+    set slack [sta::time_sta_ui [$end slack]]
     if {[on_change $end $new_names $touched_names]} {
-      lappend misses [list [get_full_name [$end pin]] [$end slack]]
+      lappend misses [list [get_full_name [$end pin]] $slack]
     } else {
-      puts $report "hold miss outside the change, left: [get_full_name [$end pin]] [format %.1f [$end slack]] ps"
+      puts $report "hold miss outside the change, left: [get_full_name [$end pin]] [format %.1f $slack] ps"
     }
   }
   puts $report "hold round $round: [llength $misses] endpoints of the change under $margin ps"
@@ -675,12 +679,15 @@ for {set round 1} {$round <= 3} {incr round} {
     set count [expr {max(1, int(ceil(($margin - $slack) / $step)))}]
     set pin [get_pins $pin_name]
     lassign [[$block findInst [db_name [get_full_name [get_cells -of_objects $pin]]]] getLocation] x y
+    # insert_buffer appends a number to the names that it is given, so the new cell is taken from its answer
     for {set k 0} {$k < $count} {incr k} {
-      set name eco_hold[expr {[llength $hold_buffers] + [llength $added]}]
-      insert_buffer -buffer_cell $::env(ECO_HOLD_BUFFER) -net [get_nets -of_objects $pin] -load_pins $pin \
-        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name $name \
-        -net_name ${name}_net
-      lappend added [$block findInst $name]
+      set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell $::env(ECO_HOLD_BUFFER) -load_pins $pin \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name eco_hold_ \
+        -net_name eco_hold_net_]]
+      if {$buffer eq "NULL"} {
+        error "hold buffer in front of $pin_name not found"
+      }
+      lappend added $buffer
     }
     puts $report "hold [format %.1f $slack] ps at $pin_name: $count buffers"
   }
