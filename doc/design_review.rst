@@ -431,7 +431,8 @@ on the run named.
        late-SOF rule would let through but that is refused, the drain states
        of the frame counter included (specification, Skipped frames).
      - bench ``test=frame_skipped``, its drain-window case
-     - passes on the patched RTL and on both netlists of run r17 (trials f and g)
+     - passes on the patched RTL and on both netlists of run r18, the release
+       run of 1.2 (and of run r17, trials f and g)
    * - DR-40
      - The 1,850-cycle figure is the worst-case solve. With the reset table a
        solve ends near 1,466 cycles, so a test that places the SOF by the
@@ -440,7 +441,8 @@ on the run named.
      - The bench measures the run's end in its own count of idle cycles and
        places the SOF one cycle before and one after it.
      - bench ``test=frame_skipped``, its solve, clear-run and load-only cases
-     - passes on the patched RTL and on both netlists of run r17 (trials f and g)
+     - passes on the patched RTL and on both netlists of run r18, the release
+       run of 1.2 (and of run r17, trials f and g)
    * - DR-41
      - Release 1.1's routed database is filled, so a new cell or an upsized
        base cell lands on fill or a neighbour, and legalizing shifts base
@@ -450,8 +452,8 @@ on the run named.
        new cells alone, repairs with new cells only and puts fill back last.
      - signoff's ``frozen`` on ``gce_eco`` (ports, pins, pin order, outline,
        placement)
-     - passes on run r17 (trials f and g): 33 cells added, none removed,
-       resized or moved
+     - passes on run r18, the release run of 1.2 (and on run r17, trials f
+       and g): 33 cells added, none removed, resized or moved
    * - DR-42
      - The own checks read the base build's final files, signoff's base
        activity and the unpatched design file, so on the ECO they would judge
@@ -460,8 +462,8 @@ on the run named.
      - ``make signoff`` runs each own check on each level with that level's
        database, netlist, SPEF, activity and design file.
      - ``make signoff`` (``signoff-level`` for ``gce`` and ``gce_eco``)
-     - the ECO level's own checks passed on run r17 (trials f and g), each
-       run by hand; no ``make signoff`` of both levels has run yet
+     - every own check passed on both levels in run r18's ``make signoff``,
+       each with its level's files
    * - DR-43
      - Clear runs and load-only runs also make the solver busy, so a bit
        defined by the solve alone would miss frames refused during them.
@@ -469,7 +471,8 @@ on the run named.
      - The bit is defined by any solver run that has not ended, and each kind
        of run has its case in the bench.
      - bench ``test=frame_skipped``, its solve, clear-run and load-only cases
-     - passes on the patched RTL and on both netlists of run r17 (trials f and g)
+     - passes on the patched RTL and on both netlists of run r18, the release
+       run of 1.2 (and of run r17, trials f and g)
 
 The review also worked through the port budgets, the histogram increment
 loop, the macro paths, the pins per edge, the scan chain lengths and the

@@ -20,18 +20,52 @@ in release 1.0 (run r16 against run r13), and the SoC must balance its clock
 tree to the new figures (see Clocks). The power on the sign-off workload falls
 from 46.89 mW (run r13) to 25.97 mW (run r16, see Power and drop).
 
-Release 1.2 is in progress and not signed off. It adds bit 13 of ``STATUS``,
-``frame_skipped`` (interface, Registers), and changes nothing else at the
-block's pins: the register map gains that bit, and a read of ``STATUS``
-returns it. It is made as an ECO on release 1.1's routed layout, so outline,
-pins, supply straps and the placement of every release 1.1 cell stay as they
-are, and 33 cells are added. In its development run r17 (trials f and g) the
-``clk_pix`` register skew, the mean clock arrivals and the macro clock pins
-moved by at most 0.6 ps, and the largest change of a timing model arc against
-release 1.1 is +12.4 ps on the setup of ``ring_in_valid`` at SS, which feeds
-the new read path, against the 4.5 ns budget of the ring ports. The pixel
-input arcs moved by at most 1.4 ps (``pix_in_de``). The figures below are
-release 1.1's until release 1.2 has its release run.
+Release 1.2 adds bit 13 of ``STATUS``, ``frame_skipped`` (interface,
+Registers), and changes nothing else at the block's pins: the register map
+gains that bit, and a read of ``STATUS`` returns it. It is made as an ECO on
+release 1.1's routed layout, so outline, pins, supply straps and the placement
+of every release 1.1 cell stay as they are, and 33 cells are added. Release
+1.2 is signed off by run r18 (commit ee32158, ``make signoff`` from a clean
+clone: SIGNOFF PASS for ``gce`` with 28 checks passed and for ``gce_eco`` with
+29, every own check passed on both). An SoC floorplan and grid made for
+release 1.1 take release 1.2 unchanged; its timing is taken from release 1.2's
+models. In run r18 the ``clk_pix`` register skew, the mean clock arrivals and
+the macro clock pins moved by at most 0.6 ps against release 1.1, and the
+model arcs moved as in the table below (runs/r18/compare_releases.txt,
+scripts/views/compare_releases.py, both modes at each corner; shift mode
+moved as func mode within 0.05 ps).
+
+.. table:: Largest change of the model arcs, release 1.1 (run r16, rebuilt in r18) to 1.2 (run r18), func mode (ps)
+
+   ===========================  ====================  ======  ======  ======  ====================
+   Ports                        Arc                   SS      TT      FF      Largest at
+   ===========================  ====================  ======  ======  ======  ====================
+   ``clk_pix``                  clock tree            +0.2    +0.2    +0.2
+   ``clk_ring``                 clock tree            +0.7    +0.7    +0.7
+   ``pix_in_*``                 setup                 +1.4    +0.8    +0.4    ``pix_in_de``
+   ``pix_in_*``                 hold                  -1.1    -0.6    -0.3    ``pix_in_de``
+   ``pix_out_*``                clock to output       +0.3    +0.2    +0.2    ``pix_out_eol``
+   ``ring_in_*``                setup                 +12.4   +8.2    +6.1    ``ring_in_valid``
+   ``ring_in_*``                hold                  +3.6    +2.6    +2.0    ``ring_in_data[5]``
+   ``ring_out_*``               clock to output       +5.2    +3.6    +2.7    ``ring_out_data[0]``
+   ``rst_pix_n``                setup                 -2.5    -1.4    -1.1
+   ``scan_in[*]``, ``clk_pix``  hold                  +1.3    +0.9    +0.6    ``scan_in[7]``
+   ``scan_out[*]``              clock to output       -2.7    -1.7    -1.1    ``scan_out[6]``
+   ===========================  ====================  ======  ======  ======  ====================
+
+The ``ring_in_valid`` setup grows because that port now also feeds bit 13's
+read path. The block keeps 5.5 ns of the 10 ns period for the ring inputs
+(the SoC has the other 4.5 ns, see Ports and timing budgets), and release 1.1
+had 4,924.8 ps of setup slack at SS on them. The other changes come from the
+nets that the ECO routed again near its cells. Release
+1.2's sign-off figures differ from release 1.1's by less than the rounding of
+most figures below: setup +25.3 ps at SS (1.1: +25.2), hold +6.1 ps at FF (1.1:
++8.0, on the new scan hop from ``hist.frame_skipped`` into ``hist.line[7]``),
+25.98 mW on the workload (25.97), ``clk_pix`` register skew 32.8 ps (33.0),
+mean ``clk_pix`` arrival 221.9 / 162.3 / 128.4 ps at SS / TT / FF (221.5 /
+162.0 / 128.2), port register skew 15.1 ps (16.1) and 45,175 placed cells
+(45,142). Where the SoC needs release 1.2's own figures, runs/r18/record.rst
+gives them.
 
 The figures below come from run r16, the release run of 1.1, and are read
 from its final database, its sign-off reports and the project's own reports on

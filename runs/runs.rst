@@ -203,13 +203,23 @@ Utilization counts cells, taps and macros over the L-shaped core, as scripts/che
      - 6,583 cells
      - 54.19% after global placement
    * - :doc:`r17 <r17/record>`
-     - r16's database, ``make eco`` trials a to g, release 1.2 in progress
+     - r16's database, ``make eco`` trials a to g, development of release 1.2
      - ECO of 33 cells to GDS (trial g), every sign-off check passed but a stale pending row
      - +25.3 (SS, extracted)
      - 0
      - +6.1 func and shift FF, no hold buffer added
      - 0 (incremental)
      - 0 after the 4th iteration (trials f and g)
+     - 6,588 cells
+     - release 1.1's placement, unchanged
+   * - :doc:`r18 <r18/record>`
+     - ee32158, clean clone, ``make signoff`` of both levels, release 1.2
+     - ``gce`` 6 final as r16, SIGNOFF PASS; ``gce_eco`` ECO of 33 cells to GDS, SIGNOFF PASS
+     - +25.3 (SS, extracted, ``gce_eco``)
+     - 0
+     - +6.1 func and shift FF, no hold buffer added
+     - 0 (incremental)
+     - 0 after the 4th iteration of the ECO
      - 6,588 cells
      - release 1.1's placement, unchanged
 

@@ -10,16 +10,18 @@ read or written, and a solver turns each frame's histogram into the next
 frame's knees and slopes during vertical blank. A 16-bit register ring on its
 own 100 MHz clock configures the block. It is one flat ASAP7 block, built with
 OpenROAD-flow-scripts and the project's own floorplan, grid, scan, clock leaf
-and repair scripts. Release 1.2, not yet signed off, adds the `frame_skipped`
-status bit as an ECO on release 1.1's routed layout.
+and repair scripts. Release 1.2 adds the `frame_skipped` status bit as an
+ECO on release 1.1's routed layout.
 
-![routed layout, run r16](runs/r16/final.png)
+![routed layout, run r18](runs/r18/final.png)
 
-The picture is the routed run r16: the four macros in two facing pairs on the
-north edge with their update slices between them, the solver below them, the
-pixel path from west to east, the parameter table south of the notch and the
-ring node at the south centre. Clock gates, their clones among them, and the
-tree's buffers are green.
+The picture is release 1.2's routed layout from run r18: the four macros in
+two facing pairs on the north edge with their update slices between them, the
+solver below them, the pixel path from west to east, the parameter table south
+of the notch and the ring node at the south centre. Clock gates, their clones
+among them, and the tree's buffers are green. The ECO's 33 cells are framed in
+black in the ring node's area; every other cell is where release 1.1 (run r16)
+put it.
 
 ## Releases
 
@@ -30,12 +32,14 @@ change only this README and the closing records. The later commits add
 release 1.2's ECO and change no input of release 1.1's flow (`rtl/`,
 `constraints/`, `design.json`, `flow/config.mk` and the flow's scripts), apart
 from taking out an unused timing ECO (`flow/eco.mk`, `flow/eco.tcl`).
+Release 1.2 is commit ee32158, at which run r18 ran; its `gce` level is
+release 1.1's database, rebuilt byte for byte.
 
 | Release | Commit | Flow inputs of | Run | Sign-off of its `make signoff` |
 |---|---|---|---|---|
 | 1.0 | 0429ef0 | 9e8c23f | r13 | SIGNOFF PASS, 28 passed, every own check passed |
 | 1.1 | 21e89d5 | a444a27 | r16 | SIGNOFF PASS, 28 passed, every own check passed |
-| 1.2 | not released | | r17 (development, on r16's database) | `gce_eco`: SIGNOFF FAIL, 29 passed, routing failed only on a pending row since removed; no release run yet |
+| 1.2 | ee32158 | ee32158 (`gce`: a444a27's) | r18 | `gce`: SIGNOFF PASS, 28 passed; `gce_eco`: SIGNOFF PASS, 29 passed; every own check passed on both |
 
 Release 1.1 clocks each histogram macro only in the cycles in which it is read
 or written, and builds the `clk_pix` tree without the delay chain at its root:
@@ -57,14 +61,16 @@ runs/signoff.csv, which then held run r15's figures as written by `signoff run
 
 and every own check and report passed (runs/r16/record.rst), ending with
 `own checks passed: check-scan ... check-macro-activity checks-bad`.
-runs/signoff.csv holds r16's figures, written by `signoff run --record`
-in r16's clone. The rows of `tb/pending` stand under own keys, none under a
-sign-off check: the macro power that the sign-off analysis charges, two missed
-hold-buffer targets of release 1.1 and the DRC windows never drawn (below).
+runs/signoff.csv holds r16's figures for `gce`, written by `signoff run
+--record` in r16's clone and again, unchanged, in r18's. The rows of
+`tb/pending` stand under own keys, none under a sign-off check: the macro
+power that the sign-off analysis charges, two missed hold-buffer targets of
+release 1.1, the DRC windows never drawn (below) and three open items of
+release 1.2's ECO.
 The RTL and the outline are frozen (see the specification's Size and Floorplan
 sections).
 
-## Release 1.2, in progress
+## Release 1.2
 
 Release 1.2 makes `STATUS[13]` the sticky `frame_skipped` bit: it is set when
 a SOF that every other frame rule would count is refused because the last
@@ -84,80 +90,126 @@ rebuilds release 1.1's database, and the change is a stage on that database:
   which places them beside the cells they connect to with every base cell
   locked, joins each new flop to a leaf of its register group (within 24
   register pins) and to its clock's scan chain, routes the changed nets and the
-  nets near them, repairs hold on extracted parasitics with new cells only,
-  and writes the database, netlist, SPEF and GDS into `build/gce_eco`.
+  nets near them, repairs hold on extracted parasitics with new cells only (at
+  a margin of 0 ps, since the parasitics are the final ones), and writes the
+  database, netlist, SPEF and GDS into `build/gce_eco`.
 - `signoff/gce_eco.toml` (level `gce_eco`) with the same limits and a
   `[frozen]` table on release 1.1's routed database that keeps ports, pins,
   pin order, outline and placement, with no exception.
 - `make signoff` signs off `gce`, then builds the ECO and signs off `gce_eco`,
   and runs every own check on each level with that level's files.
 
-The development run r17 (runs/r17/record.rst) took seven trials on r16's
-database. Its last, trial g, is `make eco` at commit 030f031 (flow inputs of
-release 1.1 from a444a27): it added 33 cells and
-removed, resized or moved none, rerouted 3,382 nets, added no hold buffer, and
-left every `clk_pix` clock figure within 0.6 ps of r16's. Its sign-off gave
-`SIGNOFF FAIL gce_eco: 29 passed; failed: routing`, where routing failed only
-because the pending row of trial f's one marker had nothing left under it;
-the row is removed, and the routing check alone then passed (6 of 6). The own
-checks of the level passed, each run by hand on trial f or g. Release 1.2 is
-signed off only by one `make signoff` of both levels from a clean checkout,
-which has not been run; release 1.1 stays the signed-off design.
+Run r18 (runs/r18/record.rst) is the release run: one `make signoff` from a
+clean clone at ee32158, with build/ empty, NUM_CORES pinned at 12 and an empty
+HOME, uninterrupted from 12:08 to 15:01 UTC, the clone at ee32158 throughout.
+It gave
 
-Also listed in `tb/pending`: the ECO routes 3,382 nets again, not only the
-changed ones, since with the changed nets alone the router left 169
-violations (run r17, trials a to c); its hold repair step has added no buffer
-in any trial, so that step has not run; and one base gate (`_60865_`), which
-fed the ring output bit that the change rewires, stays in place with no load,
-since no base cell is removed.
+    gce: SIGNOFF PASS gce: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, own checks passed
+    gce_eco: SIGNOFF PASS gce_eco: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults, own checks passed
 
-| Figure | r17 trial g (`gce_eco`, ECO at 030f031) | r16 (release 1.1, a444a27) |
+Its `gce` level is release 1.1: DEF and netlist byte for byte r16's, SPEF
+equal but for its date line, every sign-off figure and every own report equal
+to r16's but for the reports' header lines. No difference from r16 was
+found. After the run, `signoff run signoff/gce.toml --record` and `signoff
+run signoff/gce_eco.toml --record` in r18's clone both gave SIGNOFF PASS (27
+and 28 passed, the record check not applicable), and the runs/signoff.csv they
+wrote is byte for byte the one committed at ee32158, so its `gce` rows
+(recorded from r16) and `gce_eco` rows (recorded from r17 trial f) are r18's
+figures too. `signoff run --release` in the same clone gave `SIGNOFF PASS gce: 28
+passed` and `SIGNOFF PASS gce_eco: 29 passed`.
+
+The ECO added 33 cells (the six registers of `frame_skipped` and 27 gates of
+its logic and of bit 13's read mux) and removed, resized or moved none.
+No cell was added for scan (each new flop is stitched between two flops of its
+clock's chain), for the clock (each new flop hangs on an existing leaf of its
+register group, 10 to 13 register pins with it) or for repair (no endpoint of
+the change fell under 0 ps of hold slack). Signoff's `frozen` counts 3,382
+nets rerouted; eco/apply.tcl destroyed and routed 4,364, the others coming
+back on their old wires. No tree cell changed, and every `clk_pix` figure of
+check-eco-clocks (register skew, mean arrivals, macro clock pins) is within
+0.6 ps of release 1.1's, against 2 ps.
+
+| Figure | 1.2, run r18 (`gce_eco`) | 1.1, run r16 (and r18's `gce`) |
 |---|---|---|
 | Setup at SS / TT / FF | +25.3 / +244.7 / +312.9 ps | +25.2 / +244.8 / +313.2 ps |
 | Hold at SS / TT / FF, both modes | +24.9 / +13.7 / +6.1 ps | +24.8 / +15.7 / +8.0 ps |
-| Power at TT on the workload | 25.98 mW (estimate) | 25.97 mW |
+| Worst hold path at FF | new scan hop `hist.frame_skipped` to `hist.line[7]` SI | a pixel reset tree register |
+| Power at TT on the workload | 25.98 mW (estimate) | 25.97 mW (estimate) |
 | `clk_pix` register skew at SS | 32.8 ps | 33.0 ps |
 | Mean `clk_pix` arrival SS / TT / FF | 221.9 / 162.3 / 128.4 ps | 221.5 / 162.0 / 128.2 ps |
-| Cells added / removed / resized / moved | 33 / 0 / 0 / 0 | |
+| Placed cells | 45,175 | 45,142 |
+| Cells added / removed / resized / moved, nets rerouted | 33 / 0 / 0 / 0, 3,382 | |
 | Testbench, coverage, mutants | 10 of 10 runs on RTL and both netlists, 100% / 100%, 30 of 30 and 19 of 20 | 9 of 9, 100% / 100%, 30 and 19 |
-| Routing, DRC and LVS | passed (routing on its second run, 6 of 6) | passed |
+| Largest change of a timing model arc | +12.4 ps, `ring_in_valid` setup at SS (new read path) | |
+
+The development run r17 (runs/r17/record.rst) took seven trials on r16's
+database to reach this ECO; its trial g gave the same change report and the
+same figures as r18.
+
+After the release, commit 76f9471 mends the ECO's hold repair step, which
+r18 did not reach beyond its first check (no endpoint under 0 ps). As released,
+the step looked for its buffer under the name that it gave `insert_buffer`,
+which appends a number, so a development build run at a 10 ps margin stopped
+there. A timer session on release 1.1's database then showed two more faults:
+the step read path slack in seconds, so each miss got one buffer whatever its
+size, and a path from a port stopped it on the port's net. Mended, the
+development run put one `BUFx2_ASAP7_75t_L` in front of each of the six
+endpoints under 10 ps, found none in its second round (worst hold +10.0 ps and
+setup +25.3 ps in the ECO's session, with the slow and fast corners loaded
+together) and routed with no violation, routing 3,246 nets again around the
+buffers (runs/r18/hold_repair_trial.txt). It was not signed off. The mended
+lines run only once an endpoint is found, so the release's database does not
+depend on them: `make eco` at 76f9471 in a clean clone, on r18's `gce`
+database, wrote the same change report, DEF and netlist as r18, byte for byte,
+and a SPEF that differs only in its date line.
+
+Listed in `tb/pending`: the ECO routes 3,382 nets again, not only the changed
+ones, since with the changed nets alone the router left 169 violations (run
+r17, trials a to c); no signed-off run has repaired hold; and one base gate
+(`_60865_`), which fed the ring output bit that the change rewires, stays in
+place with no load, since no base cell is removed.
 
 ## Targets and measured results
 
-Release 1.1's figures come from run r16 (flow inputs of a444a27, signed off at
-ec0b373), release 1.0's from run r13: signoff's run of each `make signoff`,
-which also runs the testbench on the RTL and on both netlists, and the own
-checks of that `make signoff` on its final database with extracted parasitics.
+Release 1.2's figures come from run r18 (`gce_eco`, the ECO's level of that
+`make signoff` at ee32158), release 1.1's from run r16 (flow inputs of
+a444a27, signed off at ec0b373), whose figures r18's `gce` level repeated
+exactly. Each is signoff's run in the `make signoff`, which also runs the
+testbench on the RTL and on both netlists, and the own checks of that
+`make signoff` on the level's final database with extracted parasitics.
+Release 1.0's figures (run r13) are in runs/r13/record.rst.
 
-| Target | Specification | 1.1, run r16 | 1.0, run r13 | Source |
+| Target | Specification | 1.2, run r18 | 1.1, run r16 | Source |
 |---|---|---|---|---|
-| Pixel clock, setup at SS, extracted, 5% OCV | 909 ps, 27 ps uncertainty | +25.2 ps (TT +244.8, FF +313.2) | +20.5 ps (TT +220.5, FF +294.9) | signoff |
-| Hold, both modes | 8 ps uncertainty | +24.8 / +15.7 / +8.0 ps at SS / TT / FF | +15.7 / +8.8 / +3.9 ps | signoff |
-| Power, workload at TT | at most 27 mW (release 1.1) | 25.97 mW (estimate), 15.60 mW of it in the macros | 46.89 mW, 36.18 mW in the macros | signoff |
-| `clk_pix` register skew at SS | at most 40 ps (release 1.1) | 33.0 ps | 72.1 ps | signoff, `make check-clocks` |
-| `clk_pix` mean arrival, SS / TT / FF | balanced by the SoC | 221.5 / 162.0 / 128.2 ps | 273.4 / 199.5 / 157.2 ps | signoff |
-| Delay buffers ahead of a `clk_pix` branch | none (release 1.1) | 0 | 5 (125 ps at SS) | flow log |
-| Hold buffers | fewer than r13's 1,728 | 1,220 + 50 = 1,270; 506 between branches (r13: 645), 311 for scan (r13: 123) | 1,637 + 91 | flow log, `make check-hold-causes` |
-| Macro `wclk` less `rclk` | never negative | +4.0 to +4.5 ps at SS, +2.4 to +2.8 at TT, +1.4 to +1.9 at FF | +0.1 to +1.0 ps | `make check-clocks` |
-| Macro clock pulses against enable cycles | none more | 0 of 8 pins | every cycle (ungated) | `make check-macro-activity` |
-| Port register skew, clk_pix, functional | at most 45.5 ps | 16.1 ps at SS | 9.2 ps | signoff |
+| Pixel clock, setup at SS, extracted, 5% OCV | 909 ps, 27 ps uncertainty | +25.3 ps (TT +244.7, FF +312.9) | +25.2 ps (TT +244.8, FF +313.2) | signoff |
+| Hold, both modes | 8 ps uncertainty | +24.9 / +13.7 / +6.1 ps at SS / TT / FF | +24.8 / +15.7 / +8.0 ps | signoff |
+| Power, workload at TT | at most 27 mW (release 1.1) | 25.98 mW (estimate), 15.60 mW of it in the macros | 25.97 mW (estimate), 15.60 mW in the macros | signoff |
+| `clk_pix` register skew at SS | at most 40 ps (release 1.1) | 32.8 ps | 33.0 ps | signoff, `make check-clocks` |
+| `clk_pix` mean arrival, SS / TT / FF | balanced by the SoC | 221.9 / 162.3 / 128.4 ps | 221.5 / 162.0 / 128.2 ps | signoff |
+| ECO's clock figures against release 1.1 | within 2 ps (release 1.2) | within 0.6 ps | | `make check-eco-clocks` |
+| ECO's frozen layout | ports, pins, pin order, outline, placement kept (release 1.2) | kept; 33 cells added, 0 removed, resized or moved, 3,382 nets rerouted | | signoff `frozen` |
+| Delay buffers ahead of a `clk_pix` branch | none (release 1.1) | 0 | 0 | flow log |
+| Hold buffers | fewer than r13's 1,728 | 1,270, all release 1.1's; the ECO added none | 1,220 + 50 = 1,270; 506 between branches (r13: 645), 311 for scan (r13: 123) | flow log, `make check-hold-causes` |
+| Macro `wclk` less `rclk` | never negative | +4.0 to +4.5 ps at SS, +2.4 to +2.8 at TT, +1.4 to +1.9 at FF | the same | `make check-clocks` |
+| Macro clock pulses against enable cycles | none more | 0 of 8 pins | 0 of 8 pins | `make check-macro-activity` |
+| Port register skew, clk_pix, functional | at most 45.5 ps | 15.1 ps at SS | 16.1 ps | signoff |
 | Ring clock | 10 ns | met | met | signoff |
 | Max slew, capacitance, fanout | Liberty and SDC limits | met | met | signoff |
-| Clock slew at the sinks | at most 60 ps at TT | 50.2 ps | 45.6 ps | signoff |
+| Clock slew at the sinks | at most 60 ps at TT | 50.3 ps | 50.2 ps | signoff |
 | Pixel latency | at most 30 cycles | 18 cycles, constant | 18 cycles | signoff bench `test=workload` |
 | Throughput | 1 pixel a cycle, 1.1 Gpix/s | 1.0 pixel a cycle, 1.1 Gpix/s (the bench runs clk_pix at 910 ps, its 1 ps resolution) | same | signoff bench `test=workload` |
-| Internal stage arrival | at least 55% of the period | lowest 69.8% (634.6 ps, stage 12 to 13) | lowest 72.2% | `make check-stage` |
+| Internal stage arrival | at least 55% of the period | lowest 69.8% (634.6 ps, stage 12 to 13) | lowest 69.8% | `make check-stage` |
 | Register loads in the pixel path and table | at most 24 | worst 18 | worst 18 | `make check-fanout` |
-| SLVT share | at most 25% of cells | 5.45% | 5.07% | `make check-slvt` |
-| Utilization over the L shape | 53% on the synthesized netlist | 54.19% after global placement, clock leaf cells left out | 54.05% | `check_floorplan.py` |
+| SLVT share | at most 25% of cells | 5.46% | 5.45% | `make check-slvt` |
+| Utilization over the L shape | 53% on the synthesized netlist | release 1.1's placement | 54.19% after global placement, clock leaf cells left out | `check_floorplan.py` |
 | Outline | 1.6:1, NE notch W/3 x 2H/5 | 161.892 x 101.25 um, notch 53.946 x 40.5 um | same | signoff goals and limits |
-| Placed cells | about 48,000 | 45,142 | 46,331 | signoff |
-| Static IR drop | at most 3% a rail, 3 mW a macro | 0.54% VDD, 0.78% VSS (estimate) | 1.09% VDD, 1.71% VSS | signoff |
+| Placed cells | about 48,000 | 45,175 | 45,142 | signoff |
+| Static IR drop | at most 3% a rail, 3 mW a macro | 0.54% VDD, 0.78% VSS (estimate) | 0.54% VDD, 0.78% VSS (estimate) | signoff |
 | Routing layers | M1 to M7, supplies to M9 | met, no DRC violation in the windows drawn | met | signoff |
-| Testbench | every run passes | 9 of 9 runs on RTL and on both netlists | same | signoff bench, gatesim |
+| Testbench | every run passes | 10 of 10 runs on RTL and on both netlists, `test=frame_skipped` among them | 9 of 9 | signoff bench, gatesim |
 | Coverage | 90% of lines and branches | 100% and 100% | same | signoff coverage |
 | Mutants | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | same | signoff mutants |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | signoff |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS (`gce_eco`) | SIGNOFF PASS (`gce`) | signoff |
 
 The power targets and the register skew target are release 1.1's own. Power
 and drop rest on the macros' typical-only Liberty plus the 3 mW a macro that
@@ -167,8 +219,8 @@ once its clock pins pulse only on an access.
 
 ## What the sign-off does not cover
 
-Signoff states these limits in its notes on r16, and they stand beside the
-PASS:
+Signoff states these limits in its notes on r16 and on both levels of r18,
+and they stand beside the PASS:
 
 - DRC ran the flow's KLayout deck on 38 of the die's 187 windows. Twelve
   further draws on r16 (`signoff run --only drc --seed 2` to `13`, each in its
@@ -177,7 +229,9 @@ PASS:
   windows (20 more lie in the notch), and 27 windows over and beside the macros
   and on the north edge were never drawn. They stand in `tb/pending`. Release
   1.0's seven draws had covered 123 of the die's 167. Markers in 17 rules
-  that stock blocks also break (32,702 in r16) are not judged.
+  that stock blocks also break (32,702 in r16, 32,654 on r18's `gce_eco`) are
+  not judged. On r18, signoff's one draw of each level passed; no further
+  draw was made on release 1.2's layout.
 - LVS traces the GDS's metal and vias to the cells' pins and extracts no
   device, since the kit has no LVS deck. The four macros are black boxes
   taken from their LEF pins, and the kit has no antenna rules.
@@ -188,7 +242,8 @@ PASS:
   are checked by the own scan shift simulation.
 
 Targets of release 1.1 that r16 misses, listed in `tb/pending` with their
-figures and causes, after runs r14, r15 and r16 on the new tree:
+figures and causes, after runs r14, r15 and r16 on the new tree; release 1.2
+keeps release 1.1's hold buffers, so r18 misses them by the same counts:
 
 - Hold buffers between clock branches: 506 against at most 322 (half of r13's
   645). Run r15, with the hold repair 10 ps over the bar, had 149 but missed
@@ -199,7 +254,8 @@ figures and causes, after runs r14, r15 and r16 on the new tree:
 Other weaknesses, listed in the run records and the integration notes:
 
 - The worst local skew on register-to-register paths is 50.2 ps for setup and
-  79.2 ps for hold at SS (`make check-clocks`), against the 20 ps that the
+  79.2 ps for hold at SS in r16, and 50.0 and 79.2 ps in r18's `gce_eco`
+  (`make check-clocks`), against the 20 ps that the
   specification's stage budget assumes. Release 1.0 had 76.7 and 101.3 ps.
 - The LEF abstract's SIZE is the bounding box of the L shape, and the GDS
   carries placement-blockage boxes on layer 31/0.
@@ -210,7 +266,8 @@ Other weaknesses, listed in the run records and the integration notes:
 - The workload keeps DE high on 40.5% of its cycles, so the sign-off power is
   not that of the full pixel rate. The integration notes give the power over
   the workload's active lines from the same run's activity.
-- Placed cells are 45,142 in r16 against the specification's "about 48,000".
+- Placed cells are 45,142 in r16 and 45,175 in r18 (release 1.2) against the
+  specification's "about 48,000".
 
 ## Documents
 
