@@ -182,8 +182,14 @@ clean clone, with ``BUILD`` set to r18's ``gce`` build, wrote the same change
 report, DEF and netlist as r18, byte for byte, and a SPEF that differs only in
 its date line. The cell list differs only in the path in its first line.
 
-Not run in r18: DRC draws beyond signoff's one draw of 38 windows on each
-level; an ECO with a hold miss. The ECO's hold repair step went no further
+Eight more DRC draws on the ``gce_eco`` level (``signoff run
+signoff/gce_eco.toml --only drc --seed 2`` to ``9``, each in its own folder)
+passed. With the run's own draw they cover 126 of the die's 167 windows
+(drc_windows.txt, ``make drc-windows``), the six windows that hold the ECO's
+33 cells (columns 7 to 9, rows 0 to 2) drawn three to six times each; 41
+windows were never drawn.
+
+Not run in r18: an ECO with a hold miss. The ECO's hold repair step went no further
 than its first check, which found no endpoint of the change under 0 ps. Run
 afterwards on a development build at a 10 ps margin, that step stopped, and
 it had three faults in all, mended in commit 76f9471 (README, Release 1.2;

@@ -33,7 +33,10 @@ release 1.2's ECO and change no input of release 1.1's flow (`rtl/`,
 `constraints/`, `design.json`, `flow/config.mk` and the flow's scripts), apart
 from taking out an unused timing ECO (`flow/eco.mk`, `flow/eco.tcl`).
 Release 1.2 is commit ee32158, at which run r18 ran; its `gce` level is
-release 1.1's database, rebuilt byte for byte.
+release 1.1's database, rebuilt byte for byte. Of the commits after it, only
+76f9471 changes a flow input, the ECO's hold repair step, and it leaves the
+ECO's database as it was (Release 1.2); the others change documents, records
+and `tb/pending`.
 
 | Release | Commit | Flow inputs of | Run | Sign-off of its `make signoff` |
 |---|---|---|---|---|
@@ -230,8 +233,10 @@ and they stand beside the PASS:
   and on the north edge were never drawn. They stand in `tb/pending`. Release
   1.0's seven draws had covered 123 of the die's 167. Markers in 17 rules
   that stock blocks also break (32,702 in r16, 32,654 on r18's `gce_eco`) are
-  not judged. On r18, signoff's one draw of each level passed; no further
-  draw was made on release 1.2's layout.
+  not judged. On release 1.2's layout (r18, `gce_eco`) signoff's own draw and
+  eight further draws (`--seed 2` to `9`) passed. Together they cover 126 of
+  the 167 windows, the six that hold the ECO's cells among them, and 41 were
+  never drawn (runs/r18/drc_windows.txt, `tb/pending`).
 - LVS traces the GDS's metal and vias to the cells' pins and extracts no
   device, since the kit has no LVS deck. The four macros are black boxes
   taken from their LEF pins, and the kit has no antenna rules.
