@@ -32,8 +32,8 @@ release 1.1 take release 1.2 unchanged; its timing is taken from release 1.2's
 models. In run r18 the ``clk_pix`` register skew, the mean clock arrivals and
 the macro clock pins moved by at most 0.6 ps against release 1.1, and the
 model arcs moved as in the table below (runs/r18/compare_releases.txt,
-scripts/views/compare_releases.py, both modes at each corner; shift mode
-moved as func mode within 0.05 ps).
+scripts/views/compare_releases.py, both modes at each corner; every shift mode
+arc moved as its func mode arc, within 0.002 ps).
 
 .. table:: Largest change of the model arcs, release 1.1 (run r16, rebuilt in r18) to 1.2 (run r18), func mode (ps)
 
@@ -57,15 +57,17 @@ The ``ring_in_valid`` setup grows because that port now also feeds bit 13's
 read path. The block keeps 5.5 ns of the 10 ns period for the ring inputs
 (the SoC has the other 4.5 ns, see Ports and timing budgets), and release 1.1
 had 4,924.8 ps of setup slack at SS on them. The other changes come from the
-nets that the ECO routed again near its cells. Release
-1.2's sign-off figures differ from release 1.1's by less than the rounding of
-most figures below: setup +25.3 ps at SS (1.1: +25.2), hold +6.1 ps at FF (1.1:
-+8.0, on the new scan hop from ``hist.frame_skipped`` into ``hist.line[7]``),
-25.98 mW on the workload (25.97), ``clk_pix`` register skew 32.8 ps (33.0),
-mean ``clk_pix`` arrival 221.9 / 162.3 / 128.4 ps at SS / TT / FF (221.5 /
-162.0 / 128.2), port register skew 15.1 ps (16.1) and 45,175 placed cells
-(45,142). Where the SoC needs release 1.2's own figures, runs/r18/record.rst
-gives them.
+nets that the ECO routed again near its cells.
+
+The figures in the sections below are release 1.1's. Release 1.2's main
+sign-off figures in run r18, with release 1.1's in parentheses, are setup
++25.3 ps at SS (+25.2), hold +13.7 ps at TT
+(+15.7) and +6.1 ps at FF (+8.0, now on the new scan hop from
+``hist.frame_skipped`` into ``hist.line[7]``), 25.98 mW on the workload
+(25.97), ``clk_pix`` register skew 32.8 ps (33.0), mean ``clk_pix`` arrival
+221.9 / 162.3 / 128.4 ps at SS / TT / FF (221.5 / 162.0 / 128.2), port register
+skew 15.1 ps (16.1) and 45,175 placed cells (45,142). runs/r18/record.rst
+gives the rest of release 1.2's figures.
 
 The figures below come from run r16, the release run of 1.1, and are read
 from its final database, its sign-off reports and the project's own reports on
