@@ -55,10 +55,10 @@ development build's last ``make eco``, run r17's trial g::
    reconnected ring_node.out_data\[13\]$_SDFF_PP0_/D, from net _07163_
 
 The router took 3,185, 226, 171, 14 and 0 violations. eco/apply.tcl destroyed
-and routed 4,364 nets again (the changed nets, the nets with a pin within 3 um
-of a changed net's cells, and the nets that the router stopped on), and
-signoff's ``frozen`` counts 3,382 of them rerouted, the others having come
-back on their old wires. Each added cell comes from the change: the six RTL
+and routed 4,364 nets again (the changed nets and the 4,242 nets with a pin
+within 3 um of a changed net's cells; the router did not stop with DRT-1231
+this time), and signoff's ``frozen`` counts 3,382 nets rerouted, so the others
+came back with release 1.1's wires. Each added cell comes from the change: the six RTL
 registers of ``frame_skipped`` and 27 gates of its logic and of bit 13's read
 mux. None was added for scan (each new flop is stitched between two existing
 flops of its clock's chain), the clock (each hangs on an existing leaf of its
