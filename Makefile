@@ -37,30 +37,21 @@ ci-flow:
 	signoff run signoff/gce.toml --early $(PLACED) --out build/signoff/ci-early
 	openroad -no_splash -exit -python scripts/check_floorplan.py $(PLACED)
 
-# The level that the own checks and views read: release 1.1 (gce) or its ECO (gce_eco). BUILD stays release 1.1's
-# build, because the flow stages and the ECO's base database are read from it.
-LEVEL ?= gce
-ifeq ($(LEVEL),gce)
+# the level that the own checks and views read
+LEVEL := gce
 LEVEL_BUILD = $(BUILD)
 DESIGN_FILE := design.json
-else ifeq ($(LEVEL),gce_eco)
-LEVEL_BUILD = $(ECO_BUILD)
-DESIGN_FILE := eco/design.json
-else
-$(error LEVEL is gce or gce_eco, not $(LEVEL))
-endif
 SIGNOFF_CONFIG := signoff/$(LEVEL).toml
 SIGNOFF_OUT := build/signoff/$(LEVEL)
 
 include flow/checks.mk
 include flow/views.mk
 include tests/proofs.mk
-include eco/eco.mk
 
 .PHONY: test test-model test-bench ci
 
 # model tests, then the testbench through signoff
-test: test-model proofs test-bench test-bench-eco
+test: test-model proofs test-bench
 
 test-model:
 	python3 -m pytest -q tests
@@ -73,46 +64,32 @@ ci: test ci-flow
 
 .PHONY: signoff signoff-level signoff-verdict
 
-# release sign-off of both levels
+# release sign-off
 SIGNOFF_BUILD := $(CURDIR)/build/gce
 SIGNOFF_CORES ?= 8
-SIGNOFF_LEVELS := gce gce_eco
 
-# own checks on each level's final layout
-SIGNOFF_LAYOUT_CHECKS := check-scan check-xcheck check-xcheck-netlist check-stage check-fanout check-slvt check-clocks \
-  report-scan-enable check-hold-causes check-clock-branches views check-views check-macro-activity
-
-# Checks run once, with release 1.1. The ECO keeps every base cell in place (signoff's frozen placement of gce_eco
-# holds it to that), so release 1.1's placed database stands for both levels in the floorplan check. The proofs read
-# rtl/, and the files they prove (the histogram bank and below) are the same in both releases, but no proof covers
-# the ECO's frame_skipped logic in gce_hist, gce_pix_config and gce_regs. The bad inputs do not depend on the level.
-SIGNOFF_CHECKS_gce := $(SIGNOFF_LAYOUT_CHECKS) check-floorplan proofs checks-bad
-SIGNOFF_CHECKS_gce_eco := $(SIGNOFF_LAYOUT_CHECKS) compare-releases check-eco-clocks
-SIGNOFF_CHECKS = $(SIGNOFF_CHECKS_$(LEVEL))
+# own checks on the final layout
+SIGNOFF_CHECKS := check-scan check-xcheck check-xcheck-netlist check-stage check-fanout check-slvt check-clocks \
+  report-scan-enable check-hold-causes check-clock-branches views check-views check-macro-activity check-floorplan \
+  proofs checks-bad
 
 signoff:
 	$(MAKE) final BUILD=$(SIGNOFF_BUILD)
-	$(MAKE) signoff-level LEVEL=gce BUILD=$(SIGNOFF_BUILD)
-	$(MAKE) eco BUILD=$(SIGNOFF_BUILD)
-	$(MAKE) signoff-level LEVEL=gce_eco BUILD=$(SIGNOFF_BUILD)
-	status=0; \
-	for level in $(SIGNOFF_LEVELS); do \
-	  $(MAKE) -s signoff-verdict LEVEL=$$level BUILD=$(SIGNOFF_BUILD) || status=1; \
-	done; \
-	exit $$status
+	$(MAKE) signoff-level BUILD=$(SIGNOFF_BUILD)
+	$(MAKE) -s signoff-verdict BUILD=$(SIGNOFF_BUILD)
 
-# A failing own check is listed in own_checks.txt and the others still run, so that both levels are reported. The
-# last line is written only once every check has run.
+# A failing own check is listed in own_checks.txt and the others still run. The last line is written only once
+# every check has run.
 signoff-level:
 	mkdir -p $(dir $(SIGNOFF_OUT)) $(CHECKS_OUT)
 	rm -f $(CHECKS_OUT)/own_checks.txt
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) 2>&1 | tee $(SIGNOFF_OUT).log
 	for check in $(SIGNOFF_CHECKS); do \
-	  $(MAKE) $$check LEVEL=$(LEVEL) CHECK_REQUIRE_FINAL=1 || echo "FAIL $$check" >> $(CHECKS_OUT)/own_checks.txt; \
+	  $(MAKE) $$check CHECK_REQUIRE_FINAL=1 || echo "FAIL $$check" >> $(CHECKS_OUT)/own_checks.txt; \
 	done
 	echo "own checks run: $(SIGNOFF_CHECKS)" >> $(CHECKS_OUT)/own_checks.txt
 
-# one line a level
+# one line for the level
 signoff-verdict:
 	@verdict=$$(grep '^SIGNOFF ' $(SIGNOFF_OUT).log 2>/dev/null | tail -n 1); \
 	failed=$$(sed -n 's/^FAIL //p' $(CHECKS_OUT)/own_checks.txt 2>/dev/null | xargs); \

@@ -38,7 +38,8 @@
     "data": ["tests/cases"],
     "seconds": 12,
     "plusargs": ["+test=workload", "+test=pixels", "+test=histogram", "+test=solver", "+test=ring", "+test=commit",
-                 "+test=resets", "+test=histogram +seed=2", "+test=resets +seed=3 +verilator+rand+reset+2"]
+                 "+test=resets", "+test=histogram +seed=2", "+test=resets +seed=3 +verilator+rand+reset+2",
+                 "+test=frame_skipped"]
   },
   "spec": "doc/spec.rst",
   "model": "model/gce_model.py",

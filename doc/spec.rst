@@ -484,7 +484,9 @@ on edges at which it is read or written. The gates are open in shift mode and
 are not opened by reset (see Clock gating). Because the two pins are gated
 apart, a read on the edge that writes the same word returns the stored word
 only if ``wclk`` reaches the macro no earlier than ``rclk``. The clock tree must
-keep that order at every corner.
+keep that order at every corner with the constraints' derates on the parts of
+the two paths that they do not share, the early ``wclk`` against the late
+``rclk``.
 
 The histogram keeps its own copies of ``stats_enable``, ``hist_hold``,
 ``chroma_shift``, ``solver_enable``, ``iir_shift``, ``percentile``,
@@ -628,7 +630,8 @@ which this happens is not counted.
 A load-only run (``load_start``) writes nothing and raises ``table_ready``, so
 a shadow bank written through the indirect access is swapped in at the next SOF.
 It is taken when the solver is idle and no counted frame is in progress, and
-waits until then.
+waits until then. A frame is in progress from the cycle in which its SOF pixel
+is counted, so a run that is waiting is not taken in that cycle.
 
 A pixel reset starts a clear run at once. No frame is counted and no histogram
 access is served until it ends, 128 cycles after the reset. Table reads and
@@ -842,16 +845,18 @@ recovers area on any path that its own delay model places inside the period.
 =====  ==========================================================  ==========================================  ========
 Stage  Logic ending at the stage's registers                       Registers (bits)                            Estimate
 =====  ==========================================================  ==========================================  ========
-1      none (input port registers)                                 x (36, three copies), DE, SOF, EOL, flag    369 [#]_
+1      none (input port registers), SOF and EOL ANDed with DE      x (36, seven copies), DE, SOF, EOL, flag    369 [#]_
 2      nine products ``x * m + 2048`` in carry-save form, carry    sum and carry (9 x 2 x 15), carry (9)       661
        out of their low 12 bits
 3      final adds, rounded products                                p (9 x 14)                                  546
-4      I, A and B, ``|A|`` and ``|B|`` from sums and negated       I (16), ``|A|``, ``|B|`` (15 each), signs,  719
-       sums, exponents                                             exponents (4, two copies each)
+4      I, A and B, ``|A|`` and ``|B|`` from sums and negated       I (16), ``|A|``, ``|B|`` (15, five copies   719
+       sums, exponents                                             each), signs, exponents (4, ten copies
+                                                                   each)
 5      swap, c, mantissas of ``|A|`` and ``|B|`` and their table   swap, c (12), nm (16), T, D, t of mx (17,   712
        reads, the read of mx selected by swap, mn shifted by the   10, 9)
        exponent of mx
-6      ``r_m``, mantissa of c and its table read                   ``r_m`` (17), T, D, t of c, ``e_c`` (4)     723
+6      ``r_m``, mantissa of c and its table read                   ``r_m`` (17, two copies), nm (16, two       723
+                                                                   copies), T, D, t of c, ``e_c`` (4)
 7      ``nm * r_m + 2^18`` in carry-save form, carry out of its    sum and carry (2 x 22), carry, ``r_c``      732
        low 10 bits, ``r_c``                                        (17)
 8      final add and limit of the ratio, arctangent table,         ``U[j]`` (11), sum and carry (2 x 12)       714
@@ -859,18 +864,20 @@ Stage  Logic ending at the stage's registers                       Registers (bi
 9      sum of ``64 * U[j]``, both vectors and 544, q8, quadrant    q8 (8), quadrant (2), direction (1),        647
        and direction of the octant fold, s from compares of q8,    one-hot s (four copies of ``SECTORS``)
        one-hot s
-10     AND-OR read of sectors s and s1, hi - lo, f and ``sn``      lo (12) and hi - lo (13) of K, S and G, f   578
-       from q8                                                     (four copies), histogram tap
+10     AND-OR read of sectors s and s1, hi - lo, f and ``sn``      lo (12) and hi - lo (13) of K, S and G      578
+       from q8                                                     (two copies of K), f (eight copies),
+                                                                   histogram tap
 11     interpolation of K, S and G, and ``c - K_i``, in carry-     sum and carry (4 x 2 x 13), carries (4)     549
        save form, carry out of their low 10 bits
 12     final adds, below, force (below or bypass)                  ``K_i``, ``S_i``, ``G_i``, ``c - K_i`` (12  550
                                                                    each), force
 13     ``2048 K_i + (c - K_i) S_i + 1024`` in carry-save form,     sum and carry (2 x 14), carry, ``G_i``      523
        carry out of its low 11 bits
-14     final add, cc, clamp to ``G_i``                             c' (12)                                     675
+14     final add, cc, clamp to ``G_i``                             c' (12, two copies)                         675
 15     ``c' * r_c`` and the rounding bit in carry-save form,       sum and carry (2 x 26), carry, one-hot      521
        carry out of its low 4 bits, one-hot ``e_c``                ``e_c`` (12)
-16     final add, shift by ``e_c``, limit to 8191, d               g (13, three copies), d (3 x 16)            679
+16     final add, shift by ``e_c``, limit to 8191, d               g (13), d (16), two copies of each for      679
+                                                                   each channel
 17     ``g * d + 4096 * I + 2048`` in carry-save form, carry out   sum and carry (3 x 2 x 18), carries (3),    550
        of its low 12 bits                                          force (three copies)
 18     final add, clamp, force select                              output pixel (36)                           697
@@ -917,24 +924,47 @@ stages 5 and 7 are the chroma sum and the reciprocal of c.
 Values that a later stage needs travel in plain pipeline registers: x from
 stage 1 to 17, I from 4 to 16, c from 5 to 10, the octant bits from 6 to 8,
 ``e_c`` from 6 to 14, ``r_c`` from 7 to 14 and the force flag from 12 to 17.
-The registers listed with copies are held in copies so that no copy drives more
-than 24 loads, and synthesis keeps the copies apart. Scan stitching adds the
-scan input of the next flop to every register, so a copy may drive at most 23
-loads in the logic.
+The registers below are held in copies so that no copy drives more than 24
+loads, and synthesis keeps the copies apart. Loads are counted as the input
+pins that take a register's value, through the buffers that synthesis and
+repair put on large nets, with scan inputs left out. A copy serves a fixed
+group of rows of a carry-save product, or a fixed group of result bits of a
+shifter, so that its loads do not depend on how synthesis maps the rest.
 
-===========================  =====  ======  ==============
-Register                     Loads  Copies  Loads per copy
-===========================  =====  ======  ==============
-one-hot s (each bit)         72     4       18
-x (each bit)                 43     3       15
-f (each bit)                 52     4       13
-g (each bit)                 48     3       16
-force                        36     3       12
-===========================  =====  ======  ==============
+=========================================  =====  ======  ==============
+Register                                   Loads  Copies  Loads per copy
+=========================================  =====  ======  ==============
+x (each bit)                               73     7       15
+``|A|``, ``|B|``                           47     5       13
+exponents of ``|A|`` and ``|B|``           96     10      21
+nm                                         22     2       13
+``r_m``                                    27     2       16
+one-hot s (each bit)                       72     4       18
+f (each bit)                               93     8       14
+``K[s1] - K[s]``                           27     2       16
+c'                                         27     2       14
+``r_c`` in stage 14                        23     2       15
+g (each channel)                           36     2       20
+d (each channel)                           33     2       20
+force                                      36     3       12
+=========================================  =====  ======  ==============
 
-Each bit of the one-hot ``s`` selects 36 bits of ``K``, ``S`` and ``G`` for the
-read of sector ``s`` and 36 for the read of ``s1``, and each copy serves 18 of
-them.
+The figures are the largest of any bit, from the flow's synthesis of this RTL
+in run r19. The x copies are two for each matrix row, one for weight bits 0
+to 6 and one for the others, and one for the delay line. Copy 0 of ``|A|``
+and ``|B|`` feeds the compare and the shifters, copies 1 and 2 the two halves
+of ``30 x`` the major axis and copies 3 and 4 those of ``15 x`` the minor one.
+Each of the four shifters of stage 5 takes five exponent copies, for result
+bits 0 to 6, 7 to 9, 10 and 11, 12 and 13, and 14 and 15, because an upper bit
+selects among more shifts than a lower one. In the products of stages 7, 15
+and 17 one copy of the multiplier feeds the lower rows and the other the upper
+ones, and one copy of the multiplicand takes its low bits and the other the
+rest. In stage 11 each interpolation takes two copies of f, one for the low
+seven bits of its delta and one for the rest, and the knee's delta has one copy
+for the knee and one for the excess. Each bit of the one-hot ``s`` selects 36
+bits of ``K``, ``S`` and ``G`` for the read of sector ``s`` and 36 for the read
+of ``s1``, and each copy serves 18 of them. Each coefficient's sign bit has a
+second copy, which adds the sign row's upper bits and its one at ``2^13``.
 
 Control and clocking
 ~~~~~~~~~~~~~~~~~~~~
@@ -946,12 +976,14 @@ stage 1). With DE low every data register holds, so the output data keep the
 last pixel with DE high. The output data registers and the histogram tap are
 cleared by reset, and the other data registers have no reset.
 
-The commit flag travels beside SOF in the same shift register. It is set in
-stage 1 when a pixel with DE and SOF is sampled while ``commit_ready`` is high.
-This AND of two ports and ``commit_ready`` is the only logic on the input side of
-a stage-1 register. A unit whose logic ends at stage n loads its copy of the
-committed configuration on the edge that writes the flagged SOF pixel into
-stage n - 1, so that a whole frame sees one configuration.
+SOF and EOL enter stage 1 ANDed with DE, so a SOF or EOL sampled with DE low
+is dropped and never reaches the histogram or the output ports. The commit flag
+travels beside SOF in the same shift register. It is set in stage 1 when a
+pixel with DE and SOF is sampled while ``commit_ready`` is high. These ANDs are
+the only logic on the input side of a stage-1 register. A unit whose logic ends
+at stage n loads its copy of the committed configuration on the edge that
+writes the flagged SOF pixel into stage n - 1, so that a whole frame sees one
+configuration.
 
 ======================  ===============  =============================================
 Signal                  Stage            Timing
@@ -1104,9 +1136,13 @@ tree above unchanged.
 Each histogram macro's read and write gates stand side by side just outside
 the macro's halo at its clock pins and hang as equal loads on a clock net of
 their own, driven by a BUFx12. The read gate is an ICGx6p67DC and the write
-gate an ICGx5p33DC. Both have the same clock pin load, and the weaker write
-gate delays ``wclk`` behind ``rclk`` by about 4 ps at SS, so a read on the edge
-of a write to its word sees the stored word whatever the placement. The join is
+gate an ICGx4DC. Both have the same clock pin load, and into 30 fF the weaker
+write gate is 14.2, 9.0 and 6.0 ps slower at SS, TT and FF (Liberty tables at
+30 ps input slew). With the early derate on the write gate and the late one on
+the read gate, ``wclk`` then follows ``rclk`` by 9.4, 5.7 and 3.6 ps, so a read
+on the edge of a write to its word sees the stored word whatever the placement.
+One drive step down (ICGx5p33DC) gives +0.6, +0.3 and -0.2 ps by the same
+count. The join is
 chosen from the paths at the macro. Its inputs come straight from registers and
 need 50 ps of hold (55 ps with the derate of a typical-only view), while its
 inputs and its read data into the update slice have more than 500 ps of setup

@@ -77,11 +77,10 @@ report-scan-enable:
 	done; \
 	exit $$status
 
-# release 1.1's placed database for both levels, since the ECO moves no base cell
+# the placed database after global placement
 check-floorplan:
 	mkdir -p $(CHECKS_OUT)
-	echo "floorplan of $(FLOORPLAN_DB), for gce and gce_eco: the ECO keeps the placement of every base cell" \
-	  > $(CHECKS_OUT)/check_floorplan.log
+	echo "floorplan of $(FLOORPLAN_DB)" > $(CHECKS_OUT)/check_floorplan.log
 	$(CHECKS_OPENROAD) -python scripts/check_floorplan.py $(FLOORPLAN_DB) >> $(CHECKS_OUT)/check_floorplan.log 2>&1; \
 	status=$$?; cat $(CHECKS_OUT)/check_floorplan.log; exit $$status
 
@@ -115,7 +114,7 @@ drc-windows:
 # each check run once on a bad input, where it must report a failure
 checks-bad: check-stage-bad check-fanout-bad check-slvt-bad check-clocks-bad check-xcheck-bad check-xcheck-netlist-bad \
   check-scan-bad check-floorplan-bad check-hold-causes-bad check-clock-branches-bad report-scan-enable-bad \
-  check-views-bad compare-releases-bad proofs-bad check-macro-activity-bad check-clocks-macro-bad
+  check-views-bad compare-releases-bad proofs-bad check-macro-activity-bad check-clocks-macro-bad check-clocks-derate-bad
 
 check-stage-bad:
 	mkdir -p $(CHECKS_OUT)/bad
@@ -154,9 +153,21 @@ check-clocks-macro-bad:
 	! CHECK_DB=$(CHECK_DB) CHECK_SPEF=$(CHECK_SPEF) CHECK_EDIT=$(CHECKS_BAD)/clock_macro_bad.tcl \
 	  CHECK_REPORT=$(CHECKS_OUT)/bad/clock_macro_report.txt $(CHECKS_OPENROAD) scripts/clock_report.tcl \
 	  > $(CHECKS_OUT)/bad/clock_macro.log 2>&1
-	grep -q "^hist.slice\[0\].bank.ram.macro .* -[0-9.]*  FAIL$$" $(CHECKS_OUT)/bad/clock_macro_report.txt
+	grep -q "^hist.slice\[0\].bank.ram.macro .* -[0-9.]*  [^ ]*  FAIL$$" $(CHECKS_OUT)/bad/clock_macro_report.txt
 	grep -q "^wclk ahead of rclk at 1 of [0-9]* macros:" $(CHECKS_OUT)/bad/clock_macro_report.txt
 	grep -q "clock report: FAIL" $(CHECKS_OUT)/bad/clock_macro_report.txt
+
+# The write gate of one macro one drive step down, as the read gate's neighbour, at the fast corner. Its wclk
+# then follows rclk late against late but leads it early against late.
+.PHONY: check-clocks-derate-bad
+check-clocks-derate-bad:
+	mkdir -p $(CHECKS_OUT)/bad
+	rm -f $(CHECKS_OUT)/bad/clock_derate_report.txt
+	! CHECK_CORNER=fast CHECK_DB=$(CHECK_DB) CHECK_SPEF=$(CHECK_SPEF) CHECK_EDIT=$(CHECKS_BAD)/clock_macro_derate_bad.tcl \
+	  CHECK_REPORT=$(CHECKS_OUT)/bad/clock_derate_report.txt $(CHECKS_OPENROAD) scripts/clock_report.tcl \
+	  > $(CHECKS_OUT)/bad/clock_derate.log 2>&1
+	grep -q "^hist.slice\[0\].bank.ram.macro .* -[0-9.]*  [^ ]*  FAIL$$" $(CHECKS_OUT)/bad/clock_derate_report.txt
+	grep -q "clock report: FAIL" $(CHECKS_OUT)/bad/clock_derate_report.txt
 
 check-xcheck-bad:
 	mkdir -p $(CHECKS_OUT)/bad

@@ -144,8 +144,9 @@ foreach group [split_sinks [register_sinks $root] $leaf_load $leaf_wire] {
 
 # macro gates
 # Each macro's read and write gates stand side by side just outside the halo at its clock pins. The write gate is
-# one drive step below the read gate, with the same clock pin load, so wclk follows rclk by a few ps at every
-# corner and a read on the edge of a write to its word always sees the stored word.
+# two drive steps below the read gate, with the same clock pin load, so that wclk follows rclk at every corner
+# with the early derate on the write gate and the late one on the read gate, and a read on the edge of a write to
+# its word always sees the stored word.
 foreach gate $macro_gates {
   foreach load [[[$gate findITerm GCLK] getNet] getITerms] {
     if {![$load isInputSignal]} {

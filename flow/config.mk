@@ -53,7 +53,7 @@ export PLACE_DENSITY = 0.60
 export GCE_RING_CELLS = regs.* ring_node.* ring_reset_tree.*
 export GCE_RING_GUIDE_HEIGHT = 10.8
 export GCE_RING_GUIDE_DENSITY = 0.3
-export GCE_COEFFICIENT_CELLS = pixel_path.coefficient*
+export GCE_COEFFICIENT_CELLS = {pixel_path.coefficient\\\[*}
 export GCE_COEFFICIENT_GUIDE_X = 16.0
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(GCE_ROOT)/flow/guides.tcl
 export PRE_RESIZE_TCL = $(GCE_ROOT)/flow/pre_resize.tcl
@@ -74,10 +74,13 @@ export GCE_LEAF_GATE_CELLS = 8 ICGx2_ASAP7_75t_L 16 ICGx3_ASAP7_75t_L 24 ICGx4_A
 export GCE_LEAF_BUFFER_CELLS = 8 BUFx2_ASAP7_75t_L 16 BUFx3_ASAP7_75t_L 24 BUFx4_ASAP7_75t_L 32 BUFx5_ASAP7_75t_L
 # Slew at the registers at the slow corner; 60 ps at the typical corner is about 71 ps here.
 export GCE_LEAF_SLEW = 65
-# A macro clock pin is 25 fF, where ICGx1 gives about 195 ps of slew at the typical corner. At SS the read gate
-# gives rclk 40 ps of slew and the write gate one step down gives wclk 48 ps, about 4 ps after rclk.
+# A macro clock pin is 25 fF, where ICGx1 gives about 195 ps of slew at the typical corner. The read gate gives
+# rclk 40 ps of slew at SS. The write gate, two steps down with the same clock pin load, gives wclk 64 ps of slew
+# at SS and 46 ps at TT, and into 30 fF it is 14.2, 9.0 and 6.0 ps slower than the read gate at SS, TT and FF
+# (Liberty tables at 30 ps input slew). With the constraints' derates on the two gates, the early wclk then
+# follows the late rclk by 9.4, 5.7 and 3.6 ps, where one step down (ICGx5p33DC) gave +0.6, +0.3 and -0.2 ps.
 export GCE_MACRO_READ_GATE_CELL = ICGx6p67DC_ASAP7_75t_L
-export GCE_MACRO_WRITE_GATE_CELL = ICGx5p33DC_ASAP7_75t_L
+export GCE_MACRO_WRITE_GATE_CELL = ICGx4DC_ASAP7_75t_L
 export PRE_CTS_TCL = $(GCE_ROOT)/flow/pre_cts.tcl
 export CTS_CLUSTER_SIZE = 8
 export CTS_CLUSTER_DIAMETER = 25

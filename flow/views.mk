@@ -93,27 +93,29 @@ check-views-bad:
 	grep -q "^FAIL  clock_to_output ring_out_data\[0\] rise (clk_ring): not found" $(VIEWS_CHECK)/bad/compare.txt
 	grep -q "^compare models: FAIL (3 of " $(VIEWS_CHECK)/bad/compare.txt
 
-# Release 1.1's models against release 1.2's, for each mode and corner. Arc values may move, but a port or an arc
-# found in one release only, or a table whose first load moved, fails.
-RELEASE_VIEWS_BEFORE ?= build/views/gce
-RELEASE_VIEWS_AFTER ?= build/views/gce_eco
+# An earlier release's models (RELEASE_VIEWS_BEFORE, from its own checkout) against these, for each mode and
+# corner. Arc values may move, but a port or an arc found in one release only, or a table whose first load moved,
+# fails.
+RELEASE_VIEWS_AFTER ?= build/views/gce
+RELEASE_LABELS ?= 1.2 1.3
 
 compare-releases:
 	mkdir -p $(CHECKS_OUT)
 	rm -f $(CHECKS_OUT)/compare_releases.txt
-	python3 scripts/views/compare_releases.py $(RELEASE_VIEWS_BEFORE) $(RELEASE_VIEWS_AFTER) --labels 1.1 1.2 \
+	test -n "$(RELEASE_VIEWS_BEFORE)"
+	python3 scripts/views/compare_releases.py $(RELEASE_VIEWS_BEFORE) $(RELEASE_VIEWS_AFTER) --labels $(RELEASE_LABELS) \
 	  > $(CHECKS_OUT)/compare_releases.txt 2>&1 || { grep '^FAIL\|^compare' $(CHECKS_OUT)/compare_releases.txt; exit 1; }
 	tail -n 1 $(CHECKS_OUT)/compare_releases.txt
 	grep -q "^compare releases: PASS" $(CHECKS_OUT)/compare_releases.txt
 
-# Release 1.1's models against a copy with one output pin renamed in the TT shift model, which must fail as a port
-# of each release only.
+# These models against a copy with one output pin renamed in the TT shift model, which must fail as a port of
+# each release only.
 compare-releases-bad:
 	rm -rf $(CHECKS_OUT)/bad/compare_releases
 	mkdir -p $(CHECKS_OUT)/bad/compare_releases
-	cp $(RELEASE_VIEWS_BEFORE)/gce_*_*.lib $(CHECKS_OUT)/bad/compare_releases/
+	cp $(RELEASE_VIEWS_AFTER)/gce_*_*.lib $(CHECKS_OUT)/bad/compare_releases/
 	sed -i 's/pin("ring_out_data\[0\]")/pin("ring_out_spare")/' $(CHECKS_OUT)/bad/compare_releases/gce_shift_TT.lib
-	! python3 scripts/views/compare_releases.py $(RELEASE_VIEWS_BEFORE) $(CHECKS_OUT)/bad/compare_releases \
+	! python3 scripts/views/compare_releases.py $(RELEASE_VIEWS_AFTER) $(CHECKS_OUT)/bad/compare_releases \
 	  > $(CHECKS_OUT)/bad/compare_releases.txt 2>&1
 	grep -q "^FAIL  port ring_out_data\[0\] only in before" $(CHECKS_OUT)/bad/compare_releases.txt
 	grep -q "^FAIL  port ring_out_spare only in after" $(CHECKS_OUT)/bad/compare_releases.txt

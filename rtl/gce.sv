@@ -93,6 +93,7 @@ module gce
   logic [31:0] access_rdata;
   logic        access_refused;
   logic        late_sof_toggle;
+  logic        frame_skipped_toggle;
   logic        swap_toggle;
   logic        status_solver_busy;
   logic        status_table_ready;
@@ -121,6 +122,7 @@ module gce
     .access_rdata         (access_rdata),
     .access_refused       (access_refused),
     .late_sof_toggle      (late_sof_toggle),
+    .frame_skipped_toggle (frame_skipped_toggle),
     .swap_toggle          (swap_toggle),
     .status_solver_busy   (status_solver_busy),
     .status_table_ready   (status_table_ready),
@@ -155,9 +157,11 @@ module gce
   logic                   table_ready;
   logic                   frame_counted;
   logic                   frame_busy;
+  logic                   frame_start;
   logic                   hist_held;
   logic                   access_busy;
   logic                   late_sof;
+  logic                   frame_skipped;
 
   gce_pix_config pix_config (
     .clk                  (clk_pix),
@@ -175,6 +179,7 @@ module gce
     .access_rdata         (access_rdata),
     .access_refused       (access_refused),
     .late_sof_toggle      (late_sof_toggle),
+    .frame_skipped_toggle (frame_skipped_toggle),
     .swap_toggle          (swap_toggle),
     .status_solver_busy   (status_solver_busy),
     .status_table_ready   (status_table_ready),
@@ -208,7 +213,8 @@ module gce
     .frame_counted        (frame_counted),
     .frame_busy           (frame_busy),
     .hist_held            (hist_held),
-    .late_sof             (late_sof)
+    .late_sof             (late_sof),
+    .frame_skipped        (frame_skipped)
   );
 
   // pixel path
@@ -299,10 +305,12 @@ module gce
     .hist_rdata           (hist_rdata),
     .frame_counted        (frame_counted),
     .late_sof             (late_sof),
+    .frame_skipped        (frame_skipped),
     .solver_busy          (solver_busy),
     .hist_held            (hist_held),
     .count_start          (count_start),
     .frame_busy           (frame_busy),
+    .frame_start          (frame_start),
     .solve_start          (solve_start),
     .clear_start          (clear_start),
     .access_busy          (access_busy),
@@ -326,6 +334,7 @@ module gce
     .scan_en              (scan_en),
     .count_start          (count_start),
     .frame_busy           (frame_busy),
+    .frame_start          (frame_start),
     .solve_start          (solve_start),
     .clear_start          (clear_start),
     .access_busy          (access_busy),

@@ -9,20 +9,20 @@ module gce_compress
   input  logic [FRACTION_BITS-1:0]          fraction,
   input  logic [11:0]                       chroma_s10,
   input  logic [PARAM_BITS-1:0]             knee_low_s10,
-  input  logic signed [PARAM_BITS:0]        knee_delta_s10,
+  input  logic [1:0][PARAM_BITS:0]          knee_delta_s10,
   input  logic [PARAM_BITS-1:0]             slope_low_s10,
   input  logic signed [PARAM_BITS:0]        slope_delta_s10,
   input  logic [PARAM_BITS-1:0]             boundary_low_s10,
   input  logic signed [PARAM_BITS:0]        boundary_delta_s10,
   input  logic                              bypass,
-  output logic [PARAM_BITS-1:0]             compressed_s14,
+  output logic [1:0][PARAM_BITS-1:0]        compressed_s14,
   output logic                              force_s14
 );
 
-  // fraction, one copy for each interpolation
-  logic [3:0][FRACTION_BITS-1:0] fraction_s10;
+  // fraction, two copies for each interpolation, one for the low seven bits of its delta and one for the rest
+  logic [7:0][FRACTION_BITS-1:0] fraction_s10;
 
-  for (genvar copy = 0; copy < 4; copy++) begin : g_fraction
+  for (genvar copy = 0; copy < 8; copy++) begin : g_fraction
     logic [FRACTION_BITS-1:0] fraction_copy;
 
     (* keep *) always_ff @(posedge clock_s10) begin
@@ -31,6 +31,10 @@ module gce_compress
 
     assign fraction_s10[copy] = fraction_copy;
   end
+
+  function automatic logic [31:0] fraction_mask(input logic low, input logic high);
+    fraction_mask = {{25{high}}, {7{low}}};
+  endfunction
 
   // interpolation rows, 1024 P[s] + (P[s1] - P[s]) f + 512
   logic [15:0][31:0] knee_rows;
@@ -46,10 +50,10 @@ module gce_compress
       excess_rows[i] = '0;
     end
     for (int i = 0; i < FRACTION_BITS; i++) begin
-      knee_rows[i] = fraction_s10[0][i] ? (32'(knee_delta_s10) << i) : '0;
-      slope_rows[i] = fraction_s10[1][i] ? (32'(slope_delta_s10) << i) : '0;
-      boundary_rows[i] = fraction_s10[2][i] ? (32'(boundary_delta_s10) << i) : '0;
-      excess_rows[i] = fraction_s10[3][i] ? (~32'(knee_delta_s10) << i) : '0;
+      knee_rows[i] = (32'($signed(knee_delta_s10[0])) & fraction_mask(fraction_s10[0][i], fraction_s10[1][i])) << i;
+      slope_rows[i] = (32'(slope_delta_s10) & fraction_mask(fraction_s10[2][i], fraction_s10[3][i])) << i;
+      boundary_rows[i] = (32'(boundary_delta_s10) & fraction_mask(fraction_s10[4][i], fraction_s10[5][i])) << i;
+      excess_rows[i] = (~32'($signed(knee_delta_s10[1])) & fraction_mask(fraction_s10[6][i], fraction_s10[7][i])) << i;
     end
     knee_rows[10] = 32'(knee_low_s10) << 10;
     knee_rows[11] = 32'd512;
@@ -58,7 +62,7 @@ module gce_compress
     boundary_rows[10] = 32'(boundary_low_s10) << 10;
     boundary_rows[11] = 32'd512;
     // 1024 (c - K[s]) - (K[s1] - K[s]) f + 511, with both negations as a complement plus one
-    excess_rows[10] = 32'(fraction_s10[3]);
+    excess_rows[10] = 32'(fraction_s10[7]);
     excess_rows[11] = 32'(chroma_s10) << 10;
     excess_rows[12] = ~32'(knee_low_s10) << 10;
     excess_rows[13] = 32'd1535;
@@ -155,8 +159,14 @@ module gce_compress
   assign clip = compressed > 14'(boundary_s13);
 
   always_ff @(posedge clock_s14) begin
-    compressed_s14 <= clip ? boundary_s13 : compressed[11:0];
     force_s14 <= force_s13;
+  end
+
+  // two copies, one for each half of the reciprocal in the gain
+  (* keep *) always_ff @(posedge clock_s14) begin
+    for (int copy = 0; copy < 2; copy++) begin
+      compressed_s14[copy] <= clip ? boundary_s13 : compressed[11:0];
+    end
   end
 
 endmodule

@@ -29,6 +29,7 @@ module gce_hist
   // status
   output logic                     frame_counted,
   output logic                     late_sof,
+  output logic                     frame_skipped,
 
   // solver control
   output logic                     count_start,
@@ -38,6 +39,7 @@ module gce_hist
   output logic                     clear_start,
   output logic                     access_busy,
   output logic                     frame_busy,
+  output logic                     frame_start,
 
   // solver settings
   output logic                     active_solver_enable,
@@ -148,8 +150,8 @@ module gce_hist
   frame_state_t frame_state;
   logic [11:0]  line;
   logic [11:0]  line_next;
-  logic         frame_start;
   logic         frame_late;
+  logic         frame_skip;
   logic         counting;
   logic         count_pixel;
   logic         line_end;
@@ -162,6 +164,12 @@ module gce_hist
   assign frame_start = in_de & in_sof & (frame_state == FRAME_IDLE) & ~solver_busy & ~|solver_was_busy & ~hist_held
                      & stats_enable;
   assign frame_late = in_de & in_sof & (frame_state == FRAME_COUNT);
+
+  // A SOF that only the unfinished run of the last counted frame turns away. In FRAME_SOLVE and
+  // FRAME_DISCARD the counts still drain into the start of that run, before solver_busy rises.
+  assign frame_skip = in_de & in_sof & (frame_state != FRAME_COUNT) & ~hist_held & stats_enable
+                    & ((frame_state != FRAME_IDLE) | solver_busy | |solver_was_busy);
+
   assign counting = frame_start | ((frame_state == FRAME_COUNT) & ~frame_late);
   assign count_pixel = in_de & counting;
   assign line_end = count_pixel & in_eol;
@@ -180,10 +188,12 @@ module gce_hist
       line <= '0;
       count_start <= 1'b0;
       late_sof <= 1'b0;
+      frame_skipped <= 1'b0;
     end else begin
       solver_was_busy <= {solver_was_busy[SWAP_LEAD-2:0], solver_busy};
       count_start <= frame_start;
       late_sof <= frame_late;
+      frame_skipped <= frame_skip;
 
       if (line_end)
         line <= line_next;

@@ -20,6 +20,7 @@ module gce_pix_config
 
   // status to the ring domain
   output logic                   late_sof_toggle,
+  output logic                   frame_skipped_toggle,
   output logic                   swap_toggle,
   output logic                   status_solver_busy,
   output logic                   status_table_ready,
@@ -59,7 +60,8 @@ module gce_pix_config
   input  logic                   frame_counted,
   input  logic                   frame_busy,
   input  logic                   hist_held,
-  input  logic                   late_sof
+  input  logic                   late_sof,
+  input  logic                   frame_skipped
 );
 
   localparam logic [1:0] TARGET_TABLE = 2'd0;
@@ -318,9 +320,11 @@ module gce_pix_config
   always_ff @(posedge clk) begin
     if (hold) begin
       late_sof_toggle <= 1'b0;
+      frame_skipped_toggle <= 1'b0;
       swap_toggle <= 1'b0;
     end else begin
       late_sof_toggle <= late_sof_toggle ^ late_sof;
+      frame_skipped_toggle <= frame_skipped_toggle ^ frame_skipped;
       swap_toggle <= swap_toggle ^ table_swap;
     end
   end

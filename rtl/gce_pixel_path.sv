@@ -67,6 +67,7 @@ module gce_pixel_path
   localparam int RESET_TABLE = 13;
 
   // sync shift register with the commit flag, never gated
+  // SOF and EOL enter only with DE, so that no stage and no output port holds either without DE.
   logic launch;
   logic [STAGES:1] de;
   logic [STAGES:1] sof;
@@ -84,8 +85,8 @@ module gce_pixel_path
         flag[n] <= 1'b0;
       end else if (n == 1) begin
         de[n] <= pix_in_de;
-        sof[n] <= pix_in_sof;
-        eol[n] <= pix_in_eol;
+        sof[n] <= pix_in_sof & pix_in_de;
+        eol[n] <= pix_in_eol & pix_in_de;
         flag[n] <= launch;
       end else begin
         de[n] <= de[n - 1];
@@ -151,12 +152,25 @@ module gce_pixel_path
     .gated_clk (coefficient_clock)
   );
 
-  always_ff @(posedge coefficient_clock) begin
+  (* keep *) always_ff @(posedge coefficient_clock) begin
     for (int i = 0; i < 9 * COEF_BITS; i++) begin
       if (rst[RESET_COEFFICIENT + i / 24]) begin
         coefficient[i] <= reset_coefficient[i];
       end else begin
         coefficient[i] <= committed_coefficient[i];
+      end
+    end
+  end
+
+  // A second copy of each coefficient's sign bit feeds the top bits and the one of the sign row in the matrix.
+  logic [8:0] coefficient_sign;
+
+  (* keep *) always_ff @(posedge coefficient_clock) begin
+    for (int i = 0; i < 9; i++) begin
+      if (rst[RESET_COEFFICIENT + 5]) begin
+        coefficient_sign[i] <= reset_coefficient[COEF_BITS * i + COEF_BITS - 1];
+      end else begin
+        coefficient_sign[i] <= committed_coefficient[COEF_BITS * i + COEF_BITS - 1];
       end
     end
   end
@@ -173,17 +187,17 @@ module gce_pixel_path
     end
   end
 
-  // input port registers, a copy for each matrix row
-  logic [2:0][35:0] pixel_s1;
+  // input port registers, two copies for each matrix row and one for the delay line
+  logic [6:0][35:0] pixel_s1;
 
-  for (genvar row = 0; row < 3; row++) begin : g_input
+  for (genvar copy = 0; copy < 7; copy++) begin : g_input
     logic [35:0] pixel_copy;
 
     (* keep *) always_ff @(posedge stage_clock[1]) begin
       pixel_copy <= pix_in_rgb;
     end
 
-    assign pixel_s1[row] = pixel_copy;
+    assign pixel_s1[copy] = pixel_copy;
   end
 
   // pipeline registers for values used several stages later
@@ -196,9 +210,9 @@ module gce_pixel_path
   logic signed [15:0] luma_delay [4:16];
   logic [11:0] chroma_delay [5:10];
   logic [3:0] chroma_exponent_delay [6:14];
-  logic [16:0] chroma_reciprocal_delay [7:14];
+  logic [16:0] chroma_reciprocal_delay [7:13];
 
-  assign pixel_delay[1] = pixel_s1[0];
+  assign pixel_delay[1] = pixel_s1[6];
   assign luma_delay[4] = luma_s4;
   assign chroma_delay[5] = chroma_s5;
   assign chroma_exponent_delay[6] = chroma_exponent_s6;
@@ -245,7 +259,7 @@ module gce_pixel_path
     assign chroma_exponent_delay[n] = exponent;
   end
 
-  for (genvar n = 8; n <= 14; n++) begin : g_reciprocal_delay
+  for (genvar n = 8; n <= 13; n++) begin : g_reciprocal_delay
     logic [16:0] reciprocal;
 
     always_ff @(posedge stage_clock[n]) reciprocal <= chroma_reciprocal_delay[n - 1];
@@ -253,20 +267,30 @@ module gce_pixel_path
     assign chroma_reciprocal_delay[n] = reciprocal;
   end
 
+  // two copies in the last stage, one for each half of the gain's rows
+  logic [1:0][16:0] chroma_reciprocal_s14;
+
+  (* keep *) always_ff @(posedge stage_clock[14]) begin
+    for (int copy = 0; copy < 2; copy++) begin
+      chroma_reciprocal_s14[copy] <= chroma_reciprocal_delay[13];
+    end
+  end
+
   // stages 2 to 4
-  logic [14:0] a_magnitude_s4;
-  logic [14:0] b_magnitude_s4;
+  logic [4:0][14:0] a_magnitude_s4;
+  logic [4:0][14:0] b_magnitude_s4;
   logic a_negative_s4;
   logic b_negative_s4;
-  logic [1:0][3:0] a_exponent_s4;
-  logic [1:0][3:0] b_exponent_s4;
+  logic [9:0][3:0] a_exponent_s4;
+  logic [9:0][3:0] b_exponent_s4;
 
   gce_matrix u_matrix (
     .clock_s2       (stage_clock[2]),
     .clock_s3       (stage_clock[3]),
     .clock_s4       (stage_clock[4]),
-    .pixel_s1       (pixel_s1),
+    .pixel_s1       (pixel_s1[5:0]),
     .coefficient    (coefficient),
+    .coefficient_sign (coefficient_sign),
     .luma_s4        (luma_s4),
     .a_magnitude_s4 (a_magnitude_s4),
     .b_magnitude_s4 (b_magnitude_s4),
@@ -281,7 +305,7 @@ module gce_pixel_path
   logic [14:0] b_mantissa;
   logic swap;
   logic [14:0] chroma_mantissa;
-  logic [15:0] scaled_min_s6;
+  logic [1:0][15:0] scaled_min_s6;
   logic swap_s6;
   logic a_negative_s6;
   logic b_negative_s6;
@@ -308,9 +332,9 @@ module gce_pixel_path
   );
 
   // reciprocals, of max in stages 5 and 6 and of c in stages 6 and 7
-  logic [16:0] max_reciprocal_s6;
+  logic [1:0][16:0] max_reciprocal_s6;
 
-  gce_recip u_max_recip (
+  gce_recip #(.COPIES(2)) u_max_recip (
     .clock_table  (stage_clock[5]),
     .clock_result (stage_clock[6]),
     .mantissa_a   (a_mantissa),
@@ -350,7 +374,7 @@ module gce_pixel_path
 
   // stage 10
   logic [PARAM_BITS-1:0] knee_low_s10;
-  logic signed [PARAM_BITS:0] knee_delta_s10;
+  logic [1:0][PARAM_BITS:0] knee_delta_s10;
   logic [PARAM_BITS-1:0] slope_low_s10;
   logic signed [PARAM_BITS:0] slope_delta_s10;
   logic [PARAM_BITS-1:0] boundary_low_s10;
@@ -387,7 +411,7 @@ module gce_pixel_path
   );
 
   // stages 11 to 14
-  logic [PARAM_BITS-1:0] compressed_s14;
+  logic [1:0][PARAM_BITS-1:0] compressed_s14;
   logic force_s14;
 
   gce_compress u_compress (
@@ -417,7 +441,7 @@ module gce_pixel_path
     .clock_s18             (stage_clock[18]),
     .rst_output            (rst[RESET_OUTPUT +: 2]),
     .chroma_exponent_s14   (chroma_exponent_delay[14]),
-    .chroma_reciprocal_s14 (chroma_reciprocal_delay[14]),
+    .chroma_reciprocal_s14 (chroma_reciprocal_s14),
     .compressed_s14        (compressed_s14),
     .force_s14             (force_s14),
     .pixel_s15             (pixel_delay[15]),

@@ -32,6 +32,7 @@ module gce_regs
 
   // pixel-domain status
   input  logic                     late_sof_toggle,
+  input  logic                     frame_skipped_toggle,
   input  logic                     swap_toggle,
   input  logic                     status_solver_busy,
   input  logic                     status_table_ready,
@@ -474,6 +475,8 @@ module gce_regs
   logic hist_held_synced;
   logic late_sof_synced;
   logic late_sof_last;
+  logic frame_skipped_synced;
+  logic frame_skipped_last;
   logic swap_synced;
   logic swap_last;
 
@@ -507,6 +510,12 @@ module gce_regs
     .q(late_sof_synced)
   );
 
+  gce_sync frame_skipped_sync (
+    .clk(clk),
+    .d(frame_skipped_toggle),
+    .q(frame_skipped_synced)
+  );
+
   gce_sync swap_sync (
     .clk(clk),
     .d(swap_toggle),
@@ -515,12 +524,13 @@ module gce_regs
 
   always_ff @(posedge clk) begin
     late_sof_last <= late_sof_synced;
+    frame_skipped_last <= frame_skipped_synced;
     swap_last <= swap_synced;
   end
 
   // sticky status
-  logic [4:0] sticky;
-  logic [4:0] sticky_set;
+  logic [5:0] sticky;
+  logic [5:0] sticky_set;
 
   assign sticky_set[0] = ((write_staging | write_commit) & commit_pending)
                        | (write_access_regs & access_busy);
@@ -528,12 +538,13 @@ module gce_regs
   assign sticky_set[2] = access_acked & access_refused;
   assign sticky_set[3] = !ring_hold & (late_sof_synced != late_sof_last);
   assign sticky_set[4] = !ring_hold & (swap_synced != swap_last);
+  assign sticky_set[5] = !ring_hold & (frame_skipped_synced != frame_skipped_last);
 
   always_ff @(posedge clk) begin
     if (rst[RST_ACCESS_ADDR]) begin
       sticky <= '0;
     end else if (write_status) begin
-      sticky <= (sticky & ~reg_wdata[12:8]) | sticky_set;
+      sticky <= (sticky & ~reg_wdata[13:8]) | sticky_set;
     end else begin
       sticky <= sticky | sticky_set;
     end
@@ -551,7 +562,7 @@ module gce_regs
       ADDR_KNEE_FRACTION: reg_rdata = {8'd0, knee_fraction};
       ADDR_LINE_COUNT: reg_rdata = {4'd0, line_count};
       ADDR_COMMIT: reg_rdata = {15'd0, commit_pending};
-      ADDR_STATUS: reg_rdata = {3'd0, sticky, 1'd0, hist_held_synced, frame_counted_synced, table_ready_synced,
+      ADDR_STATUS: reg_rdata = {2'd0, sticky, 1'd0, hist_held_synced, frame_counted_synced, table_ready_synced,
                                 solver_busy_synced, ring_hold, access_busy, commit_pending};
       ADDR_ACCESS_ADDR: reg_rdata = {2'd0, access_addr};
       ADDR_ACCESS_WDATA_LO: reg_rdata = access_wdata_lo;

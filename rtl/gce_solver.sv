@@ -11,6 +11,7 @@ module gce_solver
   input  logic                     clear_start,
   input  logic                     access_busy,
   input  logic                     frame_busy,
+  input  logic                     frame_start,
   input  logic                     load_start,
 
   // settings
@@ -220,7 +221,8 @@ module gce_solver
             hist_held <= 1'b0;
             word <= '0;
             state <= SOLVER_CLEAR;
-          end else if (load_pending && !frame_busy) begin
+          // A frame is in progress from the cycle in which its SOF pixel is counted (frame_start) on.
+          end else if (load_pending && !frame_busy && !frame_start) begin
             load_pending <= 1'b0;
             state <= SOLVER_LOAD;
           end

@@ -64,6 +64,36 @@ proc late_arrival {pin} {
   return $arrival
 }
 
+proc early_arrival {pin} {
+  set arrival [get_property $pin arrival_min_rise]
+  if {![string is double -strict $arrival]} {
+    give_up "No early clock arrival at [get_full_name $pin]."
+  }
+  return $arrival
+}
+
+# pins of the clock path to a pin, from the pin back through clock gates, buffers and inverters
+proc clock_path {pin} {
+  set path [list [get_full_name $pin]]
+  while 1 {
+    set driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"]
+    if {[llength $driver] != 1} {
+      return $path
+    }
+    lappend path [get_full_name $driver]
+    set cell [get_cells -of_objects $driver]
+    set master [get_property $cell ref_name]
+    if {[string match ICG* $master]} {
+      set pin [get_pins -of_objects $cell -filter "name == CLK"]
+    } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
+      set pin [get_pins -of_objects $cell -filter "direction == input"]
+    } else {
+      return $path
+    }
+    lappend path [get_full_name $pin]
+  }
+}
+
 proc spread {values} {
   set values [lsort -real $values]
   return [list [lindex $values 0] [lindex $values [expr {[llength $values] / 2}]] [lindex $values end]]
@@ -188,7 +218,8 @@ foreach clock $clocks {
 
 # macro read and write clocks, and the gates that drive them
 # The solver reads and clears a word on one edge and relies on the macro reading first, so a macro whose wclk
-# arrives before its rclk returns the cleared word. Neither Liberty nor a zero-delay simulation shows it.
+# arrives before its rclk returns the cleared word. Neither Liberty nor a zero-delay simulation shows it. The order
+# is judged from the last pin that both clock paths share, the early wclk against the late rclk.
 set macro_master fakeregfile_128x64
 set macros [dict create]
 foreach cell [cells_of_master $macro_master] {
@@ -210,6 +241,7 @@ set order_failures {}
 set gate_rows {}
 foreach macro [lsort [dict keys $macros]] {
   set arrivals [dict create]
+  set paths [dict create]
   foreach port {rclk wclk} {
     set pin [get_pins -quiet -of_objects [dict get $macros $macro] -filter "name == $port"]
     if {$pin eq ""} {
@@ -217,6 +249,8 @@ foreach macro [lsort [dict keys $macros]] {
     }
     set name [get_full_name $pin]
     dict set arrivals $port [late_arrival $pin]
+    dict set arrivals ${port}_early [early_arrival $pin]
+    dict set paths $port [clock_path $pin]
     set timer_slew [get_property $pin slew_max]
     if {![string is double -strict $timer_slew]} {
       give_up "No slew at $name."
@@ -245,8 +279,22 @@ foreach macro [lsort [dict keys $macros]] {
     lappend gate_rows [format "%-40s %6.1f %9.1f %9.1f %8d  %s" $name $slew [late_arrival $gate_clock] $gate_slew \
       $buffers [get_full_name $gate]]
   }
-  set difference [expr {[dict get $arrivals wclk] - [dict get $arrivals rclk]}]
-  set row [format "%-40s %8.1f %8.1f %+11.1f" $macro [dict get $arrivals rclk] [dict get $arrivals wclk] $difference]
+  set common ""
+  foreach name [dict get $paths rclk] {
+    if {$name in [dict get $paths wclk]} {
+      set common [get_pins $name]
+      break
+    }
+  }
+  if {$common eq ""} {
+    give_up "The clock paths to rclk and wclk of $macro share no pin."
+  }
+  set read_delay [expr {[dict get $arrivals rclk] - [late_arrival $common]}]
+  set write_delay [expr {[dict get $arrivals wclk_early] - [early_arrival $common]}]
+  set difference [expr {$write_delay - $read_delay}]
+  set row [format "%-40s %8.1f %8.1f %+8.1f %8.1f %8.1f %+8.1f  %s" $macro [dict get $arrivals rclk] \
+    [dict get $arrivals wclk] [expr {[dict get $arrivals wclk] - [dict get $arrivals rclk]}] $read_delay $write_delay \
+    $difference [get_full_name $common]]
   if {$difference < 0} {
     append row "  FAIL"
     lappend order_failures $row
@@ -296,7 +344,7 @@ foreach check {setup hold} {
 
 # report
 lappend lines ""
-lappend lines "Arrivals are late arrivals of the rising edge with the SDC's derates. Times are in ps."
+lappend lines "Arrivals are late arrivals of the rising edge with the SDC's derates, early ones where so named. Times are in ps."
 lappend lines ""
 lappend lines "clock     sinks        pins      min   median      max     skew"
 lappend lines {*}$arrival_rows
@@ -304,7 +352,10 @@ lappend lines ""
 lappend lines "macro clock pin                               clock      arrival  from register median"
 lappend lines {*}$macro_rows
 lappend lines ""
-lappend lines "macro                                        rclk     wclk wclk - rclk"
+lappend lines "macro read and write clock order, from the last pin that both paths share"
+lappend lines "Rclk and wclk are late arrivals. Read is the late delay from the shared pin to rclk, write the early delay to"
+lappend lines "wclk, and margin is write less read."
+lappend lines "macro                                        rclk     wclk     late     read    write   margin  shared pin"
 lappend lines {*}$order_rows
 lappend lines ""
 lappend lines "The gate is the clock gate that drives the pin, through the buffers counted, and gate CLK the arrival at its"
@@ -328,7 +379,8 @@ lappend lines ""
 lappend lines "Every pin of both trees must stay within the timer's slew limit (Liberty's max_transition, or the"
 lappend lines "SDC's set_max_transition where tighter). At the typical corner the sinks must also stay within"
 lappend lines "signoff's clock slew limit of [format %.0f $signoff_slew] ps, and so must the macro clock pins with their slews scaled."
-lappend lines "No macro's wclk may arrive before its rclk. A report with a figure missing fails too."
+lappend lines "No macro's early wclk may arrive before its late rclk, from the pin that both paths share. A report with a"
+lappend lines "figure missing fails too."
 if {[llength $order_failures]} {
   lappend lines "wclk ahead of rclk at [llength $order_failures] of [dict size $macros] macros:"
   lappend lines {*}$order_failures

@@ -37,7 +37,7 @@ proc end_loads {net} {
         continue
       }
       set inst [$iterm getInst]
-      if {[string match BUF* [[$inst getMaster] getName]]} {
+      if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
         set output [[$inst findITerm Y] getNet]
         if {$output ne "NULL"} {
           lappend nets $output
@@ -68,8 +68,10 @@ proc span {driver loads} {
 }
 
 # loads per register output
-# Each entry: loads, output pin, then on a placed design the span and farthest load of the net's own loads, the
-# number and span of the cells reached through buffers, and the worst setup slack through the output.
+# A register's loads are the input pins that take its value, counted through the buffers that the flow puts on
+# large nets, so that a buffer tree does not hide them. An inverter is a load. Each entry: loads, output pin, the
+# pins on the output's own net, then on a placed design the span and farthest load of the net's own loads, the
+# span of all its loads, and the worst setup slack through the output.
 set counts {}
 foreach cell [all_registers -cells] {
   set name [get_full_name $cell]
@@ -81,22 +83,21 @@ foreach cell [all_registers -cells] {
     if {$net eq ""} {
       continue
     }
-    set loads [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
-    set entry [list $loads [get_full_name $pin]]
-    if {$placed} {
-      set driver [sta::sta_to_db_pin $pin]
-      set net_loads {}
-      foreach iterm [[$driver getNet] getITerms] {
-        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "SI"} {
-          lappend net_loads $iterm
-        }
+    set driver [sta::sta_to_db_pin $pin]
+    set net_loads {}
+    foreach iterm [[$driver getNet] getITerms] {
+      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "SI"} {
+        lappend net_loads $iterm
       }
-      set ends [end_loads [$driver getNet]]
+    }
+    set ends [end_loads [$driver getNet]]
+    set entry [list [llength $ends] [get_full_name $pin] [llength $net_loads]]
+    if {$placed} {
       set slack [get_property $pin slack_max]
       if {![string is double -strict $slack]} {
         give_up "No setup slack at [get_full_name $pin]."
       }
-      lappend entry {*}[span $driver $net_loads] [llength $ends] [lindex [span $driver $ends] 0] $slack
+      lappend entry {*}[span $driver $net_loads] [lindex [span $driver $ends] 0] $slack
     }
     lappend counts $entry
   }
@@ -106,26 +107,32 @@ if {![llength $counts]} {
 }
 
 set counts [lsort -integer -decreasing -index 0 $counts]
-set over 0
-foreach entry $counts {
-  if {[lindex $entry 0] > $limit} {
-    incr over
-  }
-}
+set over [lmap entry $counts {expr {[lindex $entry 0] > $limit ? $entry : [continue]}}]
 
 # report
-lappend lines "[llength $counts] register outputs, at most $limit loads each, $over over"
+lappend lines "[llength $counts] register outputs, at most $limit loads each counted through buffers, [llength $over] over"
+lappend lines "worst: [lindex $counts 0 0] loads at [lindex $counts 0 1]"
+lappend lines ""
+lappend lines "Loads are the input pins that take the value, counted through buffers and hold buffers. Net is the number"
+lappend lines "of them on the output's own net. Scan inputs are left out of both."
+lappend lines ""
+lappend lines "over the limit"
+if {[llength $over]} {
+  lappend lines "loads   net  output"
+  foreach entry $over {
+    lappend lines [format "%5d %5d  %s" [lindex $entry 0] [lindex $entry 2] [lindex $entry 1]]
+  }
+} else {
+  lappend lines "none"
+}
 lappend lines ""
 if {!$placed} {
-  lappend lines "loads  output"
+  lappend lines "most loads" "loads   net  output"
   foreach entry [lrange $counts 0 9] {
-    lappend lines [format "%5d  %s%s" [lindex $entry 0] [lindex $entry 1] [expr {[lindex $entry 0] > $limit ? "  over" : ""}]]
-  }
-  if {$over > 10} {
-    lappend lines "and [expr {$over - 10}] more over the limit"
+    lappend lines [format "%5d %5d  %s" [lindex $entry 0] [lindex $entry 2] [lindex $entry 1]]
   }
   lappend lines "" "The design is not placed, so the span of the loads and the slack were not measured." ""
-  write_report [expr {$over ? "FAIL" : "PASS"}]
+  write_report [expr {[llength $over] ? "FAIL" : "PASS"}]
 }
 
 # An output with no setup path through it has an infinite slack and is shown as none.
@@ -142,10 +149,10 @@ if {![llength $timed]} {
 
 # The widest tenth by span and the tightest tenth by slack. An output in both is where a copy could pay.
 set tenth [expr {max(1, [llength $counts] / 10)}]
-set wide_span [lindex [lsort -real -decreasing -index 2 $counts] [expr {$tenth - 1}] 2]
+set wide_span [lindex [lsort -real -decreasing -index 3 $counts] [expr {$tenth - 1}] 3]
 set tight_slack [lindex [lsort -real -increasing -index 6 $timed] [expr {[llength $timed] < $tenth ? "end" : $tenth - 1}] 6]
 proc mark {entry} {
-  set wide [expr {[lindex $entry 2] >= $::wide_span}]
+  set wide [expr {[lindex $entry 3] >= $::wide_span}]
   set tight [expr {abs([lindex $entry 6]) < $::untimed && [lindex $entry 6] <= $::tight_slack}]
   return [expr {$wide && $tight ? "both" : $wide ? "wide" : $tight ? "tight" : ""}]
 }
@@ -156,17 +163,16 @@ proc slack_text {slack} {
   return "   none"
 }
 proc row {entry} {
-  lassign $entry loads pin span farthest ends end_span slack
-  return [format "%5d %7.1f %7.1f %5d %7.1f %s  %-5s %s%s" $loads $span $farthest $ends $end_span [slack_text $slack] \
+  lassign $entry loads pin net span farthest reach slack
+  return [format "%5d %5d %7.1f %7.1f %7.1f %s  %-5s %s%s" $loads $net $span $farthest $reach [slack_text $slack] \
     [mark $entry] $pin [expr {$loads > $::limit ? "  over" : ""}]]
 }
-set header "loads    span farthest cells   reach   slack  mark  output"
-set units "          (um)    (um)          (um)    (ps)"
+set header "loads   net    span farthest   reach   slack  mark  output"
+set units "                (um)    (um)    (um)    (ps)"
 
 lappend lines "Span is the half-perimeter of the box around the output pin and the loads on its net, and farthest is the"
-lappend lines "Manhattan distance to the farthest of them. Cells and reach are the count and span of the cells that take the"
-lappend lines "value, found through buffers. Scan inputs are left out of all three. Slack is the worst setup slack through"
-lappend lines "the output at this corner. Wide marks the widest tenth of the outputs by span (at least [format %.1f $wide_span] um), tight"
+lappend lines "Manhattan distance to the farthest of them. Reach is the span of all its loads. Slack is the worst setup"
+lappend lines "slack through the output at this corner. Wide marks the widest tenth of the outputs by span (at least [format %.1f $wide_span] um), tight"
 lappend lines "the tightest tenth by slack (at most [format %.1f $tight_slack] ps), and both an output in both."
 lappend lines ""
 lappend lines "most loads"
@@ -174,13 +180,10 @@ lappend lines $header $units
 foreach entry [lrange $counts 0 9] {
   lappend lines [row $entry]
 }
-if {$over > 10} {
-  lappend lines "and [expr {$over - 10}] more over the limit"
-}
 
 lappend lines "" "widest span"
 lappend lines $header $units
-foreach entry [lrange [lsort -real -decreasing -index 2 $counts] 0 19] {
+foreach entry [lrange [lsort -real -decreasing -index 3 $counts] 0 19] {
   lappend lines [row $entry]
 }
 
@@ -190,7 +193,7 @@ foreach entry [lrange [lsort -real -increasing -index 6 $timed] 0 19] {
   lappend lines [row $entry]
 }
 
-set both [lsort -real -decreasing -index 2 [lmap entry $counts {expr {[mark $entry] eq "both" ? $entry : [continue]}}]]
+set both [lsort -real -decreasing -index 3 [lmap entry $counts {expr {[mark $entry] eq "both" ? $entry : [continue]}}]]
 lappend lines "" "[llength $both] outputs both wide and tight"
 if {[llength $both]} {
   lappend lines $header $units
@@ -207,7 +210,7 @@ foreach entry $counts {
     dict set groups $group [list 0 0.0 0.0 $untimed]
   }
   lassign [dict get $groups $group] outputs span reach slack
-  dict set groups $group [list [expr {$outputs + 1}] [expr {max($span, [lindex $entry 2])}] \
+  dict set groups $group [list [expr {$outputs + 1}] [expr {max($span, [lindex $entry 3])}] \
     [expr {max($reach, [lindex $entry 5])}] [expr {min($slack, [lindex $entry 6])}]]
 }
 set group_rows {}
@@ -222,4 +225,4 @@ foreach group [lrange [lsort -real -decreasing -index 2 $group_rows] 0 14] {
 }
 
 lappend lines "" "The load limit is the only rule. Span and slack are reported for the choice of registers to copy."
-write_report [expr {$over ? "FAIL" : "PASS"}]
+write_report [expr {[llength $over] ? "FAIL" : "PASS"}]

@@ -11,7 +11,7 @@ proc stage_of {name} {
     {^pixel_path\.(?:de|sof|eol|flag)\[(\d+)\]}                      {}
     {^pixel_path\.g_input\[\d+\]\.pixel_copy}                        1
     {^pixel_path\.g_(?:pixel|luma|chroma|exponent|reciprocal)_delay\[(\d+)\]\.} {}
-    {^pixel_path\.u_matrix\.g_exponent\[\d+\]\.[ab]_exponent_copy}    4
+    {^pixel_path\.u_matrix\.g_(?:magnitude|exponent)\[\d+\]\.[ab]_(?:magnitude|exponent)_copy} 4
     {^pixel_path\.u_max_recip\.(?:base|delta|step)_q}                 5
     {^pixel_path\.u_max_recip\.reciprocal}                            6
     {^pixel_path\.u_chroma_recip\.(?:base|delta|step)_q}              6
@@ -20,7 +20,8 @@ proc stage_of {name} {
     {^pixel_path\.hist_chroma\[}                                      10
     {^pixel_path\.u_hue\.hist_sector}                                 10
     {^pixel_path\.u_compress\.g_fraction\[\d+\]\.fraction_copy}       10
-    {^pixel_path\.u_gain\.g_difference\[\d+\]\.gain_copy}             16
+    {^pixel_path\.chroma_reciprocal_s14}                             14
+    {^pixel_path\.u_gain\.g_difference\[\d+\]\.(?:gain|difference)_copy} 16
     {^pixel_path\.u_gain\.g_mix\[\d+\]\.force_copy}                   17
     {^pixel_path\.u_gain\.pixel_out}                                  last
     {^pixel_path\.(?:coefficient|bypass)}                             -1

@@ -10,6 +10,7 @@ gds = "build/gce/results/6_final.gds"
 [[crossing]]
 scheme = "synchroniser"
 from = ["regs.commit_req", "regs.access_req", "regs.ring_hold", "pix_config.commit_ack", "pix_config.access_ack",
-        "pix_config.swap_toggle", "pix_config.late_sof_toggle", "pix_config.status_frame_counted",
-        "pix_config.status_hist_held", "pix_config.status_solver_busy", "pix_config.status_table_ready"]
+        "pix_config.swap_toggle", "pix_config.late_sof_toggle", "pix_config.frame_skipped_toggle",
+        "pix_config.status_frame_counted", "pix_config.status_hist_held", "pix_config.status_solver_busy",
+        "pix_config.status_table_ready"]
 reason = "request and acknowledge toggles, the reset hold and single status bits, each through a two-flop gce_sync"

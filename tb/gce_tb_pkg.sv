@@ -319,4 +319,67 @@ package gce_tb_pkg;
                                  setting.boundary[sector];
   endfunction
 
+  // frame_skipped events by the clk_pix cycle that drove the refused SOF, kept until a write of 1 or a ring reset
+  class skip_events;
+    longint cycle[$];
+    bit sure[$];
+    longint lag_min;
+    longint lag_max;
+    longint pair_gap;
+
+    // Two events closer than two clk_ring periods can cancel in the toggle, so neither is certain.
+    function void add(longint at, bit certain);
+      int last;
+      last = cycle.size() - 1;
+      if (last >= 0 && at - cycle[last] < pair_gap) begin
+        sure[last] = 1'b0;
+        certain = 1'b0;
+      end
+      cycle.push_back(at);
+      sure.push_back(certain);
+    endfunction
+
+    // bit at a STATUS read sampled on clk_pix edge at
+    function void expected(longint at, output bit must, output bit may, output longint refused);
+      must = 1'b0;
+      may = 1'b0;
+      refused = -1;
+      foreach (cycle[i]) begin
+        if (cycle[i] + lag_min <= at) may = 1'b1;
+        if (sure[i] && cycle[i] + lag_max <= at && !must) begin
+          must = 1'b1;
+          refused = cycle[i];
+        end
+      end
+    endfunction
+
+    // write of 1 applied on clk_pix edge at
+    function void cleared(longint at);
+      for (int i = cycle.size() - 1; i >= 0; i--) begin
+        if (cycle[i] + lag_max <= at) begin
+          cycle.delete(i);
+          sure.delete(i);
+        end else if (cycle[i] + lag_min <= at) begin
+          sure[i] = 1'b0;
+        end
+      end
+    endfunction
+
+    function void unsure_from(longint from);
+      foreach (cycle[i]) if (cycle[i] >= from) sure[i] = 1'b0;
+    endfunction
+
+    // A ring reset clears STATUS, and an event that lands before the ring logic leaves reset is lost.
+    function void ring_reset(longint out_of_reset);
+      for (int i = cycle.size() - 1; i >= 0; i--) begin
+        if (cycle[i] + lag_max < out_of_reset) begin
+          cycle.delete(i);
+          sure.delete(i);
+        end else begin
+          sure[i] = 1'b0;
+        end
+      end
+    endfunction
+  endclass
+
 endpackage
