@@ -39,7 +39,7 @@
     "seconds": 12,
     "plusargs": ["+test=workload", "+test=pixels", "+test=histogram", "+test=solver", "+test=ring", "+test=commit",
                  "+test=resets", "+test=histogram +seed=2", "+test=resets +seed=3 +verilator+rand+reset+2",
-                 "+test=frame_skipped"]
+                 "+test=frame_skipped", "+test=sof_without_de", "+test=load_at_sof"]
   },
   "spec": "doc/spec.rst",
   "model": "model/gce_model.py",

@@ -166,7 +166,8 @@ check-clocks-derate-bad:
 	! CHECK_CORNER=fast CHECK_DB=$(CHECK_DB) CHECK_SPEF=$(CHECK_SPEF) CHECK_EDIT=$(CHECKS_BAD)/clock_macro_derate_bad.tcl \
 	  CHECK_REPORT=$(CHECKS_OUT)/bad/clock_derate_report.txt $(CHECKS_OPENROAD) scripts/clock_report.tcl \
 	  > $(CHECKS_OUT)/bad/clock_derate.log 2>&1
-	grep -q "^hist.slice\[0\].bank.ram.macro .* -[0-9.]*  [^ ]*  FAIL$$" $(CHECKS_OUT)/bad/clock_derate_report.txt
+	grep -Eq "^hist.slice\[0\].bank.ram.macro +[0-9.]+ +[0-9.]+ +\+[0-9.]+ +[0-9.]+ +[0-9.]+ +-[0-9.]+  [^ ]+  FAIL$$" \
+	  $(CHECKS_OUT)/bad/clock_derate_report.txt
 	grep -q "clock report: FAIL" $(CHECKS_OUT)/bad/clock_derate_report.txt
 
 check-xcheck-bad:

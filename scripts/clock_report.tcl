@@ -219,7 +219,9 @@ foreach clock $clocks {
 # macro read and write clocks, and the gates that drive them
 # The solver reads and clears a word on one edge and relies on the macro reading first, so a macro whose wclk
 # arrives before its rclk returns the cleared word. Neither Liberty nor a zero-delay simulation shows it. The order
-# is judged from the last pin that both clock paths share, the early wclk against the late rclk.
+# is judged from the point where the two clock paths part, the early wclk against the late rclk. The last pin they
+# share drives one net to both branches, and the timer gives each branch the whole wire, so the part of that wire
+# up to the nearer of the two branch pins is counted as shared too.
 set macro_master fakeregfile_128x64
 set macros [dict create]
 foreach cell [cells_of_master $macro_master] {
@@ -280,17 +282,29 @@ foreach macro [lsort [dict keys $macros]] {
       $buffers [get_full_name $gate]]
   }
   set common ""
-  foreach name [dict get $paths rclk] {
-    if {$name in [dict get $paths wclk]} {
-      set common [get_pins $name]
+  set read_path [dict get $paths rclk]
+  set write_path [dict get $paths wclk]
+  for {set index 1} {$index < [llength $read_path]} {incr index} {
+    set position [lsearch -exact $write_path [lindex $read_path $index]]
+    if {$position > 0} {
+      set common [get_pins [lindex $read_path $index]]
+      set read_branch [get_pins [lindex $read_path [expr {$index - 1}]]]
+      set write_branch [get_pins [lindex $write_path [expr {$position - 1}]]]
       break
     }
   }
   if {$common eq ""} {
     give_up "The clock paths to rclk and wclk of $macro share no pin."
   }
-  set read_delay [expr {[dict get $arrivals rclk] - [late_arrival $common]}]
-  set write_delay [expr {[dict get $arrivals wclk_early] - [early_arrival $common]}]
+
+  # from the branch pins, with the longer branch wire's excess counted on its own side
+  set read_delay [expr {[dict get $arrivals rclk] - [late_arrival $read_branch]}]
+  set write_delay [expr {[dict get $arrivals wclk_early] - [early_arrival $write_branch]}]
+  if {[late_arrival $read_branch] > [late_arrival $write_branch]} {
+    set read_delay [expr {$read_delay + [late_arrival $read_branch] - [late_arrival $write_branch]}]
+  } else {
+    set write_delay [expr {$write_delay + [early_arrival $write_branch] - [early_arrival $read_branch]}]
+  }
   set difference [expr {$write_delay - $read_delay}]
   set row [format "%-40s %8.1f %8.1f %+8.1f %8.1f %8.1f %+8.1f  %s" $macro [dict get $arrivals rclk] \
     [dict get $arrivals wclk] [expr {[dict get $arrivals wclk] - [dict get $arrivals rclk]}] $read_delay $write_delay \
@@ -352,9 +366,10 @@ lappend lines ""
 lappend lines "macro clock pin                               clock      arrival  from register median"
 lappend lines {*}$macro_rows
 lappend lines ""
-lappend lines "macro read and write clock order, from the last pin that both paths share"
-lappend lines "Rclk and wclk are late arrivals. Read is the late delay from the shared pin to rclk, write the early delay to"
-lappend lines "wclk, and margin is write less read."
+lappend lines "macro read and write clock order, from the point where the two clock paths part"
+lappend lines "Rclk and wclk are late arrivals, and late is their difference. Read is the late delay to rclk and write the"
+lappend lines "early delay to wclk, each from its branch pin on the net of the last shared pin, with the longer branch"
+lappend lines "wire's excess on its own side. Margin is write less read."
 lappend lines "macro                                        rclk     wclk     late     read    write   margin  shared pin"
 lappend lines {*}$order_rows
 lappend lines ""
@@ -379,8 +394,8 @@ lappend lines ""
 lappend lines "Every pin of both trees must stay within the timer's slew limit (Liberty's max_transition, or the"
 lappend lines "SDC's set_max_transition where tighter). At the typical corner the sinks must also stay within"
 lappend lines "signoff's clock slew limit of [format %.0f $signoff_slew] ps, and so must the macro clock pins with their slews scaled."
-lappend lines "No macro's early wclk may arrive before its late rclk, from the pin that both paths share. A report with a"
-lappend lines "figure missing fails too."
+lappend lines "No macro's early wclk may arrive before its late rclk, from the point where the two paths part. A report"
+lappend lines "with a figure missing fails too."
 if {[llength $order_failures]} {
   lappend lines "wclk ahead of rclk at [llength $order_failures] of [dict size $macros] macros:"
   lappend lines {*}$order_failures

@@ -568,6 +568,10 @@ module gce_tb;
     end
     index = int'((pix_cycle - scoreboard_latency) % HISTORY);
     expected = driven_word[index];
+
+    // SOF and EOL are ignored while DE is low
+    expected.sof &= expected.de;
+    expected.eol &= expected.de;
     if (driven_known[index]) begin
       if ({pix_out_de, pix_out_sof, pix_out_eol} != {expected.de, expected.sof, expected.eol}) begin
         fail($sformatf("output de/sof/eol expected %b%b%b (input %0d cycles earlier) seen %b%b%b",
@@ -3485,6 +3489,309 @@ module gce_tb;
   endtask
 
 
+  // SOF and EOL with DE low
+  function automatic pixel_word_t blank_word(bit sof, bit eol);
+    pixel_word_t word;
+    word = idle_word();
+    word.sof = sof;
+    word.eol = eol;
+    return word;
+  endfunction
+
+  function automatic pixel_word_t stray_word();
+    int flags;
+    flags = random_range(1, 3);
+    return blank_word(flags[1], flags[0]);
+  endfunction
+
+  // frame with flags in DE gaps inside its lines, in its line blanking and on either side of it
+  task automatic queue_stray_frame(int width, int lines, int hblank, int vblank, int kind);
+    pixel_queue.push_back(blank_word(1'b1, 1'b1));
+    for (int line = 0; line < lines; line++) begin
+      for (int x = 0; x < width; x++) begin
+        if (line == 0 && x == 1) pixel_queue.push_back(blank_word(1'b1, 1'b0));
+        else if (x == width - 1 || (x > 0 && random_range(0, 5) == 0)) pixel_queue.push_back(stray_word());
+        pixel_queue.push_back(make_pixel(random_pixel(kind), line == 0 && x == 0, x == width - 1));
+      end
+      for (int x = 0; x < hblank; x++) pixel_queue.push_back(stray_word());
+    end
+    for (int x = 0; x < vblank; x++)
+      pixel_queue.push_back(x < 3 || random_range(0, 15) == 0 ? stray_word() : idle_word());
+  endtask
+
+  task automatic test_sof_without_de();
+    frame_setting_t setting;
+    int id;
+    int sector;
+    int bin;
+    logic [15:0] status;
+
+    // alone after both resets, then every combination back to back
+    pixel_queue.push_back(blank_word(1'b1, 1'b0));
+    pixel_queue.push_back(blank_word(1'b0, 1'b1));
+    for (int x = 0; x < 30; x++) pixel_queue.push_back(idle_word());
+    for (int x = 0; x < 30; x++) pixel_queue.push_back(stray_word());
+    drain_pixels();
+    read_status(status);
+    if (status[STATUS_FRAME_COUNTED] || status[STATUS_HIST_HELD])
+      fail($sformatf("SOF and EOL without DE in idle cycles: status %04h, expected no counted or held frame", status));
+    check_sticky(16'h3f00, 16'h0000, "SOF and EOL without DE in idle cycles");
+
+    // around frames
+    queue_stray_frame(24, 3, 2, 12, PIXEL_VIVID);
+    queue_stray_frame(24, 2, 1, 12, PIXEL_CORNER);
+    drain_pixels();
+
+    // not taken as the SOF of a commit
+    stage_variant(2);
+    for (int x = 0; x < 400; x++) pixel_queue.push_back(stray_word());
+    commit(id);
+    wait_ring(10);
+    expect_register(REG_COMMIT, 16'h0001, "commit over SOFs without DE");
+    if (pixel_queue.size() == 0) fail("bench: SOFs without DE ended before commit_pending was read");
+    queue_frame(24, 2, 1, 20, PIXEL_VIVID);
+    drain_pixels();
+    wait_commit_done("commit over SOFs without DE");
+    if (!change_seen(id) || change_frame[id] != frame_driven)
+      fail("commit over SOFs without DE: not taken by the first SOF with DE");
+
+    // counted frame, its bins held
+    // Neutral pixels all fall in bin 0 of sector 0, which thus counts every pixel of the frame that was counted.
+    setting = reset_setting();
+    setting.stats_enable = 1'b1;
+    setting.hist_hold = 1'b1;
+    setting.chroma_shift = 4;
+    setting.line_count = 4;
+    write_staging(setting);
+    commit(id);
+    wait_ring(2);
+    queue_stray_frame(48, 4, 3, 40, PIXEL_NEUTRAL);
+    busiest_bin(setting, sector, bin);
+    queue_stray_frame(48, 4, 3, 40, PIXEL_UNIFORM);
+    drain_pixels();
+    if (hist_counts[sector][bin] != 48 * 4)
+      fail($sformatf("bench: %0d neutral pixels modelled in one bin, expected %0d", hist_counts[sector][bin],
+                     48 * 4));
+    wait_commit_done("counted frame with SOF and EOL without DE");
+    read_status(status);
+    if (!status[STATUS_HIST_HELD] || status[STATUS_FRAME_COUNTED] || status[STATUS_SOLVER_BUSY])
+      fail($sformatf("counted frame with SOF and EOL without DE: status %04h, expected hist_held alone", status));
+    check_sticky(16'h3f00, 16'h0000, "counted frame with SOF and EOL without DE");
+    hist_compare(sector, bin, "neutral bin of a frame with SOF and EOL without DE");
+    for (int i = 0; i < 4; i++)
+      hist_compare(random_range(0, SECTORS - 1), random_range(0, BINS - 1), "frame with SOF and EOL without DE");
+
+    // hold released, then SOFs without DE in a clear run
+    setting.hist_hold = 1'b0;
+    setting.line_count = 2;
+    write_staging(setting);
+    commit(id);
+    wait_ring(2);
+    queue_frame(16, 1, 0, 30, PIXEL_VIVID);
+    drain_pixels();
+    skip_wait_idle("hold released");
+    queue_stray_frame(32, 2, 2, 0, PIXEL_VIVID);
+    for (int x = 0; x < 120; x++) pixel_queue.push_back(stray_word());
+    drain_pixels();
+    wait_ring(STATUS_AGE_RING);
+    check_sticky(16'h3f00, 16'h0000, "SOFs without DE in a clear run");
+
+    // table swap not taken by a SOF without DE
+    skip_wait_idle("before a load command");
+    load_shadow(compressing_setting());
+    load_command(id);
+    for (int x = 0; x < 300; x++) pixel_queue.push_back(stray_word());
+    wait_ring(8);
+    read_status(status);
+    if (!status[STATUS_TABLE_READY] || status[STATUS_TABLE_SWAPPED])
+      fail($sformatf("loaded bank over SOFs without DE: status %04h, expected table_ready and no swap", status));
+    if (pixel_queue.size() == 0) fail("bench: SOFs without DE ended before table_ready was read");
+    queue_stray_frame(32, 2, 2, 40, PIXEL_VIVID);
+    drain_pixels();
+    if (!change_seen(id) || change_frame[id] != frame_driven)
+      fail("loaded bank over SOFs without DE: not taken by the first SOF with DE");
+    check_sticky(16'h3f00, 16'h1000, "loaded bank over SOFs without DE");
+
+    // solves of frames with flags everywhere
+    skip_wait_idle("before solves");
+    setting.solver_enable = 1'b1;
+    setting.line_count = 4;
+    write_staging(setting);
+    commit(id);
+    wait_ring(2);
+    for (int frame = 0; frame < 3; frame++) queue_stray_frame(48, 4, 2, VBLANK_CYCLES, PIXEL_VIVID);
+    drain_pixels();
+    wait_solver_idle("solves of frames with SOF and EOL without DE");
+    if (solves_expected != 3) fail($sformatf("bench: 3 solves expected, modelled %0d", solves_expected));
+    shadow_compare("solves of frames with SOF and EOL without DE");
+    check_sticky(16'h3f00, 16'h1000, "solves of frames with SOF and EOL without DE");
+  endtask
+
+
+  // load command against the SOF of a counted frame
+  localparam int LOAD_SOF_FIRST = -8;
+  localparam int LOAD_SOF_LAST = 2;
+  localparam int LOAD_SOF_WIDTH = 300;
+
+  // outcomes, in the order of the frame that takes the bank
+  localparam int LOAD_SWAPPED = 0;
+  localparam int LOAD_SKIPPED = 1;
+  localparam int LOAD_WAITED = 2;
+
+  int load_sof_passes;
+
+  function automatic string load_outcome_name(int outcome);
+    return outcome == LOAD_SWAPPED ? "counted and swapped" : outcome == LOAD_SKIPPED ? "skipped" :
+           "counted, with the load-only run after its clear run";
+  endfunction
+
+  // The load-only run takes the cycle after the 6th or 7th clk_pix edge from the apply edge, because a SOF at the
+  // 1st edge takes the swap and one at the -1st does not. It skips a SOF that is in stage 8 in that cycle or in the
+  // 3 before, and waits for a frame whose SOF pixel reached the histogram's input register before that cycle.
+  function automatic bit load_outcome_allowed(int offset, int outcome);
+    if (offset >= 1) return outcome == LOAD_SWAPPED;
+    if (offset == 0) return outcome != LOAD_WAITED;
+    if (offset >= -3) return outcome == LOAD_SKIPPED;
+    if (offset == -4) return outcome != LOAD_SWAPPED;
+    return outcome == LOAD_WAITED;
+  endfunction
+
+  // Frames of one line in sectors 2 to 4: the first against the load command, the second 20 idle cycles after
+  // it, the third after 400.
+  task automatic load_sof_pass(int offset, output int actual);
+    int id;
+    int first;
+    int outcome;
+    longint eol;
+    logic [15:0] status;
+    logic [15:0] expected;
+    string where;
+
+    skip_wait_idle("before a load command against a SOF");
+    read_status(status);
+    if (status[STATUS_TABLE_READY] || status[STATUS_FRAME_COUNTED] || status[STATUS_COMMIT_PENDING])
+      fail($sformatf("bench: status %04h before a load command against a SOF", status));
+    status_write(16'h3800);
+    for (int s = 2; s <= 5; s++) table_write(PARAM_KNEE, s, load_sof_passes % 2 ? 400 : 900, 1'b1);
+    load_sof_passes++;
+
+    // Every frame may take the bank, and their pixels show which one did.
+    pixel_release = NEVER;
+    first = frame_driven + 1;
+    queue_sector_frame(LOAD_SOF_WIDTH, 1, 20, 2, 4);
+    queue_sector_frame(40, 1, 400, 2, 4);
+    if (swap_change >= 0) drop_change(swap_change);
+    id = post_change(CHANGE_SWAP, shadow_bank, pix_cycle, NEVER);
+    swap_change = id;
+    load_run_from = pix_cycle;
+    load_run_to = NEVER;
+    send_and_release(REG_ACCESS_GO, {13'h0000, 2'(TARGET_LOAD), 1'b1}, offset, actual);
+    load_run_to = ring_apply_edge + TABLE_DONE_EDGES;
+    where = $sformatf("load command with the SOF %0d clk_pix edges from its apply edge", actual);
+
+    // first frame
+    while (frame_driven < first) @(negedge clk_pix);
+    wait_pix(LOAD_SOF_WIDTH / 2);
+    read_status(status);
+    outcome = !status[STATUS_FRAME_COUNTED] ? LOAD_SKIPPED : status[STATUS_TABLE_SWAPPED] ? LOAD_SWAPPED : LOAD_WAITED;
+    expected = outcome == LOAD_SWAPPED ? 16'h1020 : outcome == LOAD_SKIPPED ? 16'h2010 : 16'h0020;
+    if ((status & 16'h3f7f) != expected)
+      fail($sformatf("%s: status %04h in the first frame, expected %04h for a frame %s", where, status, expected,
+                     load_outcome_name(outcome)));
+    if (!load_outcome_allowed(actual, outcome))
+      fail($sformatf("%s: first frame %s", where, load_outcome_name(outcome)));
+    $display("%s: first frame %s", where, load_outcome_name(outcome));
+    if (outcome == LOAD_SKIPPED) begin
+      if (!frame_counting) fail($sformatf("bench: %s: the model ended the first frame before its status", where));
+      frame_counting = 1'b0;
+    end
+    status_write(16'h3800);
+
+    // clear run of a counted first frame
+    if (outcome != LOAD_SKIPPED) begin
+      while (frame_counting) @(negedge clk_pix);
+      eol = count_end_cycle;
+      while (pix_cycle < eol + 50) @(negedge clk_pix);
+      read_status(status);
+      if (status_sampled_at < eol + RUN_START_CYCLES + ring_pix(STATUS_AGE_RING) ||
+          status_sampled_at > eol + CLEAR_CYCLES)
+        fail($sformatf("bench: %s: STATUS sampled %0d cycles after the last counted EOL, outside the clear run", where,
+                       status_sampled_at - eol));
+      if (!status[STATUS_SOLVER_BUSY] || status[STATUS_TABLE_READY])
+        fail($sformatf("%s: status %04h in the clear run of the first frame, expected solver_busy and no table_ready",
+                       where, status));
+    end
+
+    // second frame
+    while (pixel_queue.size() > 0) @(negedge clk_pix);
+    read_status(status);
+    expected = outcome == LOAD_SWAPPED ? 16'h2000 : outcome == LOAD_SKIPPED ? 16'h1000 : 16'h2010;
+    if ((status & 16'h3f7f) != expected)
+      fail($sformatf("%s: status %04h after the second frame, expected %04h (%s)", where, status, expected,
+                     outcome == LOAD_SKIPPED ? "counted and swapped" : outcome == LOAD_SWAPPED ?
+                     "skipped in the clear run" : "skipped in the clear run, not swapped, then table_ready"));
+    status_write(16'h3800);
+
+    // third frame
+    queue_sector_frame(40, 1, 300, 2, 4);
+    drain_pixels();
+    read_status(status);
+    expected = outcome == LOAD_WAITED ? 16'h1000 : 16'h0000;
+    if ((status & 16'h3f77) != expected)
+      fail($sformatf("%s: status %04h after the third frame, expected %04h", where, status, expected));
+    if (!change_seen(id)) fail($sformatf("%s: no frame showed the loaded bank", where));
+    else if (change_frame[id] != first + outcome)
+      fail($sformatf("%s: the loaded bank was taken by frame %0d of three, expected frame %0d", where,
+                     change_frame[id] - first + 1, outcome + 1));
+    status_write(16'h3800);
+  endtask
+
+  task automatic test_load_at_sof();
+    int id;
+    int asked;
+    int actual;
+    bit reached[int];
+    logic [15:0] status;
+
+    // statistics on, solver off, one line a frame
+    staged.stats_enable = 1'b1;
+    staged.solver_enable = 1'b0;
+    staged.hist_hold = 1'b0;
+    staged.line_count = 1;
+    reg_write(REG_CONTROL, control_word(staged));
+    reg_write(REG_LINE_COUNT, 16'(staged.line_count));
+    commit(id);
+    wait_ring(2);
+    queue_frame(2, 1, 0, 20, PIXEL_VIVID);
+    drain_pixels();
+    wait_commit_done("statistics on");
+    skip_wait_idle("statistics on");
+    read_status(status);
+    if (status[STATUS_COMMIT_PENDING] || status[STATUS_SOLVER_BUSY] || status[STATUS_FRAME_COUNTED])
+      fail($sformatf("statistics on: status %04h, expected no commit, run or counted frame", status));
+
+    // slope and boundary that compress, so that each loaded knee shows
+    for (int s = 2; s <= 5; s++) begin
+      table_write(PARAM_SLOPE, s, 1200, 1'b1);
+      table_write(PARAM_BOUNDARY, s, 3000, 1'b1);
+    end
+
+    // each offset until it is reached
+    load_sof_passes = 0;
+    for (int offset = LOAD_SOF_FIRST; offset <= LOAD_SOF_LAST; offset++) begin
+      asked = offset;
+      for (int attempt = 0; attempt < 4 && !reached.exists(offset); attempt++) begin
+        load_sof_pass(asked, actual);
+        reached[actual] = 1'b1;
+        asked += offset - actual;
+      end
+      if (!reached.exists(offset))
+        fail($sformatf("bench: no SOF placed %0d clk_pix edges from a load command", offset));
+    end
+    pixel_release = 0;
+  endtask
+
+
   // run control
   longint watchdog_cycles;
 
@@ -3581,6 +3888,8 @@ module gce_tb;
       "commit": test_commit();
       "resets": test_resets();
       "frame_skipped": test_frame_skipped();
+      "sof_without_de": test_sof_without_de();
+      "load_at_sof": test_load_at_sof();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 

@@ -243,6 +243,7 @@ package gce_tb_pkg;
   localparam int PIXEL_VIVID = 1;
   localparam int PIXEL_CORNER = 2;
   localparam int PIXEL_GREY = 3;
+  localparam int PIXEL_NEUTRAL = 4;
 
   localparam int PARAM_KNEE = 0;
   localparam int PARAM_SLOPE = 1;
@@ -282,6 +283,8 @@ package gce_tb_pkg;
                          pick == 4 ? 12'd2048 : 12'($urandom);
         end
         PIXEL_GREY: channel[col] = col == 0 ? 12'($urandom) : channel[0];
+        // grey in steps of 4, so that the reset matrix gives A = B = 0 exactly
+        PIXEL_NEUTRAL: channel[col] = col == 0 ? 12'(4 * random_range(0, 1023)) : channel[0];
         default: channel[col] = 12'($urandom);
       endcase
     end
