@@ -176,7 +176,8 @@ check-xcheck-bad:
 	grep -q "XCHECK FAIL" $(CHECKS_OUT)/bad/xcheck.log
 
 # The register behind pix_out_de is fed from its own QN, so that it stays unknown after reset. The bench prints
-# only its first 20 unknown samples, all inside the reset, so the count must show every clk_pix sample unknown.
+# only its first 20 unknown samples, all inside the reset, so the count must show pix_out_de unknown in every
+# clk_pix sample. The register can end a scan chain, whose scan_out is then unknown too.
 check-xcheck-netlist-bad:
 	mkdir -p $(CHECKS_OUT)/bad/xcheck_netlist
 	rm -f $(CHECKS_OUT)/bad/xcheck_netlist_bad.v $(CHECKS_OUT)/bad/xcheck_netlist.log \
@@ -185,7 +186,7 @@ check-xcheck-netlist-bad:
 	! nice -n 10 scripts/xcheck --netlist $(CHECKS_OUT)/bad/xcheck_netlist_bad.v --work $(CHECKS_OUT)/bad/xcheck_netlist \
 	  > $(CHECKS_OUT)/bad/xcheck_netlist.log 2>&1
 	grep -Eq "^XCHECK unknown pix_out_de/sof/eol = 0{13}x" $(CHECKS_OUT)/bad/xcheck_netlist.log
-	grep -Eq "^XCHECK ([0-9]+) unknown values in \1 clk_pix and" $(CHECKS_OUT)/bad/xcheck_netlist.log
+	grep -Eq "^XCHECK pix_out_de/sof/eol unknown in ([0-9]+) of \1 clk_pix samples" $(CHECKS_OUT)/bad/xcheck_netlist.log
 	grep -q "^XCHECK FAIL" $(CHECKS_OUT)/bad/xcheck_netlist.log
 	grep -q "^xcheck: FAIL" $(CHECKS_OUT)/bad/xcheck_netlist.log
 

@@ -41,6 +41,7 @@ module xcheck_tb;
   logic pix_checked = 1'b0;
   logic ring_checked = 1'b0;
   int   failures = 0;
+  int   pix_unknown = 0;
   int   pix_samples = 0;
   int   ring_samples = 0;
 
@@ -53,8 +54,10 @@ module xcheck_tb;
   always @(negedge clk_pix) begin
     if (pix_checked) begin
       pix_samples++;
-      if ((^{pix_out_de, pix_out_sof, pix_out_eol}) === 1'bx)
+      if ((^{pix_out_de, pix_out_sof, pix_out_eol}) === 1'bx) begin
+        pix_unknown++;
         report("pix_out_de/sof/eol", {13'b0, pix_out_de, pix_out_sof, pix_out_eol});
+      end
       if (!scan_en && (^scan_out[14:0]) === 1'bx)
         report("scan_out[14:0]", {1'b0, scan_out[14:0]});
     end
@@ -99,6 +102,7 @@ module xcheck_tb;
       $display("XCHECK PASS");
     end else begin
       $display("XCHECK %0d unknown values in %0d clk_pix and %0d clk_ring samples", failures, pix_samples, ring_samples);
+      $display("XCHECK pix_out_de/sof/eol unknown in %0d of %0d clk_pix samples", pix_unknown, pix_samples);
       $display("XCHECK FAIL");
     end
     $finish;
