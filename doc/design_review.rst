@@ -12,7 +12,10 @@ of release 1.1 (each histogram macro clocked only when it is read or written,
 and a ``clk_pix`` tree without the delay chain at its root) was checked against
 the released design. DR-39 to DR-43 were found when the plan of release 1.2
 (the ``frame_skipped`` status bit, made as an ECO on release 1.1's routed
-database) was read against the requirements and release 1.1. Each finding
+database) was read against the requirements and release 1.1. DR-44 to DR-47
+were found in release 1.2 after its sign-off, by working cases through its RTL
+and its own checks against the requirements, and are mended in release 1.3.
+Each finding
 below has the failing case, its severity, the change that was made, the
 testbench run, model test or flow run that covers it, and the state of that
 check. Bench runs are named by their plusargs (``test=ring``) and model tests
@@ -431,8 +434,8 @@ on the run named.
        late-SOF rule would let through but that is refused, the drain states
        of the frame counter included (specification, Skipped frames).
      - bench ``test=frame_skipped``, its drain-window case
-     - passes on the patched RTL and on both netlists of run r18, the release
-       run of 1.2 (and of run r17, trials f and g)
+     - passes on the RTL and on both netlists of run r20, the release run of
+       1.3, as it did on the patched RTL and both netlists of run r18 (1.2)
    * - DR-40
      - The 1,850-cycle figure is the worst-case solve. With the reset table a
        solve ends near 1,466 cycles, so a test that places the SOF by the
@@ -441,8 +444,8 @@ on the run named.
      - The bench measures the run's end in its own count of idle cycles and
        places the SOF one cycle before and one after it.
      - bench ``test=frame_skipped``, its solve, clear-run and load-only cases
-     - passes on the patched RTL and on both netlists of run r18, the release
-       run of 1.2 (and of run r17, trials f and g)
+     - passes on the RTL and on both netlists of run r20, the release run of
+       1.3, as it did on the patched RTL and both netlists of run r18 (1.2)
    * - DR-41
      - Release 1.1's routed database is filled, so a new cell or an upsized
        base cell lands on fill or a neighbour, and legalizing shifts base
@@ -471,8 +474,57 @@ on the run named.
      - The bit is defined by any solver run that has not ended, and each kind
        of run has its case in the bench.
      - bench ``test=frame_skipped``, its solve, clear-run and load-only cases
-     - passes on the patched RTL and on both netlists of run r18, the release
-       run of 1.2 (and of run r17, trials f and g)
+     - passes on the RTL and on both netlists of run r20, the release run of
+       1.3, as it did on the patched RTL and both netlists of run r18 (1.2)
+   * - DR-44
+     - A SOF driven with DE low, then an EOL with DE low, left the block 18 and
+       19 cycles later as ``pix_out_sof`` and ``pix_out_eol`` with
+       ``pix_out_de`` low. The stage-1 sync registers took SOF and EOL without
+       DE, and only the histogram and the swap ANDed them with DE.
+     - medium
+     - SOF and EOL enter stage 1 ANDed with DE (specification, Control and
+       clocking).
+     - bench ``test=sof_without_de``
+     - fails on release 1.2's RTL at cycles 144 and 145, passes on the RTL
+       and on both netlists of run r20
+   * - DR-45
+     - A load command waiting for the solver was taken in the cycle in which a
+       SOF pixel started a counted frame, because the solver looked only at
+       the frame state, which leaves idle one cycle later. ``table_ready``
+       rose during the frame, and the next SOF, in the frame's clear run, was
+       skipped and swapped.
+     - high
+     - The solver also holds the waiting run in the cycle in which a frame is
+       counted from (``frame_start``). The refusal of table writes, which reads
+       the same frame state, is unchanged.
+     - bench ``test=load_at_sof``
+     - fails on release 1.2's RTL with the SOF 5 edges before the load
+       command, as above; passes on the RTL and on both netlists of run r20
+   * - DR-46
+     - The register load check counted only the pins on a register's own net,
+       after the flow's repair had put buffer trees on the large nets. The
+       magnitude registers of stage 4 reached 28 to 40 cells through buffers
+       in run r16 while their own nets held 3 to 5 pins, and the check passed.
+     - high
+     - The check counts every input pin that takes the value through buffers
+       and lists every output over 24. The registers that it found over the
+       limit in the synthesized netlist are held in copies, each serving a
+       fixed group of rows or result bits (specification, Pixel pipeline).
+     - ``make check-fanout``
+     - fails on release 1.2's database (run r18, rebuilt: 53 outputs over 24,
+       the worst 47 loads), passes on run r20 (worst 22)
+   * - DR-47
+     - The check of each macro's clock order compared late ``wclk`` with late
+       ``rclk``. The hazard is an early ``wclk`` against a late ``rclk``, and
+       with the constraints' derates on the unshared gates and wires ``wclk``
+       led by 0.1 to 0.9 ps in run r16.
+     - high
+     - The check judges the early ``wclk`` against the late ``rclk`` from the
+       last pin the two paths share, and the write gate is two drive steps
+       below the read gate (ICGx4DC), where it was one.
+     - ``make check-clocks`` at SS, TT and FF
+     - fails on release 1.2's database (run r18, rebuilt: -1.6 to -1.2 ps at
+       every macro and corner), passes on run r20 (worst +1.3 ps, FF)
 
 The review also worked through the port budgets, the histogram increment
 loop, the macro paths, the pins per edge, the scan chain lengths and the

@@ -9,88 +9,85 @@ specification, and its ports, registers and ring protocol in the Pinhel-GCE
 interface. This document gives what the SoC needs in order to place, supply,
 clock, reset, time and test the block.
 
-This is release 1.1. Against release 1.0 it clocks each histogram macro only
-in the cycles that read or write it, through a clock gate on each of the
-macro's ``rclk`` and ``wclk``, and it builds the ``clk_pix`` tree without the
-chain of delay buffers that release 1.0 had at its root. Release 1.1 replaces
-release 1.0 unchanged in its pins and outline only. Its supply straps, function
-and pixel latency are also unchanged, but its clock latency, timing models and
-power are not. The block's mean ``clk_pix`` arrival is 29 to 52 ps earlier than
-in release 1.0 (run r16 against run r13), and the SoC must balance its clock
-tree to the new figures (see Clocks). The power on the sign-off workload falls
-from 46.89 mW (run r13) to 25.97 mW (run r16, see Power and drop).
+This is release 1.3, a new layout of the whole block. Its pins, outline, supply
+straps, register map and pixel latency of 18 cycles are those of release 1.2,
+so an SoC floorplan and grid made for release 1.2 take it unchanged. All cells
+are placed and routed again, so its clock latency, timing models and power
+differ from release 1.2's, and the SoC must time the block with release 1.3's
+models. Against release 1.2 it changes the following:
 
-Release 1.2 adds bit 13 of ``STATUS``, ``frame_skipped`` (interface,
-Registers), and changes nothing else at the block's pins: the register map
-gains that bit, and a read of ``STATUS`` returns it. It is made as an ECO on
-release 1.1's routed layout, so outline, pins, supply straps and the placement
-of every release 1.1 cell stay as they are, and 33 cells are added. Release
-1.2 is signed off by run r18 (commit ee32158, ``make signoff`` from a clean
-clone: SIGNOFF PASS for ``gce`` with 28 checks passed and for ``gce_eco`` with
-29, every own check passed on both). An SoC floorplan and grid made for
-release 1.1 take release 1.2 unchanged; its timing is taken from release 1.2's
-models. In run r18 the ``clk_pix`` register skew, the mean clock arrivals and
-the macro clock pins moved by at most 0.6 ps against release 1.1, and the
-model arcs moved as in the table below (runs/r18/compare_releases.txt,
-scripts/views/compare_releases.py, both modes at each corner; every shift mode
-arc moved as its func mode arc, within 0.002 ps).
+* SOF and EOL enter the pipeline ANDed with DE, so ``pix_out_sof`` and
+  ``pix_out_eol`` are never high while ``pix_out_de`` is low. In release 1.2 a
+  SOF or EOL driven with ``pix_in_de`` low left the block 18 cycles later with
+  ``pix_out_de`` low (Pinhel-GCE design review, DR-44).
+* A load-only run that waits for the solver is no longer taken in the cycle in
+  which a SOF pixel starts a counted frame. In release 1.2 it could be, and the
+  next SOF was then skipped in the frame's clear run and still swapped
+  (Pinhel-GCE specification, Frames, and Pinhel-GCE design review, DR-45).
+* ``frame_skipped`` (``STATUS[13]``), which release 1.2 added as an ECO, is
+  part of the RTL (Pinhel-GCE interface, Status).
+* The registers of the pixel path and the parameter table are held in more
+  copies, so that none drives more than 24 loads counted through buffers
+  (Pinhel-GCE specification, Stages, and see Reports).
+* Each histogram macro's write clock gate is an ICGx4DC, two drive steps below
+  its read gate, where it was an ICGx5p33DC. The macro clock order is now
+  judged as the early ``wclk`` against the late ``rclk``, and it holds at all
+  four macros and three corners (see SRAM macros).
 
-.. table:: Largest change of the model arcs, release 1.1 (run r16, rebuilt in r18) to 1.2 (run r18), func mode (ps)
+The block's mean ``clk_pix`` arrival is 2.4, 1.7 and 1.3 ps earlier than in
+release 1.2 at SS, TT and FF (run r20 against run r18), and the SoC must
+balance its tree to the new figures (see Clocks). The power on the sign-off
+workload is 0.67 mW higher than release 1.2's (see Power and drop). The model
+arcs moved as in the table below.
 
-   ===========================  ====================  ======  ======  ======  ====================
-   Ports                        Arc                   SS      TT      FF      Largest at
-   ===========================  ====================  ======  ======  ======  ====================
-   ``clk_pix``                  clock tree            +0.2    +0.2    +0.2
-   ``clk_ring``                 clock tree            +0.7    +0.7    +0.7
-   ``pix_in_*``                 setup                 +1.4    +0.8    +0.4    ``pix_in_de``
-   ``pix_in_*``                 hold                  -1.1    -0.6    -0.3    ``pix_in_de``
-   ``pix_out_*``                clock to output       +0.3    +0.2    +0.2    ``pix_out_eol``
-   ``ring_in_*``                setup                 +12.4   +8.2    +6.1    ``ring_in_valid``
-   ``ring_in_*``                hold                  +3.6    +2.6    +2.0    ``ring_in_data[5]``
-   ``ring_out_*``               clock to output       +5.2    +3.6    +2.7    ``ring_out_data[0]``
-   ``rst_pix_n``                setup                 -2.5    -1.4    -1.1
-   ``scan_in[*]``, ``clk_pix``  hold                  +1.3    +0.9    +0.6    ``scan_in[7]``
-   ``scan_out[*]``              clock to output       -2.7    -1.7    -1.1    ``scan_out[6]``
-   ===========================  ====================  ======  ======  ======  ====================
+.. table:: Largest change of the model arcs, release 1.2 (run r18) to 1.3 (run r20), func mode (ps)
 
-The ``ring_in_valid`` setup grows because that port now also feeds bit 13's
-read path. The block keeps 5.5 ns of the 10 ns period for the ring inputs
-(the SoC has the other 4.5 ns, see Ports and timing budgets), and release 1.1
-had 4,924.8 ps of setup slack at SS on them. The other changes come from the
-nets that the ECO routed again near its cells.
+   ===========================  ====================  ======  ======  ======  ======================
+   Ports                        Arc                   SS      TT      FF      Largest at SS
+   ===========================  ====================  ======  ======  ======  ======================
+   ``clk_pix``                  clock tree            -4.3    -2.7    -1.8
+   ``clk_ring``                 clock tree            +5.4    +3.3    +2.7
+   ``pix_in_*``                 setup                 +53.4   +40.4   +32.1   ``pix_in_sof``
+   ``pix_in_*``                 hold                  -24.3   -16.4   -13.4   ``pix_in_rgb[29]``
+   ``pix_out_*``                clock to output       +49.3   +31.5   +22.8   ``pix_out_de``
+   ``ring_in_*``                setup                 -51.5   -35.8   -27.0   ``ring_in_data[10]``
+   ``ring_in_*``                hold                  +21.1   +14.3   +10.2   ``ring_in_data[14]``
+   ``ring_out_*``               clock to output       +39.0   +27.7   +21.1   ``ring_out_data[6]``
+   ``rst_pix_n``                setup                 +2.1    +2.5    +2.6
+   ``rst_ring_n``               setup                 -21.7   -16.5   -13.5
+   ``scan_in[*]``               hold                  +22.2   +13.7   +11.1   ``scan_in[11]``
+   ``scan_out[*]``              clock to output       +92.6   +65.3   -51.0   ``scan_out[3]``
+   ===========================  ====================  ======  ======  ======  ======================
 
-The figures in the sections below are release 1.1's. Release 1.2's main
-sign-off figures in run r18, with release 1.1's in parentheses, are setup
-+25.3 ps at SS (+25.2), hold +13.7 ps at TT
-(+15.7) and +6.1 ps at FF (+8.0, now on the new scan hop from
-``hist.frame_skipped`` into ``hist.line[7]``), 25.98 mW on the workload
-(25.97), ``clk_pix`` register skew 32.8 ps (33.0), mean ``clk_pix`` arrival
-221.9 / 162.3 / 128.4 ps at SS / TT / FF (221.5 / 162.0 / 128.2), port register
-skew 15.1 ps (16.1) and 45,175 placed cells (45,142). runs/r18/record.rst
-gives the rest of release 1.2's figures.
+Every arc moves, because every cell is placed and routed again. The largest
+change of each group is given with its sign, the port at SS beside it (the
+comparison of the two releases' models, port by port, in both modes at each
+corner, is kept with the run record of run r20). The pixel inputs now each
+load seven input registers where they loaded three (the copies of x), and
+``pix_in_de`` and ``pix_in_sof`` also feed the AND in front of the stage-1
+SOF and EOL registers. No port or arc was added or lost, and every arc still
+meets its budget (see Ports and timing budgets).
 
-The figures below come from run r16, the release run of 1.1, and are read
-from its final database, its sign-off reports and the project's own reports on
-it. Each figure names its run. Figures of run r13, the release run of 1.0
-(commit 0429ef0), are given only where the SoC must compare the two releases. Run
-r16 is signed off. Its verdict is SIGNOFF PASS from ``make signoff`` in a clean
-clone, with 28 checks passed and lock, frozen, antenna, rebuilt, levels and
-faults not applicable, and the project's own checks in ``make signoff`` passed.
-Figures that rest on the typical-only model of the SRAM macro are marked as
-estimates.
+Release 1.1 introduced the clock gates that clock each histogram macro only in
+the cycles that read or write it, and removed the delay buffers that release
+1.0 had at the root of the ``clk_pix`` tree, which made the block's ``clk_pix``
+latency 29 to 52 ps shorter. Release 1.2 added ``frame_skipped`` as an ECO on
+release 1.1's routed layout, with 33 cells added and none moved. Pins, outline
+and supply straps are the same in releases 1.1, 1.2 and 1.3, so an SoC moving
+from release 1.1 sees the new status bit besides the changes above, and times
+the block with release 1.3's models as well.
 
-Run r16 was built by ``make signoff`` from a clean clone at commit a444a27.
-The clone was moved to commit ec0b373 about two minutes after its sign-off had
-started, before the record check and the project's own checks ran. The changes
-between the two touch only documents, runs/, runs/signoff.csv, two of the
-project's own checks and two report scripts, and add a second sign-off
-configuration, so no flow input changed. The project's own reports and the
-views of run r16 were made at ec0b373, and the views' manifest names that
-commit. Its record is runs/r16/record.rst.
+The figures below come from run r20, the release run of 1.3, which was built
+from a clean clone with the flow inputs of commit d251029. They are read from
+its final database, its sign-off reports and the project's own reports on that
+database, and each names its run. A figure that was measured only on release
+1.1 says so and names run r16. Figures that rest on the typical-only model of
+the SRAM macro are marked as estimates. The record of run r20 gives the rest of
+its figures.
 
-The flow at a444a27 repairs slew at global routing 35% under the limit. In run
-r16 max slew passes in both modes at every corner, with its worst pin at
-258.9 ps at SS, 242.1 ps at TT and 244.7 ps at FF against 320 ps (sign-off).
+The flow repairs slew at global routing 35% under the limit. In run r20 max
+slew passes in both modes at every corner, with its worst pin at 259.1 ps at
+SS, 254.8 ps at TT and 263.2 ps at FF against 320 ps (sign-off).
 
 Outline
 -------
@@ -113,14 +110,14 @@ north-west                 0         101.25
 The block must be placed with its origin on the SoC's site and row grid,
 since its width is a whole number of 0.054 um placement sites and its height a
 whole number of 0.27 um rows. Its rows start 1.08 um inside the die on each edge. No
-cell, wire or strap of the block lies in the notch (run r16, routed), and the
+cell, wire or strap of the block lies in the notch (run r20, routed), and the
 SoC can place its cells and route its wires there on all layers.
 
 Layers and pins
 ---------------
 
-Signals are routed on M2 to M7, and M1 is used inside the cells. In run r16 the
-routed signal wire is 241 mm long, of which 0.24 mm is on M7. M8 and M9 carry
+Signals are routed on M2 to M7, and M1 is used inside the cells. In run r20 the
+routed signal wire is 244.5 mm long, of which 0.15 mm is on M7. M8 and M9 carry
 only the supply straps. The SoC must keep its cells and wires out of the L
 shape on M1 to M7 and may route over the block on M8 and M9 between the
 straps. No pin is placed on the north edge or on either edge of the notch.
@@ -129,7 +126,7 @@ Signal pins lie on the die edge. They are 0.4 um long and 0.024 um wide, on M4
 on the west and east edges and on M5 on the south edge. Each scan port has a
 ``BUFx2_ASAP7_75t_L`` inside the core beside its pin.
 
-.. list-table:: Pin placement, run r16
+.. list-table:: Pin placement, run r20
    :header-rows: 1
    :widths: 38 14 8 40
 
@@ -183,7 +180,7 @@ VDD          7       106.48 to 149.68        1.071 to 59.75
 VSS          6       110.08 to 146.08        1.071 to 59.75
 ===========  ======  ======================  ===================
 
-These are the M9 straps of run r16. Each is 2.0 um wide, the straps of one rail
+These are the M9 straps of run r20. Each is 2.0 um wide, the straps of one rail
 are 7.2 um apart, and VSS and VDD alternate every 3.6 um with 1.6 um between
 them. No VSS strap lies between x = 95.68 um and 110.08 um. The 13 M8 straps of
 each rail run west to east, 2.0 um wide on a 7.2 um pitch that starts again at
@@ -196,7 +193,7 @@ VSS alternating every 25 um. The upper row lies over the middle of the macro
 row. Each M9 strap of a rail whose centre lies under a pad is fed at three
 points along the pad. The points stand in the ``[power]`` table of the block's
 sign-off configuration, generated from the placed database of run r8, whose
-M9 straps are those of run r16.
+M9 straps are those of run r20.
 
 ====  ===============================  ===================
 Rail  Bump centres (x, y in um)        M9 straps fed (x, um)
@@ -238,126 +235,70 @@ relies on four ``clk_pix`` periods being shorter than one ``clk_ring`` period,
 so ``clk_pix`` must stay above 400 MHz while ``clk_ring`` runs at 100 MHz.
 
 The port budgets count from the mean clock arrival over all registers of each
-clock (5,997 ``clk_pix`` and 330 ``clk_ring`` registers in run r16). Each
+clock (6,522 ``clk_pix`` and 334 ``clk_ring`` registers in run r20). Each
 register enters the mean midway between its early and its late arrival, which
 carry the constraints' 5% derates, so the derates cancel to first order and the
 mean lies close to the arrival without derate. The skew is the largest distance
-of a port register from that mean. The port registers are 151 on ``clk_pix``
-and 252 on ``clk_ring`` in the functional mode of run r16, and 179 on
+of a port register from that mean. The port registers are 295 on ``clk_pix``
+and 253 on ``clk_ring`` in the functional mode of run r20, and 322 on
 ``clk_pix`` in its shift mode, whose 10 ns period gives a limit of 500 ps. The
 SoC balances the registers that talk to the block against the mean arrival, so
 it treats each clock pin of the block as a sink with the insertion delay below.
 The arcs of the timing models count from the block's clock pins and contain
 the trees' insertion delay.
 
-.. table:: Mean clock arrival and port register skew, run r16 (ps)
+.. table:: Mean clock arrival and port register skew, run r20 (ps)
 
    ===========================  =====  =====  =====  ==================  ==============
    Clock                        SS     TT     FF     Skew at SS, TT, FF  Limit of skew
    ===========================  =====  =====  =====  ==================  ==============
-   ``clk_pix``, functional      221.5  162.0  128.2  8.7, 6.2, 5.5       45.5
-   ``clk_pix``, shift           221.5  162.0  128.2  9.2, 7.4, 6.3       500
-   ``clk_ring``, both modes     156.9  115.0  91.1   16.1, 11.4, 9.0     500
+   ``clk_pix``, functional      219.5  160.6  127.1  10.9, 7.8, 7.4      45.5
+   ``clk_pix``, shift           219.5  160.6  127.1  10.9, 7.8, 7.4      500
+   ``clk_ring``, both modes     163.5  119.8  94.9   16.6, 12.2, 9.8     500
    ===========================  =====  =====  =====  ==================  ==============
 
-Release 1.1 has no delay buffers at the root of its ``clk_pix`` tree, so the
-block's ``clk_pix`` latency is shorter than in release 1.0 at every corner
-(Pinhel-GCE design review, DR-36). The port budgets of each release count from
-its own mean arrival, and every check of the block passes in both, so the
-change shows only at the SoC. An SoC whose tree still balances the block's
-``clk_pix`` pin to release 1.0 would see ``pix_out_*`` change about 52 ps
-earlier at SS, which its hold margin must absorb, and would have that much less
-time for ``pix_in_*``. The SoC must therefore balance the pin to the mean
-arrival of release 1.1. ``clk_ring`` moves by less than 1 ps.
-
-.. table:: Mean clock arrival of releases 1.0 (run r13) and 1.1 (run r16) (ps)
-
-   ============  ======  ===========  ===========  ======
-   Clock         Corner  Release 1.0  Release 1.1  Change
-   ============  ======  ===========  ===========  ======
-   ``clk_pix``   SS      273.4        221.5        -51.8
-   ``clk_pix``   TT      199.5        162.0        -37.4
-   ``clk_pix``   FF      157.2        128.2        -29.0
-   ``clk_ring``  SS      157.6        156.9        -0.7
-   ``clk_ring``  TT      115.5        115.0        -0.5
-   ``clk_ring``  FF      91.5         91.1         -0.4
-   ============  ======  ===========  ===========  ======
-
-The change is computed from the unrounded means. The timing models carry it in
-their port arcs, since the arcs count from the block's clock pins.
-runs/r16/views_against_r13.txt sets every port arc of the models of the two
-releases side by side in both modes at each corner
-(scripts/views/compare_releases.py). Both releases have the same ports and
-arcs, and every arc changes by the same amount in both modes, within 0.01 ps.
-The table gives the largest change in each group of ports, at the first load of
-each table. A setup arc that grows takes time from the SoC's paths into the
-block, and a clock to output arc that shrinks brings the block's outputs
-earlier at the SoC's registers. On average over their 39 ports at SS the pixel
-input setup grows by 38.6 ps and the pixel clock to output shrinks by about
-40 ps. The ring arcs move with the placement rather than with the clock, well
-within the 5.5 ns that the block keeps for them.
-
-.. table:: Largest change of the model arcs, release 1.0 (run r13) to 1.1 (run r16) (ps)
-
-   ===========================  ====================  ======  ======  ======  ====================
-   Ports                        Arc                   SS      TT      FF      Largest at
-   ===========================  ====================  ======  ======  ======  ====================
-   ``clk_pix``                  clock tree, latest    -96.2   -64.3   -48.6
-   ``clk_pix``                  clock tree, earliest  -78.3   -50.3   -35.1
-   ``clk_ring``                 clock tree            -2.3    -2.0    -1.7
-   ``pix_in_*``                 setup                 +67.0   +48.6   +38.8   ``pix_in_rgb[33]``
-   ``pix_in_*``                 hold                  -64.3   -47.3   -38.8   ``pix_in_rgb[33]``
-   ``pix_out_*``                clock to output       -70.6   -50.5   -38.6   ``pix_out_rgb[24]``
-   ``ring_in_*``                setup                 +48.6   +32.2   +25.7   ``ring_in_valid``
-   ``ring_in_*``                hold                  -21.6   -14.3   -9.9    ``ring_in_data[14]``
-   ``ring_out_*``               clock to output       +8.9    +6.1    +4.4    ``ring_out_data[3]``
-   ``rst_pix_n``                setup                 +49.3   +36.5   +29.5
-   ``rst_ring_n``               setup                 +2.7    +1.9    +1.5
-   ``scan_in[0]`` to ``[14]``   setup, shift mode     +81.5   +58.3   +43.5   ``scan_in[9]`` at SS
-   ``scan_in[0]`` to ``[14]``   hold                  -83.8   -54.5   -40.7   ``scan_in[9]`` at SS
-   ``scan_in[15]``              setup, shift mode     +18.5   +13.2   +9.5
-   ``scan_in[15]``              hold                  -17.9   -12.5   -9.4
-   ``scan_out[0]`` to ``[14]``  clock to output       -140.2  -103.8  -82.5   ``scan_out[3]``
-   ``scan_out[15]``             clock to output       +5.9    +4.1    +2.8
-   ===========================  ====================  ======  ======  ======  ====================
+The change of the ``clk_pix`` mean against release 1.2 is given at the start of
+this document. The ``clk_ring`` mean is 6.6, 4.8 and 3.8 ps later at SS, TT and
+FF than in release 1.1 (run r16), a small share of the 5.5 ns that the block
+keeps for the ring ports.
 
 The trees below were measured by the project's clock report (``make
-check-clocks``) on the routed run r16 with extracted parasitics, as late
+check-clocks``) on the routed run r20 with extracted parasitics, as late
 arrivals of the rising edge with the constraints' 5% derate. Every ``clk_pix``
 register hangs on a leaf driver placed among its registers, which is its clock
 gate or a clone of it, or a leaf buffer for an ungated register, and the tree
 above the leaf drivers has no delay buffers (Pinhel-GCE specification, Clock
-trees and scan). At SS the macros' clock pins are clocked between 34.6 and 49.3 ps ahead
-of the median register, by design (see SRAM macros), and their arrivals are
-estimates because they rest on the macro's typical-only pin load. ``make
-check-clock-branches`` gives the insertion delay of each ``clk_pix`` branch,
-ungated and behind each clock gate.
+trees and scan). At SS the macros' clock pins are clocked between 25.1 and
+50.6 ps ahead of the median register, by design (see SRAM macros), and their
+arrivals are estimates because they rest on the macro's typical-only pin load.
+``make check-clock-branches`` gives the insertion delay of each ``clk_pix``
+branch, ungated and behind each clock gate.
 
-.. table:: Clock insertion delay and skew at the sinks, run r16 (ps)
+.. table:: Clock insertion delay and skew at the sinks, run r20 (ps)
 
    ==========================================  ======  =====  ======  =====  =====
    Sinks                                       Corner  Min    Median  Max    Skew
    ==========================================  ======  =====  ======  =====  =====
-   ``clk_pix``, 5,997 registers                SS      220.3  239.8   255.2  34.9
-   ``clk_pix``, 5,997 registers                TT      161.4  174.8   185.7  24.3
-   ``clk_pix``, 5,997 registers                FF      127.9  138.1   146.3  18.3
-   ``clk_pix``, 8 macro pins (estimate)        SS      190.5  199.2   205.2  14.6
-   ``clk_pix``, 8 macro pins (estimate)        TT      141.0  148.2   153.7  12.7
-   ``clk_pix``, 8 macro pins (estimate)        FF      113.4  119.8   125.2  11.9
-   ``clk_ring``, 330 registers                 SS      150.5  173.4   178.6  28.2
-   ``clk_ring``, 330 registers                 TT      110.5  126.4   130.5  19.9
-   ``clk_ring``, 330 registers                 FF      87.4   99.6    103.1  15.7
+   ``clk_pix``, 6,522 registers                SS      221.0  238.1   249.6  28.6
+   ``clk_pix``, 6,522 registers                TT      160.5  173.3   182.4  21.9
+   ``clk_pix``, 6,522 registers                FF      125.8  136.9   145.0  19.2
+   ``clk_pix``, 8 macro pins (estimate)        SS      187.5  201.1   213.0  25.5
+   ``clk_pix``, 8 macro pins (estimate)        TT      138.5  151.7   158.9  20.5
+   ``clk_pix``, 8 macro pins (estimate)        FF      111.2  124.0   129.0  17.8
+   ``clk_ring``, 334 registers                 SS      157.0  175.9   179.5  22.4
+   ``clk_ring``, 334 registers                 TT      114.8  128.7   131.9  17.0
+   ``clk_ring``, 334 registers                 FF      90.6   101.6   105.4  14.8
    ==========================================  ======  =====  ======  =====  =====
 
-The worst clock slew at a sink is 50.2 ps at TT (run r16, sign-off, limit
-60 ps), at ``pixel_path.u_table.g_sector[1].knee[4]``. At SS the project's
-clock report gives a worst sink slew of 75.3 ps on ``clk_pix`` at the same
-register and 31.3 ps on ``clk_ring`` (``regs.access_req``) in run r16. The
-worst pin of the ``clk_pix`` tree at SS is the clock pin of a macro's read
-gate (``hist.slice[0].bank.ram.read_gate.icg/CLK``) at 77.0 ps, on the net of
-the BUFx12 that drives the macro's two gates. Sign-off holds the sinks to
-60 ps at TT only, and the clock report holds every pin of both trees to the
-timer's slew limit at each corner.
+The worst clock slew at a sink is 48.6 ps at TT (run r20, sign-off, limit
+60 ps), at ``pixel_path.u_table.g_sector[11].slope[9]``. At SS the project's
+clock report gives a worst sink slew of 72.3 ps on ``clk_pix``
+(``pixel_path.u_table.g_sector[9].knee[0]``) and 27.4 ps on ``clk_ring``
+(``ring_node.out_data[14]``) in run r20. The worst pin of the ``clk_pix`` tree
+at SS is the output of a macro's write gate
+(``hist.slice[0].bank.ram.write_gate.icg/GCLK``) at 83.2 ps, on its net to
+``wclk``. Sign-off holds the sinks to 60 ps at TT only, and the clock report
+holds every pin of both trees to the timer's slew limit at each corner.
 
 Resets
 ------
@@ -424,10 +365,10 @@ Ports and timing budgets
 The constraints give each port its external delay against the mean clock
 arrival of its clock (see Clocks). The block was closed with a ``BUFx2_ASAP7_75t_L`` driving
 each data input, a ``BUFx4_ASAP7_75t_L`` driving each clock and 3 fF on each
-output. The slacks are sign-off's on run r16, with extracted parasitics and 5%
+output. The slacks are sign-off's on run r20, with extracted parasitics and 5%
 derates.
 
-.. list-table:: Port budgets, with the worst slacks of run r16
+.. list-table:: Port budgets, with the worst slacks of run r20
    :header-rows: 1
    :widths: 18 11 15 11 27 18
 
@@ -436,39 +377,40 @@ derates.
      - External delay
      - Left in the block
      - Registers at the port
-     - Worst slack, run r16
+     - Worst slack, run r20
    * - ``pix_in_*``
      - ``clk_pix``
      - input 364 ps, min 0
      - 545 ps
-     - stage 1 of the pixel path. ``pix_in_de`` also enables the clock gates
-       of stage 1 and of the coefficient copies
-     - setup +125.1 ps at SS (``pix_in_de`` to a clone of the clock gate of
-       stage 1), hold +17.2 ps at FF
+     - stage 1 of the pixel path. ``pix_in_de`` also enters the SOF and EOL
+       registers of stage 1 and enables the clock gates of stage 1 and of the
+       coefficient copies
+     - setup +72.8 ps at SS (``pix_in_de`` to a clone of the clock gate of
+       stage 1), hold +17.2 ps at FF (``pix_in_de`` to the SOF register)
    * - ``pix_out_*``
      - ``clk_pix``
      - output 409 ps, min 0
      - about 400 ps
      - the output port registers, with no logic after them
-     - setup +312.3 ps at SS, hold +44.5 ps at FF
+     - setup +303.1 ps at SS, hold +40.5 ps at FF
    * - ``ring_in_*``
      - ``clk_ring``
      - input 4.5 ns, min 0
      - 5.5 ns
      - the ring node and the ring-domain registers
-     - setup +4,924.8 ps at SS, hold +17.1 ps at FF
+     - setup +4,934.7 ps at SS, hold +17.0 ps at FF
    * - ``ring_out_*``
      - ``clk_ring``
      - output 4.5 ns, min 0
      - 5.5 ns
      - the ring node's output registers
-     - setup +5,335.8 ps at SS, hold +41.9 ps at FF
+     - setup +5,316.8 ps at SS, hold +51.4 ps at FF
    * - ``rst_pix_n``, ``rst_ring_n``
      - none
      - bounded to one ``clk_pix`` period inside the block, hold not checked
      -
      - the first stage of each reset synchronizer
-     - +866.6 ps and +847.9 ps at SS against 909 ps
+     - +865.4 ps and +851.7 ps at SS against 909 ps
    * - ``scan_en``
      - none
      - held constant in both modes
@@ -481,8 +423,8 @@ derates.
      - input and output 4.5 ns, min 0
      -
      - the port buffer, then the first or the last flop of each chain
-     - setup +5,288.0 ps at ``scan_in`` and +5,262.3 ps at ``scan_out`` at
-       SS, hold +9.8 ps at ``scan_in`` at FF
+     - setup +5,283.8 ps at ``scan_in`` and +5,244.4 ps at ``scan_out`` at
+       SS, hold +9.3 ps at ``scan_in`` at FF
 
 In the functional constraints the scan ports have zero delay at the mean
 arrival with their setup cut, and their hold check is the same as in the shift
@@ -493,11 +435,12 @@ Pixel latency
 
 The pixel latency is 18 ``clk_pix`` cycles and is fixed. A pixel presented with
 ``pix_in_de`` in cycle *c* leaves in cycle *c* + 18 with its DE, SOF and EOL,
-and cycles with DE low pass through the same delay. The latency does not
-depend on the configuration, bypass, the histogram or the solver, and the SoC's
-timing generator must delay the sync signals by the same 18 cycles, as for
-release 1.0. The testbench's sustained workload measured 18 cycles and 1.0
-pixel a cycle in the sign-off of run r16.
+and cycles with DE low pass through the same delay. SOF and EOL are taken only
+with DE, so a SOF or EOL driven while ``pix_in_de`` is low is dropped. The
+latency does not depend on the configuration, bypass, the histogram or the
+solver, and the SoC's timing generator must delay the sync signals by the same
+18 cycles, as for the earlier releases. The testbench's sustained workload
+measured 18 cycles and 1.0 pixel a cycle in the sign-off of run r20.
 
 The solver updates the table for the next frame only if the vertical blank,
 counted from the last counted EOL to the next SOF, is at least 1,850
@@ -515,19 +458,20 @@ Every flop is a scan flop on one of 16 chains, and no chain changes clock. The
 scan flop has only an inverted output, so a chain of odd length delivers its
 data inverted at ``scan_out``.
 
-.. table:: Scan chains, run r16
+.. table:: Scan chains, run r20
 
-   ===========================  ============  =============  ====================
-   Chains                       Clock         Flops a chain  Data at ``scan_out``
-   ===========================  ============  =============  ====================
-   0, 5 and 10                  ``clk_pix``   399            inverted
-   1 to 4, 6 to 9 and 11 to 14  ``clk_pix``   400            not inverted
-   15                           ``clk_ring``  330            not inverted
-   ===========================  ============  =============  ====================
+   ==============================  ============  =============  ====================
+   Chains                          Clock         Flops a chain  Data at ``scan_out``
+   ==============================  ============  =============  ====================
+   0, 5, 6 and 10                  ``clk_pix``   434            not inverted
+   1, 2, 4, 7 to 9 and 11 to 14    ``clk_pix``   435            inverted
+   3                               ``clk_pix``   436            not inverted
+   15                              ``clk_ring``  334            not inverted
+   ==============================  ============  =============  ====================
 
 The chains are stitched after global placement, along the leaf nets of the
-``clk_pix`` tree. In run r16 they hold 5,997 ``clk_pix`` flops on 623 leaf nets
-and 330 ``clk_ring`` flops. Each chain ends on a flop with a synchronous reset,
+``clk_pix`` tree. In run r20 they hold 6,522 ``clk_pix`` flops on 649 leaf nets
+and 334 ``clk_ring`` flops. Each chain ends on a flop with a synchronous reset,
 so ``scan_out`` is known after reset. The chain order is held only in the
 netlist, through the SI connections.
 
@@ -540,46 +484,46 @@ tester may run the two clocks without a fixed phase. Capture uses the
 functional paths, which the functional mode times.
 
 The flow repairs the hold of the ``scan_in`` paths together with the
-functional paths. In the final database of run r16, 54 of the 1,270 hold
+functional paths. In the final database of run r20, 51 of the 1,210 hold
 buffers lie on the paths from the ``scan_in`` ports, which end at 16
 registers. The figure comes from ``check-hold-causes``, a target of ``make
 signoff`` that sorts the flow's hold buffers by the paths they serve (at SS).
 
 ``scan_en`` is held by case analysis in both modes (0 in the functional mode
 and 1 in the shift mode), so no sign-off check times its changes. It is buffered
-at its pin, and in run r16 it reaches the SE pins of the 6,327 scan flops and
-612 clock gates through a tree of buffers. The gates are the 100 ``clk_pix``
-gates with their 483 clones, the 8 macro gates and the 21 ``clk_ring`` gates,
-where release 1.0 had 121. ``report-scan-enable``, a target of
+at its pin, and in run r20 it reaches the SE pins of the 6,856 scan flops and
+640 clock gates through a tree of buffers. The gates are the 100 ``clk_pix``
+gates with their 511 clones, the 8 macro gates and the 21 ``clk_ring`` gates.
+``report-scan-enable``, a target of
 ``make signoff``, times ``scan_en`` from its port in the shift constraints with
 the case analysis released, an input delay of 0 on ``clk_pix``, and the
 constraints' driving cell and derates. It gives these arrivals after a change
 at the pin, the earliest with the early derate and the latest with the late
 derate:
 
-.. table:: Arrival of ``scan_en`` at the SE pins, run r16 (ps)
+.. table:: Arrival of ``scan_en`` at the SE pins, run r20 (ps)
 
    ======  ============  ========  =======
    Corner  ``scan_en``   Earliest  Latest
    ======  ============  ========  =======
-   SS      rising        46.1      1,328.5
-   SS      falling       44.7      1,360.3
-   TT      rising        31.3      1,017.7
-   TT      falling       30.6      1,073.5
-   FF      rising        23.8      858.1
-   FF      falling       23.4      918.8
+   SS      rising        35.4      1,205.9
+   SS      falling       37.1      1,236.4
+   TT      rising        25.5      917.8
+   TT      falling       26.1      964.9
+   FF      rising        20.5      768.4
+   FF      falling       20.5      818.8
    ======  ============  ========  =======
 
-In run r16 the earliest SE pin at each corner is that of the register
-``regs.access_addr[10]`` and the latest that of the clock gate
-``hist.slice[1].bank.ram.read_gate.icg``. Against the clock arrivals at the
+In run r20 the earliest SE pin at each corner is that of the register
+``regs.access_addr[10]`` and the latest that of the register
+``hist.slice[2].bank.read_return``. Against the clock arrivals at the
 registers and clock gates, ``scan_en`` must therefore change no earlier than
 0.35 ns after a clock edge at the block's pins and settle at its pin at least
-1.4 ns before the next edge (SS, run r16). This is the window of release 1.0.
-In run r16 a change 0.35 ns after an edge reaches the first SE pin 139.5 ps
-after the latest register clock (255.2 ps), and a change 1.4 ns before an edge
-settles at the last SE pin 39.7 ps before that edge reaches the block's clock
-pin.
+1.4 ns before the next edge (SS, run r20), the same window as for the earlier
+releases. In run r20 a change 0.35 ns after an edge reaches the first SE pin
+135.8 ps after the latest register clock (249.6 ps), and a change 1.4 ns
+before an edge settles at the last SE pin 163.6 ps before that edge reaches
+the block's clock pin.
 
 SRAM macros
 -----------
@@ -589,7 +533,7 @@ The histogram is held in four ``fakeregfile_128x64`` macros of the kit, each
 and separate read and write clocks, both on ``clk_pix``. Each is 8.36 x 33.6 um
 with all signal pins on one edge on M4. They stand against the north edge
 west of the notch in two facing pairs (MY at x = 2.16 and 44.982 um, R0 at
-x = 34.452 and 77.328 um, all at y = 66.528 um in run r16). The floorplan
+x = 34.452 and 77.328 um, all at y = 66.528 um in run r20). The floorplan
 script places ``hist.slice[0].bank.ram.macro`` and
 ``hist.slice[2].bank.ram.macro`` in MY on the west of each pair, with their
 pins facing east, and ``hist.slice[1].bank.ram.macro`` and
@@ -601,7 +545,7 @@ macro is clocked only on the edges at which it is read or written (Pinhel-GCE
 specification, Clock gating). The read gate
 ``hist.slice[m].bank.ram.read_gate.icg`` (ICGx6p67DC) is enabled by
 ``read_issue`` and the write gate ``hist.slice[m].bank.ram.write_gate.icg``
-(ICGx5p33DC) by ``write_issue`` of the macro's update slice, the flops that
+(ICGx4DC) by ``write_issue`` of the macro's update slice, the flops that
 also drive ``ren_in`` and ``wen_in``. Pixel updates, indirect accesses and the
 solver's reads and clears all reach a macro through these two flops. Both
 gates take ``scan_en`` as their test enable, so they are open in the shift
@@ -609,39 +553,61 @@ mode. Unlike the other clock gates of the block they are not opened by reset,
 because the macro has no reset state and an open gate would clock it in cycles
 with no access. The pixel reset clears both enables, so from the edge after
 the reset reaches the update slice a macro receives no clock edge until its
-first access. On the sign-off workload of run r16 every macro clock pulse falls
+first access. On the sign-off workload of run r20 every macro clock pulse falls
 in a cycle with its enable high (``make check-macro-activity``), with 2,672 to
 3,226 pulses a pin against 22,729 cycles.
 
 The two gates of a macro stand side by side at its clock pins and are driven
 by a BUFx12 that is joined to an early net of the ``clk_pix`` tree, so the
 macros are clocked about 30 ps ahead of the median register for the hold of
-their inputs, which come straight from registers. In run r16 they are clocked
-34.6 to 49.3 ps ahead at SS (see Clocks). The write gate is the weaker cell and
-delays ``wclk`` behind ``rclk`` by design. The clock report of run r16 gives
-slews of 52.1 to 52.7 ps at ``rclk`` and 63.8 to 65.0 ps at ``wclk`` at SS, and
-34.8 to 35.7 ps and 42.6 to 43.4 ps at TT against the 60 ps limit at clock
-sinks, from 10 to 90% of the swing.
+their inputs, which come straight from registers. In run r20 they are clocked
+25.1 to 50.6 ps ahead at SS (see Clocks). The write gate (ICGx4DC) is two
+drive steps below the read gate (ICGx6p67DC) and has the same clock pin load,
+so it delays ``wclk`` behind ``rclk`` by design (Pinhel-GCE specification,
+Clock trees and scan). The clock report of run r20 gives these slews at the
+macro pins, from 10 to 90% of the swing:
+
+.. table:: Clock slew at the macro pins, run r20 (ps, estimate)
+
+   ========  ============  ============  ============
+   Pin       SS            TT            FF
+   ========  ============  ============  ============
+   ``rclk``  51.7 to 53.3  34.6 to 35.9  25.6 to 26.9
+   ``wclk``  83.1 to 83.7  55.1 to 55.7  40.1 to 40.6
+   ========  ============  ============  ============
+
+The clock report holds the macro pins, like the register sinks, to sign-off's
+clock slew limit of 60 ps at TT, where ``wclk`` stays 4.3 ps under it.
 
 The solver reads and clears each word on one edge and relies on the macro
 returning the stored word (Pinhel-GCE specification, Histogram update). With
 ``rclk`` and ``wclk`` gated apart, the read returns the stored word only if
 ``wclk`` reaches the macro no earlier than ``rclk``. Neither the macro's
-Liberty nor a zero-delay simulation shows a fault here, so the order is held
-by the clock report (``make check-clocks``), which fails where a macro's
-``wclk`` arrives first. In run r16 ``wclk`` follows ``rclk`` at every macro and
-corner.
+Liberty nor a zero-delay simulation shows a fault here, so the order is held by
+the clock report (``make check-clocks``). The report judges the early ``wclk``
+against the late ``rclk`` from the point where the two clock paths part, on the
+net of the macro's BUFx12, with the constraints' 5% derates on the rest of each
+path. Each delay counts from its branch pin on that net, and the longer
+branch's extra wire counts on that branch's side. The margin is the early delay
+to ``wclk`` less the late delay to ``rclk``, and the report fails where it is
+negative. In run r20 it is positive at all four macros and three corners.
 
-.. table:: ``wclk`` less ``rclk`` at the macro pins, run r16 (ps, estimate)
+.. table:: Early ``wclk`` less late ``rclk`` from where the paths part, run r20 (ps, estimate)
 
    =================================  ======  ======  ======
    Macro                              SS      TT      FF
    =================================  ======  ======  ======
-   ``hist.slice[0].bank.ram.macro``   +4.5    +2.8    +1.9
-   ``hist.slice[1].bank.ram.macro``   +4.4    +2.8    +1.9
-   ``hist.slice[2].bank.ram.macro``   +4.0    +2.4    +1.4
-   ``hist.slice[3].bank.ram.macro``   +4.4    +2.8    +1.9
+   ``hist.slice[0].bank.ram.macro``   +5.0    +2.6    +1.3
+   ``hist.slice[1].bank.ram.macro``   +5.8    +3.3    +1.9
+   ``hist.slice[2].bank.ram.macro``   +6.4    +3.8    +2.2
+   ``hist.slice[3].bank.ram.macro``   +5.7    +3.2    +1.8
    =================================  ======  ======  ======
+
+The late arrivals alone put ``wclk`` 11.9 to 12.7 ps after ``rclk`` at SS. On
+release 1.2's layout (run r18, rebuilt) the same measure gives -1.6 to -1.4,
+-1.5 to -1.3 and -1.5 to -1.2 ps at SS, TT and FF, so with the derates the
+order did not hold there (Pinhel-GCE design
+review, DR-47).
 
 The kit gives this macro a LEF, a Liberty at the typical corner only and no
 layout. The block's GDS therefore holds an empty cell for each macro, and the
@@ -651,16 +617,16 @@ sign-off did, because there is no layout to put in their place. A production
 macro needs a new run (see below). The following rest on the typical-only
 model and are estimates:
 
-* timing at the macro pins at all corners. In run r16 the worst setup slack is
-  +394.2 ps into a macro and +627.6 ps out of one at SS, and the worst hold
-  slack is +17.9 ps into a macro (``ren_in``) at FF,
-* the clock arrival and slew at the macro pins, and ``wclk`` less ``rclk``,
-* the macros' power, 0.86 to 0.94 mW each on the workload in run r16 against
-  6.05 mW in release 1.0 (run r13), almost all of it the energy that the
-  Liberty charges on each edge of ``rclk`` and ``wclk``, which now pulse only
-  with an access,
+* timing at the macro pins at all corners. In run r20 the worst setup slack is
+  +407.8 ps into a macro (``wmask_in``) and +624.7 ps out of one at SS, and
+  the worst hold slack is +16.0 ps into a macro (``raddr_in``) at FF,
+* the clock arrival and slew at the macro pins, and the margin of ``wclk``
+  against ``rclk``,
+* the macros' power, 0.86 to 0.94 mW each on the workload in run r20, almost
+  all of it the energy that the Liberty charges on each edge of ``rclk`` and
+  ``wclk``, which pulse only with an access,
 * the 3.86 to 3.94 mW that sign-off's IR analysis charged each macro in run
-  r16 (estimate),
+  r20,
 * the total power and the static drop, which include the macros' power.
 
 A production macro that replaces the fake one must have these properties,
@@ -673,9 +639,10 @@ which the histogram update and the solver rely on:
   the block's read data registers within the cycle (the fake macro's Liberty,
   at the typical corner only, gives 218 ps from the clock, an estimate).
 
-The integration of a production macro must also keep each macro's ``wclk`` no
-earlier than its ``rclk`` at every corner, with the new macro's clock pin loads,
-and its run must show that order in the clock report.
+The integration of a production macro must also keep each macro's early
+``wclk`` no earlier than its late ``rclk``, measured as above at SS, TT and FF
+with the new macro's clock pin loads, and its run must show a positive margin
+in the clock report.
 
 The flow's settings, the macro grid and the constraints name the fake macro,
 and the macro arrangement, the hold-buffer strips beside the pins and the clock
@@ -688,90 +655,81 @@ ring.
 Power and drop
 --------------
 
-The power was computed by sign-off on the final netlist of run r16 with its
+The power was computed by sign-off on the final netlist of run r20 with its
 extracted parasitics at TT (0.7 V), with all pins annotated from the
-testbench's sustained workload. In run r16 the workload ran ``clk_pix`` at
+testbench's sustained workload. In run r20 the workload ran ``clk_pix`` at
 910 ps against the constraints' 909 ps (sign-off's power check), because the
 testbench's time precision of 1 ps rounds each half period of 454.5 ps to
 455 ps. That workload keeps DE high for 9,216 of its 22,729 ``clk_pix``
 cycles (40.5%), and the solver runs in each vertical blank. The power over the
 whole workload is the sign-off figure.
 
+.. table:: Power of run r20 at TT on the whole workload (mW)
+
+   =====================================================  =====
+   Part                                                   Power
+   =====================================================  =====
+   clock gates, buffers and inverters                     3.12
+   registers                                              4.22
+   logic                                                  3.71
+   four macros, their Liberty power (estimate)            3.60
+   four macros, 3 mW each added by the sign-off analysis  12.00
+   total (estimate)                                       26.65
+   of the total, leakage                                  0.60
+   =====================================================  =====
+
+The parts are sign-off's instance power summed by instance group
+(scripts/power_split.py). The total is an estimate. The macros' power rests on
+the fake macro's Liberty, which has the typical corner only, plus the 3 mW
+that sign-off adds, and the activity comes from a simulation without cell
+delays, so glitch power is left out.
+
 Over the workload's active lines the block draws more, because every pipeline
-stage then takes a pixel in each cycle. Sign-off's power check was run a
-second time on run r16 with the activity counted only from 11,606.14 to
-14,386.19 ns of the workload (``signoff/gce_active.toml``). The window lies in
-the second frame, which runs on the table solved from the first. It starts at
-the ``clk_pix`` edge that loads the frame's first pixel into the output port
-registers and ends after the last edge that loads one of its pixels into the
-input port registers, so input and output DE overlap on each of its 3,055
-cycles, while the histogram slices update and the ring is idle. The edges were
-found in an RTL run of the testbench with a monitor on ``pix_in_de`` and
-``pix_out_de``, at the workload's period of 910 ps.
-
-.. table:: Power of run r16 at TT, whole workload and active lines (mW)
-
-   =====================================================  ==============  ============
-   Part                                                   Whole workload  Active lines
-   =====================================================  ==============  ============
-   clock gates, buffers and inverters                     2.97            3.80
-   registers                                              3.53            7.40
-   logic                                                  3.87            9.19
-   four macros, their Liberty power (estimate)            3.60            6.47
-   four macros, 3 mW each added by the sign-off analysis  12.00           12.00
-   total (estimate)                                       25.97           38.86
-   of the total, leakage                                  0.60            0.60
-   =====================================================  ==============  ============
-
-runs/r16/power_split.txt and runs/r16/power_active.txt give the two columns by
-instance group, as scripts/power_split.py sums sign-off's instance power. Both
-columns are estimates. The macros' power rests on the fake macro's Liberty,
-which has the typical corner only, plus the 3 mW that sign-off adds, and the
-activity comes from a simulation without cell delays, so glitch power is left
-out. The gated macro clocks take most of the macros' Liberty power away, and
-the block draws about 20 mW less than release 1.0 over either span. Release
-1.0 was measured over the same window.
-
-.. table:: Power of the two releases at TT on the workload (mW, estimate)
-
-   =======  ===  ==============  ============
-   Release  Run  Whole workload  Active lines
-   =======  ===  ==============  ============
-   1.0      r13  46.89           58.71
-   1.1      r16  25.97           38.86
-   =======  ===  ==============  ============
+stage then takes a pixel in each cycle. This was measured on release 1.1 only
+and not again for release 1.3. Sign-off's power check was run a second time on
+run r16 with the activity counted only from 11,606.14 to 14,386.19 ns of the
+workload (``signoff/gce_active.toml``). The window lies in the second frame,
+which runs on the table solved from the first. It starts at the ``clk_pix``
+edge that loads the frame's first pixel into the output port registers and
+ends after the last edge that loads one of its pixels into the input port
+registers, so input and output DE overlap on each of its 3,055 cycles, while
+the histogram slices update and the ring is idle. Over that window run r16
+drew 38.86 mW (estimate), 12.89 mW more than its 25.97 mW over the whole
+workload.
 
 Sign-off adds the 3 mW of its configuration (``[power] macro_mw``) to each
 macro's Liberty power, in the power above and in the static drop. Each macro
-therefore counts 3.86 to 3.94 mW in the drop of run r16 (estimate). The
+therefore counts 3.86 to 3.94 mW in the drop of run r20 (estimate). The
 specification sets 3 mW a macro for the analysis, so the drop is computed with
 about 30% more power in the macros and errs on the safe side. The drop of run
-r16 was computed with the power of the whole workload, on the grid and at the
+r20 was computed with the power of the whole workload, on the grid and at the
 feed points given above (42 on VDD and 36 on VSS), at TT (0.7 V). It was not
 computed for the active lines.
 
-.. table:: Static drop of run r16 at TT, 0.7 V (estimate)
+.. table:: Static drop of run r20 at TT, 0.7 V (estimate)
 
-   ====  ===============  ============================================  =====
-   Rail  Worst drop       Where                                         Limit
-   ====  ===============  ============================================  =====
-   VDD   3.8 mV (0.54%)   clock buffer ``clkbuf_leaf_51_clk_pix`` at    3%
-                          (154.44, 29.43) um
-   VSS   5.5 mV (0.78%)   macro ``hist.slice[0]`` at (6.34, 83.09) um   3%
-   ====  ===============  ============================================  =====
+   ====  ================  ==============================================  =====
+   Rail  Worst drop        Where                                           Limit
+   ====  ================  ==============================================  =====
+   VDD   4.15 mV (0.592%)  macro clock buffer                              3%
+                           ``hist_slice_3__bank_ram_macro_clock_buffer``
+                           at (54.108, 44.01) um
+   VSS   5.5 mV (0.785%)   macro ``hist.slice[0]`` at (6.34, 83.09) um     3%
+   ====  ================  ==============================================  =====
 
 The block's worst drop is its used share of the 3% limit, and the rest is
-left for the SoC's grid and bumps above the feed points. Release 1.0 used
-1.09% on VDD and 1.71% on VSS (run r13), so an SoC grid that meets the share of
-release 1.0 also meets that of release 1.1.
+left for the SoC's grid and bumps above the feed points. Release 1.2 used
+0.54% on VDD and 0.78% on VSS (run r18), so an SoC grid made for release 1.2
+must be checked against the VDD share below, which is smaller by about 0.05%
+of VDD.
 
-.. table:: Share of the 3% drop limit, run r16 at TT (estimate)
+.. table:: Share of the 3% drop limit, run r20 at TT (estimate)
 
    ====  =================  ================
    Rail  Used by the block  Left for the SoC
    ====  =================  ================
-   VDD   0.54%              2.46%
-   VSS   0.78%              2.22%
+   VDD   0.592%             2.408%
+   VSS   0.785%             2.215%
    ====  =================  ================
 
 Hand-off views
@@ -811,29 +769,27 @@ one SPEF is delivered for SS, TT and FF, and the parasitics do not change with
 the corner. The abstract's notch carries no obstruction and no pin, but its
 SIZE is the bounding box, because the kit's technology LEF has no overlap layer
 to state the L shape. ``make views`` reads the abstract back and fails unless
-its pins, straps and obstructions match the database. The abstract of run r16
-has the same pins, straps and obstructions as that of release 1.0 (run r13),
-and only its comment line differs, so an SoC floorplan made with release 1.0
-takes release 1.1 unchanged. Its timing models and SDC files differ (see
-Clocks).
+its pins, straps and obstructions match the database. The pins and supply
+straps of run r20 are those of releases 1.1 and 1.2, so an SoC floorplan made
+with either takes release 1.3 unchanged. Its timing models and SDC files
+differ (see the start of this document and Clocks).
 
 The constraints leave out ``set_driving_cell`` because the SoC drives the ports
 itself and the model writer would otherwise count the clock port's driver into
 every arc. The timer writes them with the reference register of each port
 budget named, and they need none of the project's Tcl procedures. In the SDC
-files of run r16 every ``clk_pix`` port delay names
-``pixel_path.u_table.g_sector[1].knee_in_use[4]$_DFF_P_/CLK`` as its
-``-reference_pin``. Every ``clk_ring`` port delay in them names
-``regs.iir_shift[0]$_SDFF_PP0_/CLK``.
-Each is the register of its clock nearest the mean arrival at SS, TT and FF
-together. The SDC files therefore serve a
-flat analysis of ``gce.v`` with ``gce.spef``, where these pins exist, while
-the Liberty models carry the port timing as tables of their own. Each timing
-model is written in a separate timer session at one corner. The timer sets the
-constraints' derates aside while it writes a model, so the SoC must apply its
-own on-chip variation to the model arcs, the setup and hold checks included.
-In run r16 the constraints' 5% derates moved the compared arcs by 11 to 20 ps
-at SS.
+files of run r20 every ``clk_pix`` port delay names
+``pixel_path.u_table.g_sector[8].boundary_in_use[1]$_DFF_P_/CLK`` as its
+``-reference_pin``, and every ``clk_ring`` port delay names
+``regs.access_rdata_lo[5]$_SDFF_PP0_/CLK``. Each is the register of its clock
+nearest the mean arrival at SS, TT and FF together. The SDC files therefore
+serve a flat analysis of ``gce.v`` with ``gce.spef``, where these pins exist,
+while the Liberty models carry the port timing as tables of their own. Each
+timing model is written in a separate timer session at one corner. The timer
+sets the constraints' derates aside while it writes a model, so the SoC must
+apply its own on-chip variation to the model arcs, the setup and hold checks
+included. In run r20 the constraints' 5% derates moved the compared arcs by 12
+to 22 ps at SS.
 
 The models and the SDC files are made with the kit's sequential libraries read
 without the condition ``ENA + !ENA SE`` on the clock gate's falling CLK to GCLK
@@ -864,7 +820,7 @@ output. It compares one port of each kind, with both edges:
      - ``scan_out[0]`` and ``pix_out_rgb[35]`` on ``clk_pix``,
        ``scan_out[15]`` on ``clk_ring``
 
-It passed for these ports on the views of run r16 in both modes at all three
+It passed for these ports on the views of run r20 in both modes at all three
 corners. The other ports of each group are not compared.
 
 Reports
@@ -873,31 +829,30 @@ Reports
 ``make signoff`` writes the project's own reports on a run into the run's
 build folder. The stage report gives the worst arrival of every internal
 register-to-register stage of the pixel path at SS with extracted parasitics.
-The lowest is 634.6 ps in run r16 (69.8% of the period, stage 12 to 13),
+The lowest is 617.6 ps in run r20 (67.9% of the period, stage 14 to 15),
 against at least 55%. The fanout report gives the register outputs of the
-pixel path and the parameter table with the most loads, the span of their
-loads and their worst setup slack. The most is 18 loads in run r16, against at
-most 24.
+pixel path and the parameter table with the most loads, counted through the
+buffers and hold buffers on their nets with scan inputs left out, the span of
+their loads and their worst setup slack. The most is 22 loads in run r20,
+against at most 24.
 
-The reports of the release run r16 are kept in the repository under runs/r16.
-stage_report.txt is its whole stage report and fanout_report.txt its whole
-fanout report. worst_paths.txt holds the worst setup path and the worst hold
-path of each mode from its sign-off timing reports. clock_report_slow.txt,
-clock_report_typical.txt and clock_report_fast.txt are its clock reports, with
-the macros' ``rclk`` and ``wclk`` and their gates, and scan_enable_slow.txt,
-scan_enable_typical.txt and scan_enable_fast.txt its ``scan_en`` arrivals, at
-SS, TT and FF. clock_branches.txt, hold_buffers.txt and macro_activity.txt are
-its clock branch, hold buffer and macro activity reports.
-views_against_r13.txt sets its timing models beside those of release 1.0, and
-power_split.txt and power_active.txt give its power by instance group over the
-whole workload and over the active lines. The reports of release 1.0 stay
-under runs/r13, and those of run r10 under runs/r10.
+Each release run keeps these reports beside its run record: the whole stage and
+fanout reports, the worst setup and hold paths of each mode from sign-off's
+timing reports, the clock reports at SS, TT and FF (with the macros' ``rclk``
+and ``wclk``, their gates and their order), the ``scan_en`` arrivals at SS, TT
+and FF, and the clock branch, hold buffer, macro activity and power reports.
 
 Open items
 ----------
 
+* Release 1.3 is not signed off. Sign-off passes on run r20, but the project's
+  floorplan check fails on utilization, 55.31% of the L-shaped core after
+  global placement against 53% within 1.5 points, because the register copies
+  add 153 um2 of cells on the frozen outline (tb/pending, ``floorplan_util``).
+  The outline, pins and straps that an SoC sees are those of release 1.2, and
+  run r20 routes with no overflow and meets every sign-off check.
 * Sign-off's IR analysis charges each macro its Liberty power plus 3 mW, which
-  came to 3.86 to 3.94 mW a macro in run r16 (estimate), where the
+  came to 3.86 to 3.94 mW a macro in run r20 (estimate), where the
   specification sets 3 mW a macro. It stands in tb/pending as ``macro_power``.
   The higher figure errs on the safe side, since it can only raise the drop.
 * One SPEF is delivered for SS, TT and FF, because the kit's extraction rules
@@ -905,7 +860,7 @@ Open items
 * A placer that treats the block as a rectangle of the abstract's SIZE will
   block the notch. The SoC's cells there need a placer that reads the
   obstructions.
-* The GDS of run r16 carries the database's placement blockages as boxes on
+* The GDS of run r20 carries the database's placement blockages as boxes on
   layer 31/0, which the kit's layer map does not name. One of them covers the
   whole notch and four lie beside the macros' pin edges. A merge that keeps
   all layers brings the box over the notch into the SoC's layout.
@@ -913,11 +868,11 @@ Open items
   typical-only model is an estimate, and a production macro needs a new run of
   the flow and of sign-off.
 * Power at the full pixel rate is known only over the workload's active
-  lines (see Power and drop), 3,055 cycles with DE high in each. The whole
-  workload keeps DE high for 40.5% of the cycles, whereas a 4K120 stream keeps
-  it high for about 90%. Its 3840 x 2160 active pixels at 120 Hz are
-  995.3 Mpix/s, which is 90.5% of the 1.1 GHz pixel clock. No stream of that
-  kind has been simulated for power.
+  lines of release 1.1 (run r16, see Power and drop), 3,055 cycles with DE
+  high in each. The whole workload keeps DE high for 40.5% of the cycles,
+  whereas a 4K120 stream keeps it high for about 90%. Its 3840 x 2160 active
+  pixels at 120 Hz are 995.3 Mpix/s, which is 90.5% of the 1.1 GHz pixel
+  clock. No stream of that kind has been simulated for power.
 * No sign-off check times ``scan_en``. Its window above rests on the
   arrivals of ``report-scan-enable``, which holds them to no limit. No scan
   description other than the netlist is handed off, and the block has no

@@ -190,12 +190,12 @@ ignore writes.
 Registers
 ---------
 
-This is the register map of release 1.2. All registers are 16 bits wide. Bits
-not listed read as 0 and ignore writes.
-Reset values are those after a ring reset. The configuration registers are
-staging registers: software writes them and then commits them, and the pixel
-domain uses a copy that changes only at a committed frame boundary. Their reset
-values are those of the active configuration after a pixel reset.
+This is the register map of releases 1.2 and 1.3. All registers are 16 bits
+wide. Bits not listed read as 0 and ignore writes. Reset values are those after
+a ring reset. The configuration registers are staging registers: software
+writes them and then commits them, and the pixel domain uses a copy that
+changes only at a committed frame boundary. Their reset values are those of the
+active configuration after a pixel reset.
 
 .. list-table::
    :header-rows: 1

@@ -1059,7 +1059,8 @@ frozen RTL of run r6 gives 53.9% by the same count. The floorplan check
 computes the ratio on the globally placed database, after the scan swap and
 stitching, over every instance but the fillers (taps included), and holds it
 within 1.5 points of 53%. It measured 54.0% in run r6, 54.2% in run r7, and 54.05% in runs r8 to r10 and
-in runs r12 and r13. The
+in runs r12 and r13. Release 1.3's register copies bring it to 55.31% in run r20 (55.2% on the synthesized
+netlist by the count above), over that band on the frozen outline. The
 clock trees, repair and hold buffers bring the routed run r6 to 60.6% by the
 same count. Sign-off reports 52.3% for the routed run r6, 49.2% for r10, 49.4% for r12 and 49.7% for r13, because it divides by
 the rectangular core (15,828 um2), notch included.
@@ -1168,12 +1169,12 @@ constraints are then read again, so that the port budgets count from the built
 tree, and setup and hold are repaired.
 
 There are 16 scan chains. Chain 15 holds the clk_ring flops and chains 0 to 14
-hold the clk_pix flops, about 400 each. The clk_pix flops are grouped by the
+hold the clk_pix flops, about 435 each. The clk_pix flops are grouped by the
 leaf net that they sit on, the leaves are taken from west to east, and the
 sequence is cut into the 15 chains, so each chain walks a leaf whole before it
 moves to the next. With about ten registers a leaf, a chain changes leaf every
-ten flops or so, and those hops carry most of the scan hold buffers (257 of
-311 in run r16). Each chain
+ten flops or so, and those hops carry most of the scan hold buffers (227 of
+278 in run r20). Each chain
 ends on a flop with a synchronous reset, never on a first synchronizer stage,
 so that ``scan_out`` is known after reset. Each scan port has a buffer beside
 its pin, put in when the chains are stitched, and the hold of each ``scan_in``

@@ -222,13 +222,33 @@ Utilization counts cells, taps and macros over the L-shaped core, as scripts/che
      - 0 after the 4th iteration of the ECO
      - 6,588 cells
      - release 1.1's placement, unchanged
+   * - r19
+     - d251029's flow inputs in the working tree, development run of 1.3
+     - 6 final, signoff SIGNOFF FAIL on the record check alone, then ``--record`` PASS
+     - +21.4 (SS, extracted)
+     - 0
+     - +9.3 func and shift FF, 1,162 + 48 hold buffers
+     - 0 (global routing)
+     - 0 after the 7th iteration
+     - 6,756 cells
+     - 55.31% after global placement
+   * - :doc:`r20 <r20/record>`
+     - d251029, clean clone, ``make final``; ``make signoff`` at b150698, release 1.3 (2beae84), not signed off
+     - 6 final, byte for byte r19's, SIGNOFF PASS; own check check-floorplan fails on utilization
+     - +21.4 (SS, extracted)
+     - 0
+     - +9.3 func and shift FF, 1,162 + 48 hold buffers
+     - 0 (global routing)
+     - 0 after the 7th iteration
+     - 6,756 cells
+     - 55.31% after global placement
 
 Overflow is the global placer's final density overflow, with its estimate of routing overflow (GPL-0041) in
 parentheses, or the global router's overflow from r6 routed on. The DRC count is the detailed placer's violation
 count up to r6 and the detailed router's after that. The routed r6 and r10 to r13 are timed by signoff with extracted
-parasitics, slow (SS), typical (TT) and fast (FF) corners and 5% OCV. runs/signoff.csv holds r16's sign-off figures,
-which ``signoff run signoff/gce.toml --record`` wrote in r16's clone after its ``make signoff``, whose record
-had passed against r15's figures.
+parasitics, slow (SS), typical (TT) and fast (FF) corners and 5% OCV. runs/signoff.csv holds r19's sign-off figures
+for ``gce``, which ``signoff run signoff/gce.toml --record`` wrote on r19's database, and against which r20's record
+check passed; its ``gce_eco`` rows are release 1.2's.
 
 The RTL copy and a run are made with the flow's own targets, and the analyses read the run's database::
 
