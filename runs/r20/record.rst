@@ -45,7 +45,13 @@ check-macro-activity, check-floorplan, proofs and checks-bad. Two failed:
   (``make CHECK_REQUIRE_FINAL=1``) and passed.
 
 The record check passed against runs/signoff.csv as committed at b150698,
-which holds run r19's figures.
+which holds run r19's figures. Afterwards, in the same clone at 2beae84::
+
+   signoff run signoff/gce.toml --release -j 8 --out build/signoff/release
+   SIGNOFF PASS gce: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+The release bars of signoff pass; the project's floorplan check is not one of
+them, and it still fails.
 
 Run r19
 -------

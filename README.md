@@ -115,7 +115,8 @@ passed in the same clone. check-floorplan fails on utilization, 55.31% of the
 L-shaped core after global placement against 53% within 1.5 points: the 523
 register copies add 153 um2 of cells, and the outline is frozen with the RTL.
 This is listed in `tb/pending`, and release 1.3 is not signed off until it is
-met. Run r19, the development run, built the same flow inputs in the working
+met. `signoff run --release` in r20's clone at 2beae84 gave `SIGNOFF PASS gce:
+28 passed`. Run r19, the development run, built the same flow inputs in the working
 tree, and its DEF, netlist and routed database are byte for byte r20's;
 runs/signoff.csv holds r19's figures from `signoff run --record`, against
 which r20's record check passed.
