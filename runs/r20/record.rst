@@ -183,6 +183,9 @@ both modes is the scan input ``scan_in[11]`` into the SI pin of
 Own reports
 -----------
 
+The committed reports are those of r20's clone, with the paths in their header lines given from the
+root of that clone (its build folder as build/).
+
 - check-fanout (fanout_report.txt): 4,354 register outputs, none over 24
   loads counted through buffers, the worst 22 (``u_chroma_recip.delta_q[8]``).
 - check-clocks (clock_report_slow.txt, _typical, _fast): early ``wclk`` after
