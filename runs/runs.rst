@@ -222,7 +222,7 @@ Utilization counts cells, taps and macros over the L-shaped core, as scripts/che
      - 0 after the 4th iteration of the ECO
      - 6,588 cells
      - release 1.1's placement, unchanged
-   * - r19
+   * - :doc:`r19 <r20/record>`
      - d251029's flow inputs in the working tree, development run of 1.3
      - 6 final, signoff SIGNOFF FAIL on the record check alone, then ``--record`` PASS
      - +21.4 (SS, extracted)

@@ -167,7 +167,8 @@ place with no load.
 
 ## Targets and measured results
 
-Release 1.3's figures come from run r20, release 1.2's from run r18 (`gce_eco`,
+Release 1.3's figures come from run r20 (flow at d251029, `make signoff` at
+b150698, release commit 2beae84), release 1.2's from run r18 (`gce_eco`,
 the ECO's level of that `make signoff` at ee32158). Each is signoff's run in
 the `make signoff`, which also runs the testbench on the RTL and on both
 netlists, and the own checks of that `make signoff` on the final database
