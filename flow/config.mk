@@ -27,7 +27,9 @@ export SYNTH_HDL_FRONTEND = slang
 export SYNTH_HIERARCHICAL = 0
 export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
-export ABC_AREA = 0
+# Cells are mapped for area. The register copies of release 1.3 raised the cells past the frozen outline's
+# utilization band, and the area mapping takes 66 um2 off them with more setup slack at global placement.
+export ABC_AREA = 1
 override DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 export DONT_USE_CELLS
 

@@ -1,19 +1,19 @@
 module gce_chroma (
   input  logic             clock_s5,
   input  logic             clock_s6,
-  input  logic [4:0][14:0] a_magnitude_s4,
-  input  logic [4:0][14:0] b_magnitude_s4,
+  input  logic [1:0][14:0] a_magnitude_s4,
+  input  logic [1:0][14:0] b_magnitude_s4,
   input  logic             a_negative_s4,
   input  logic             b_negative_s4,
-  input  logic [9:0][3:0]  a_exponent_s4,
-  input  logic [9:0][3:0]  b_exponent_s4,
+  input  logic [7:0][3:0]  a_exponent_s4,
+  input  logic [7:0][3:0]  b_exponent_s4,
   output logic [14:0]      a_mantissa,
   output logic [14:0]      b_mantissa,
   output logic             swap,
   output logic [11:0]      chroma_s5,
   output logic [14:0]      chroma_mantissa,
   output logic [3:0]       chroma_exponent_s6,
-  output logic [1:0][15:0] scaled_min_s6,
+  output logic [15:0]      scaled_min_s6,
   output logic             swap_s6,
   output logic             a_negative_s6,
   output logic             b_negative_s6
@@ -27,37 +27,41 @@ module gce_chroma (
   logic [20:0] chroma_a_major;
   logic [20:0] chroma_b_major;
 
-  // Magnitude copy 0 feeds the compare and the shifters, copies 1 and 2 the halves of 30 x major and copies 3 and 4
-  // the halves of 15 x minor.
-  function automatic logic [20:0] chroma_sum(input logic [4:0][14:0] major, input logic [4:0][14:0] minor);
-    chroma_sum = (21'(major[1]) << 4) + (21'(major[1]) << 3) + (21'(major[2]) << 2) + (21'(major[2]) << 1)
-               + (21'(minor[3]) << 3) + (21'(minor[3]) << 2) + (21'(minor[4]) << 1) + 21'(minor[4]) + 21'd16;
+  // Magnitude copy 0 feeds the compare and the shifters, copy 1 the sums of 30 x major and 15 x minor.
+  function automatic logic [20:0] chroma_sum(input logic [14:0] major, input logic [14:0] minor);
+    chroma_sum = (21'(major) << 4) + (21'(major) << 3) + (21'(major) << 2) + (21'(major) << 1)
+               + (21'(minor) << 3) + (21'(minor) << 2) + (21'(minor) << 1) + 21'(minor) + 21'd16;
   endfunction
 
   assign swap = b_magnitude_s4[0] > a_magnitude_s4[0];
-  assign chroma_a_major = chroma_sum(a_magnitude_s4, b_magnitude_s4) >> 5;
-  assign chroma_b_major = chroma_sum(b_magnitude_s4, a_magnitude_s4) >> 5;
+  assign chroma_a_major = chroma_sum(a_magnitude_s4[1], b_magnitude_s4[1]) >> 5;
+  assign chroma_b_major = chroma_sum(b_magnitude_s4[1], a_magnitude_s4[1]) >> 5;
 
   // mantissas of both axes and of min, shifted by exponents found a stage early
   // A zero gives a zero mantissa, which is the mantissa of one. The reciprocal selects the mantissa of max.
   logic [15:0] a_by_b_exponent;
   logic [15:0] b_by_a_exponent;
 
-  // Exponent copies 0 to 4 shift the own mantissa and copies 5 to 9 that of min, each copy a group of result bits.
-  // An upper bit selects among more shifts than a lower one, so the groups narrow towards the top.
-  function automatic logic [15:0] shifted(input logic [14:0] magnitude, input logic [9:0][3:0] exponent, input int first);
-    logic [4:0][15:0] group;
+  // Exponent copies 0 to 6 shift the own mantissa, each copy a group of result bits. An upper bit selects among
+  // more shifts than a lower one, so the groups narrow towards the top. Copy 7 shifts bits 0 to 6 of min, and copy
+  // 0 the others, which have few loads.
+  function automatic logic [15:0] shifted(input logic [14:0] magnitude, input logic [6:0][3:0] exponent);
+    logic [6:0][15:0] group;
 
-    for (int copy = 0; copy < 5; copy++) begin
-      group[copy] = 16'(magnitude) << (4'd15 - exponent[first + copy]);
+    for (int copy = 0; copy < 7; copy++) begin
+      group[copy] = 16'(magnitude) << (4'd15 - exponent[copy]);
     end
-    shifted = {group[4][15:14], group[3][13:12], group[2][11:10], group[1][9:7], group[0][6:0]};
+    shifted = {group[6][15:14], group[5][13], group[4][12], group[3][11], group[2][10], group[1][9:7], group[0][6:0]};
   endfunction
 
-  assign a_mantissa = 15'(shifted(a_magnitude_s4[0], a_exponent_s4, 0));
-  assign b_mantissa = 15'(shifted(b_magnitude_s4[0], b_exponent_s4, 0));
-  assign a_by_b_exponent = shifted(a_magnitude_s4[0], b_exponent_s4, 5);
-  assign b_by_a_exponent = shifted(b_magnitude_s4[0], a_exponent_s4, 5);
+  function automatic logic [6:0][3:0] min_groups(input logic [7:0][3:0] exponent);
+    min_groups = {{6{exponent[0]}}, exponent[7]};
+  endfunction
+
+  assign a_mantissa = 15'(shifted(a_magnitude_s4[0], a_exponent_s4[6:0]));
+  assign b_mantissa = 15'(shifted(b_magnitude_s4[0], b_exponent_s4[6:0]));
+  assign a_by_b_exponent = shifted(a_magnitude_s4[0], min_groups(b_exponent_s4));
+  assign b_by_a_exponent = shifted(b_magnitude_s4[0], min_groups(a_exponent_s4));
 
   logic swap_s5;
   logic a_negative_s5;
@@ -91,11 +95,8 @@ module gce_chroma (
     b_negative_s6 <= b_negative_s5;
   end
 
-  // two copies of min, one for each half of the reciprocal
-  (* keep *) always_ff @(posedge clock_s6) begin
-    for (int copy = 0; copy < 2; copy++) begin
-      scaled_min_s6[copy] <= scaled_min_s5;
-    end
+  always_ff @(posedge clock_s6) begin
+    scaled_min_s6 <= scaled_min_s5;
   end
 
 endmodule

@@ -9,13 +9,13 @@ module gce_compress
   input  logic [FRACTION_BITS-1:0]          fraction,
   input  logic [11:0]                       chroma_s10,
   input  logic [PARAM_BITS-1:0]             knee_low_s10,
-  input  logic [1:0][PARAM_BITS:0]          knee_delta_s10,
+  input  logic [PARAM_BITS:0]               knee_delta_s10,
   input  logic [PARAM_BITS-1:0]             slope_low_s10,
   input  logic signed [PARAM_BITS:0]        slope_delta_s10,
   input  logic [PARAM_BITS-1:0]             boundary_low_s10,
   input  logic signed [PARAM_BITS:0]        boundary_delta_s10,
   input  logic                              bypass,
-  output logic [1:0][PARAM_BITS-1:0]        compressed_s14,
+  output logic [PARAM_BITS-1:0]             compressed_s14,
   output logic                              force_s14
 );
 
@@ -50,10 +50,10 @@ module gce_compress
       excess_rows[i] = '0;
     end
     for (int i = 0; i < FRACTION_BITS; i++) begin
-      knee_rows[i] = (32'($signed(knee_delta_s10[0])) & fraction_mask(fraction_s10[0][i], fraction_s10[1][i])) << i;
+      knee_rows[i] = (32'($signed(knee_delta_s10)) & fraction_mask(fraction_s10[0][i], fraction_s10[1][i])) << i;
       slope_rows[i] = (32'(slope_delta_s10) & fraction_mask(fraction_s10[2][i], fraction_s10[3][i])) << i;
       boundary_rows[i] = (32'(boundary_delta_s10) & fraction_mask(fraction_s10[4][i], fraction_s10[5][i])) << i;
-      excess_rows[i] = (~32'($signed(knee_delta_s10[1])) & fraction_mask(fraction_s10[6][i], fraction_s10[7][i])) << i;
+      excess_rows[i] = (~32'($signed(knee_delta_s10)) & fraction_mask(fraction_s10[6][i], fraction_s10[7][i])) << i;
     end
     knee_rows[10] = 32'(knee_low_s10) << 10;
     knee_rows[11] = 32'd512;
@@ -160,13 +160,7 @@ module gce_compress
 
   always_ff @(posedge clock_s14) begin
     force_s14 <= force_s13;
-  end
-
-  // two copies, one for each half of the reciprocal in the gain
-  (* keep *) always_ff @(posedge clock_s14) begin
-    for (int copy = 0; copy < 2; copy++) begin
-      compressed_s14[copy] <= clip ? boundary_s13 : compressed[11:0];
-    end
+    compressed_s14 <= clip ? boundary_s13 : compressed[11:0];
   end
 
 endmodule

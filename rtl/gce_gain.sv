@@ -7,8 +7,8 @@ module gce_gain
   input  logic                  clock_s18,
   input  logic [1:0]            rst_output,
   input  logic [3:0]            chroma_exponent_s14,
-  input  logic [1:0][16:0]      chroma_reciprocal_s14,
-  input  logic [1:0][11:0]      compressed_s14,
+  input  logic [16:0]           chroma_reciprocal_s14,
+  input  logic [11:0]           compressed_s14,
   input  logic                  force_s14,
   input  logic [35:0]           pixel_s15,
   input  logic signed [15:0]    luma_s15,
@@ -18,8 +18,6 @@ module gce_gain
 );
 
   // c' x r_c with the rounding bit of rnd(., 4 + e_c) as one more row
-  // Reciprocal copy 0 feeds the rows of c' bits 0 to 5 and copy 1 the others. Copy 0 of c' takes the low nine bits
-  // of the reciprocal and copy 1 the rest.
   logic [15:0][31:0] gain_rows;
   logic [1:0][31:0] gain_reduced;
 
@@ -28,8 +26,7 @@ module gce_gain
       gain_rows[i] = '0;
     end
     for (int i = 0; i < 12; i++) begin
-      gain_rows[i] = (32'(chroma_reciprocal_s14[i < 6 ? 0 : 1]) & {{23{compressed_s14[1][i]}}, {9{compressed_s14[0][i]}}})
-                   << i;
+      gain_rows[i] = (32'(chroma_reciprocal_s14) & {32{compressed_s14[i]}}) << i;
     end
     gain_rows[12] = 32'd8 << chroma_exponent_s14;
   end
@@ -71,28 +68,25 @@ module gce_gain
 
   assign gain = overflow ? 13'd8191 : gain_shifted;
 
-  // Two copies of the gain and the difference for each channel. Gain copy 0 takes the low byte of the difference
-  // and copy 1 the rest, and difference copy 0 feeds the rows of gain bits 0 to 6 and copy 1 the others.
-  logic [2:0][1:0][12:0] gain_s16;
-  logic [1:0][15:0] difference_s16 [3];
+  // gain and colour difference of each channel, a gain copy for each, which synthesis keeps apart
+  logic [2:0][12:0] gain_s16;
+  logic [2:0][15:0] difference_s16;
   logic force_s16;
 
-  for (genvar channel = 0; channel < 3; channel++) begin : g_difference
-    logic [1:0][12:0] gain_copy;
-    logic [1:0][15:0] difference_copy;
+  for (genvar channel = 0; channel < 3; channel++) begin : g_gain
+    logic [12:0] gain_copy;
 
     (* keep *) always_ff @(posedge clock_s16) begin
-      for (int copy = 0; copy < 2; copy++) begin
-        gain_copy[copy] <= gain;
-        difference_copy[copy] <= 16'($signed({4'b0000, pixel_s15[35 - 12 * channel -: 12]}) - luma_s15);
-      end
+      gain_copy <= gain;
     end
 
     assign gain_s16[channel] = gain_copy;
-    assign difference_s16[channel] = difference_copy;
   end
 
   always_ff @(posedge clock_s16) begin
+    for (int channel = 0; channel < 3; channel++) begin
+      difference_s16[channel] <= 16'($signed({4'b0000, pixel_s15[35 - 12 * channel -: 12]}) - luma_s15);
+    end
     force_s16 <= force_s15;
   end
 
@@ -111,8 +105,7 @@ module gce_gain
         rows[i] = '0;
       end
       for (int i = 0; i < 13; i++) begin
-        rows[i] = (32'($signed(difference_s16[channel][i < 7 ? 0 : 1]))
-                   & {{24{gain_s16[channel][1][i]}}, {8{gain_s16[channel][0][i]}}}) << i;
+        rows[i] = (32'($signed(difference_s16[channel])) & {32{gain_s16[channel][i]}}) << i;
       end
       rows[13] = 32'(luma_s16) << 12;
       rows[14] = 32'd2048;

@@ -7,8 +7,8 @@ module gce_hue
   input  logic                              clock_s9,
   input  logic                              clock_s10,
   input  logic                              rst_tap,
-  input  logic [1:0][15:0]                  scaled_min_s6,
-  input  logic [1:0][16:0]                  max_reciprocal_s6,
+  input  logic [15:0]                       scaled_min_s6,
+  input  logic [16:0]                       max_reciprocal_s6,
   input  logic                              swap_s6,
   input  logic                              a_negative_s6,
   input  logic                              b_negative_s6,
@@ -18,8 +18,6 @@ module gce_hue
 );
 
   // ratio of min to max in carry-save form, rounding constant in the row of nm[0]
-  // Reciprocal copy 0 feeds the rows of min bits 0 to 7 and copy 1 the others. Copy 0 of min takes the low nine
-  // bits of the reciprocal and copy 1 the rest.
   // The product stays below 2^32, so the 32-bit rows lose nothing. Only the carry out of the low 10 bits is
   // formed here, because a carry out of all 19 bits below the rounding point would follow the whole tree.
   logic [15:0][31:0] ratio_rows;
@@ -33,7 +31,7 @@ module gce_hue
 
   always_comb begin
     for (int i = 0; i < 16; i++) begin
-      ratio_rows[i] = (32'(max_reciprocal_s6[i < 8 ? 0 : 1]) & {{23{scaled_min_s6[1][i]}}, {9{scaled_min_s6[0][i]}}}) << i;
+      ratio_rows[i] = (32'(max_reciprocal_s6) & {32{scaled_min_s6[i]}}) << i;
     end
     ratio_rows[0] |= 32'd262144;
   end

@@ -4,16 +4,16 @@ module gce_matrix
   input  logic                                clock_s2,
   input  logic                                clock_s3,
   input  logic                                clock_s4,
-  input  logic [5:0][35:0]                    pixel_s1,
+  input  logic [2:0][35:0]                    pixel_s1,
   input  logic signed [8:0][COEF_BITS-1:0]    coefficient,
   input  logic [8:0]                          coefficient_sign,
   output logic signed [15:0]                  luma_s4,
-  output logic [4:0][14:0]                    a_magnitude_s4,
-  output logic [4:0][14:0]                    b_magnitude_s4,
+  output logic [1:0][14:0]                    a_magnitude_s4,
+  output logic [1:0][14:0]                    b_magnitude_s4,
   output logic                                a_negative_s4,
   output logic                                b_negative_s4,
-  output logic [9:0][3:0]                     a_exponent_s4,
-  output logic [9:0][3:0]                     b_exponent_s4
+  output logic [7:0][3:0]                     a_exponent_s4,
+  output logic [7:0][3:0]                     b_exponent_s4
 );
 
   function automatic logic [3:0] exponent_of(input logic [14:0] value);
@@ -26,8 +26,7 @@ module gce_matrix
   // products in carry-save form, rounding constant included
   // The sign row of the coefficient is added as its complement plus one, so no row needs a negation. The low
   // thirteen bits of the complement are all ones, so they and the one are added as a single bit at 2^13, from the
-  // second copy of the sign. Each row of the matrix has two pixel copies, one for weight bits 0 to 6 and one for
-  // the others.
+  // second copy of the sign. Each row of the matrix has its own pixel copy.
   // The twelve bits below the rounding point are added here, so that stage 3 only adds the upper bits and
   // the carry out of them.
   logic [14:0] product_sum_s2 [3][3];
@@ -36,20 +35,19 @@ module gce_matrix
 
   for (genvar row = 0; row < 3; row++) begin : g_row
     for (genvar col = 0; col < 3; col++) begin : g_col
-      logic [1:0][11:0] channel;
+      logic [11:0] channel;
       logic [COEF_BITS-1:0] weight;
       logic [15:0][31:0] rows;
       logic [1:0][31:0] reduced;
 
-      assign channel[0] = pixel_s1[2 * row][35 - 12 * col -: 12];
-      assign channel[1] = pixel_s1[2 * row + 1][35 - 12 * col -: 12];
+      assign channel = pixel_s1[row][35 - 12 * col -: 12];
       assign weight = coefficient[3 * row + col];
 
       always_comb begin
         for (int i = 0; i < 13; i++) begin
-          rows[i] = weight[i] ? (32'(channel[i < 7 ? 0 : 1]) << i) : '0;
+          rows[i] = weight[i] ? (32'(channel) << i) : '0;
         end
-        rows[13] = (weight[13] ? ~(32'(channel[1]) << 13) & 32'h01ff_e000 : '0)
+        rows[13] = (weight[13] ? ~(32'(channel) << 13) & 32'h01ff_e000 : '0)
                  | (coefficient_sign[3 * row + col] ? 32'hfe00_0000 : '0);
         rows[14] = 32'd2048 | (32'(coefficient_sign[3 * row + col]) << 13);
         rows[15] = '0;
@@ -106,7 +104,7 @@ module gce_matrix
   // magnitude and exponent copies for the chroma stage, none with more than 24 loads
   // Keep stops yosys from merging the copies, and the attribute from taking the exponent registers for state
   // machines and recoding them.
-  for (genvar copy = 0; copy < 5; copy++) begin : g_magnitude
+  for (genvar copy = 0; copy < 2; copy++) begin : g_magnitude
     logic [14:0] a_magnitude_copy;
     logic [14:0] b_magnitude_copy;
 
@@ -119,7 +117,7 @@ module gce_matrix
     assign b_magnitude_s4[copy] = b_magnitude_copy;
   end
 
-  for (genvar copy = 0; copy < 10; copy++) begin : g_exponent
+  for (genvar copy = 0; copy < 8; copy++) begin : g_exponent
     (* fsm_encoding = "none" *) logic [3:0] a_exponent_copy;
     (* fsm_encoding = "none" *) logic [3:0] b_exponent_copy;
 

@@ -12,7 +12,7 @@ module gce_param_table
   // read in stage 10
   input  logic [3:0][SECTORS-1:0]           sector_select_s9,
   output logic [PARAM_BITS-1:0]             knee_low_s10,
-  output logic [1:0][PARAM_BITS:0]          knee_delta_s10,
+  output logic [PARAM_BITS:0]               knee_delta_s10,
   output logic [PARAM_BITS-1:0]             slope_low_s10,
   output logic signed [PARAM_BITS:0]        slope_delta_s10,
   output logic [PARAM_BITS-1:0]             boundary_low_s10,
@@ -212,13 +212,7 @@ module gce_param_table
     slope_delta_s10 <= $signed({1'b0, slope_high}) - $signed({1'b0, slope_low});
     boundary_low_s10 <= boundary_low;
     boundary_delta_s10 <= $signed({1'b0, boundary_high}) - $signed({1'b0, boundary_low});
-  end
-
-  // knee delta, one copy for the knee and one for the excess
-  (* keep *) always_ff @(posedge clock_s10) begin
-    for (int copy = 0; copy < 2; copy++) begin
-      knee_delta_s10[copy] <= {1'b0, knee_high} - {1'b0, knee_low};
-    end
+    knee_delta_s10 <= {1'b0, knee_high} - {1'b0, knee_low};
   end
 
   // solver and indirect reads

@@ -187,10 +187,10 @@ module gce_pixel_path
     end
   end
 
-  // input port registers, two copies for each matrix row and one for the delay line
-  logic [6:0][35:0] pixel_s1;
+  // input port registers, one copy for each matrix row; copy 1 also starts the delay line
+  logic [2:0][35:0] pixel_s1;
 
-  for (genvar copy = 0; copy < 7; copy++) begin : g_input
+  for (genvar copy = 0; copy < 3; copy++) begin : g_input
     logic [35:0] pixel_copy;
 
     (* keep *) always_ff @(posedge stage_clock[1]) begin
@@ -212,7 +212,7 @@ module gce_pixel_path
   logic [3:0] chroma_exponent_delay [6:14];
   logic [16:0] chroma_reciprocal_delay [7:13];
 
-  assign pixel_delay[1] = pixel_s1[6];
+  assign pixel_delay[1] = pixel_s1[1];
   assign luma_delay[4] = luma_s4;
   assign chroma_delay[5] = chroma_s5;
   assign chroma_exponent_delay[6] = chroma_exponent_s6;
@@ -267,28 +267,25 @@ module gce_pixel_path
     assign chroma_reciprocal_delay[n] = reciprocal;
   end
 
-  // two copies in the last stage, one for each half of the gain's rows
-  logic [1:0][16:0] chroma_reciprocal_s14;
+  logic [16:0] chroma_reciprocal_s14;
 
-  (* keep *) always_ff @(posedge stage_clock[14]) begin
-    for (int copy = 0; copy < 2; copy++) begin
-      chroma_reciprocal_s14[copy] <= chroma_reciprocal_delay[13];
-    end
+  always_ff @(posedge stage_clock[14]) begin
+    chroma_reciprocal_s14 <= chroma_reciprocal_delay[13];
   end
 
   // stages 2 to 4
-  logic [4:0][14:0] a_magnitude_s4;
-  logic [4:0][14:0] b_magnitude_s4;
+  logic [1:0][14:0] a_magnitude_s4;
+  logic [1:0][14:0] b_magnitude_s4;
   logic a_negative_s4;
   logic b_negative_s4;
-  logic [9:0][3:0] a_exponent_s4;
-  logic [9:0][3:0] b_exponent_s4;
+  logic [7:0][3:0] a_exponent_s4;
+  logic [7:0][3:0] b_exponent_s4;
 
   gce_matrix u_matrix (
     .clock_s2       (stage_clock[2]),
     .clock_s3       (stage_clock[3]),
     .clock_s4       (stage_clock[4]),
-    .pixel_s1       (pixel_s1[5:0]),
+    .pixel_s1       (pixel_s1),
     .coefficient    (coefficient),
     .coefficient_sign (coefficient_sign),
     .luma_s4        (luma_s4),
@@ -305,7 +302,7 @@ module gce_pixel_path
   logic [14:0] b_mantissa;
   logic swap;
   logic [14:0] chroma_mantissa;
-  logic [1:0][15:0] scaled_min_s6;
+  logic [15:0] scaled_min_s6;
   logic swap_s6;
   logic a_negative_s6;
   logic b_negative_s6;
@@ -332,9 +329,9 @@ module gce_pixel_path
   );
 
   // reciprocals, of max in stages 5 and 6 and of c in stages 6 and 7
-  logic [1:0][16:0] max_reciprocal_s6;
+  logic [16:0] max_reciprocal_s6;
 
-  gce_recip #(.COPIES(2)) u_max_recip (
+  gce_recip u_max_recip (
     .clock_table  (stage_clock[5]),
     .clock_result (stage_clock[6]),
     .mantissa_a   (a_mantissa),
@@ -374,7 +371,7 @@ module gce_pixel_path
 
   // stage 10
   logic [PARAM_BITS-1:0] knee_low_s10;
-  logic [1:0][PARAM_BITS:0] knee_delta_s10;
+  logic [PARAM_BITS:0] knee_delta_s10;
   logic [PARAM_BITS-1:0] slope_low_s10;
   logic signed [PARAM_BITS:0] slope_delta_s10;
   logic [PARAM_BITS-1:0] boundary_low_s10;
@@ -411,7 +408,7 @@ module gce_pixel_path
   );
 
   // stages 11 to 14
-  logic [1:0][PARAM_BITS-1:0] compressed_s14;
+  logic [PARAM_BITS-1:0] compressed_s14;
   logic force_s14;
 
   gce_compress u_compress (

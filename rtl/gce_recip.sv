@@ -1,14 +1,12 @@
 module gce_recip
   import gce_tables_pkg::*;
-#(
-  parameter int COPIES = 1
-) (
+(
   input  logic         clock_table,
   input  logic         clock_result,
   input  logic [14:0]  mantissa_a,
   input  logic [14:0]  mantissa_b,
   input  logic         choose_b,
-  output logic [COPIES-1:0][16:0] reciprocal
+  output logic [16:0]  reciprocal
 );
 
   // table read on the normalized values below their leading one
@@ -29,10 +27,8 @@ module gce_recip
 
   assign difference = (26'(base_q) << 9) - delta_q * step_q + 26'd255;
 
-  (* keep *) always_ff @(posedge clock_result) begin
-    for (int copy = 0; copy < COPIES; copy++) begin
-      reciprocal[copy] <= 17'(difference >> 9);
-    end
+  always_ff @(posedge clock_result) begin
+    reciprocal <= 17'(difference >> 9);
   end
 
 endmodule

@@ -26,7 +26,8 @@ if {!$netlist_only} {
   lappend lines "parasitics: $parasitics"
 }
 
-# The cells that take a value, found through buffers. Scan inputs carry only the shift data and are left out.
+# The cells that take a value, found through buffers and inverters. Scan inputs carry only the shift data and are
+# left out.
 proc end_loads {net} {
   set found {}
   set nets [list $net]
@@ -37,7 +38,7 @@ proc end_loads {net} {
         continue
       }
       set inst [$iterm getInst]
-      if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+      if {[regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
         set output [[$inst findITerm Y] getNet]
         if {$output ne "NULL"} {
           lappend nets $output
@@ -69,7 +70,7 @@ proc span {driver loads} {
 
 # loads per register output
 # A register's loads are the input pins that take its value, counted through the buffers that the flow puts on
-# large nets, so that a buffer tree does not hide them. An inverter is a load. Each entry: loads, output pin, the
+# large nets and the inverters that give the true polarity of a QN output, so that neither hides them. Each entry: loads, output pin, the
 # pins on the output's own net, then on a placed design the span and farthest load of the net's own loads, the
 # span of all its loads, and the worst setup slack through the output.
 set counts {}
@@ -110,11 +111,11 @@ set counts [lsort -integer -decreasing -index 0 $counts]
 set over [lmap entry $counts {expr {[lindex $entry 0] > $limit ? $entry : [continue]}}]
 
 # report
-lappend lines "[llength $counts] register outputs, at most $limit loads each counted through buffers, [llength $over] over"
+lappend lines "[llength $counts] register outputs, at most $limit loads each counted through buffers and inverters, [llength $over] over"
 lappend lines "worst: [lindex $counts 0 0] loads at [lindex $counts 0 1]"
 lappend lines ""
-lappend lines "Loads are the input pins that take the value, counted through buffers and hold buffers. Net is the number"
-lappend lines "of them on the output's own net. Scan inputs are left out of both."
+lappend lines "Loads are the input pins that take the value, counted through buffers, hold buffers and inverters. Net is"
+lappend lines "the number of them on the output's own net. Scan inputs are left out of both."
 lappend lines ""
 lappend lines "over the limit"
 if {[llength $over]} {

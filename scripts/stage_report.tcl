@@ -21,7 +21,7 @@ proc stage_of {name} {
     {^pixel_path\.u_hue\.hist_sector}                                 10
     {^pixel_path\.u_compress\.g_fraction\[\d+\]\.fraction_copy}       10
     {^pixel_path\.chroma_reciprocal_s14}                             14
-    {^pixel_path\.u_gain\.g_difference\[\d+\]\.(?:gain|difference)_copy} 16
+    {^pixel_path\.u_gain\.g_gain\[\d+\]\.gain_copy}                  16
     {^pixel_path\.u_gain\.g_mix\[\d+\]\.force_copy}                   17
     {^pixel_path\.u_gain\.pixel_out}                                  last
     {^pixel_path\.(?:coefficient|bypass)}                             -1
