@@ -254,8 +254,9 @@ active configuration after a pixel reset.
      - ``COMMIT``
      - WO, reads status
      - 0x0000
-     - a write with bit [0] set commits the staging registers. Reads return
-       [0] commit pending
+     - a write with bit [0] set commits the staging registers. A write with
+       bit [0] clear has no effect and sets no status bit, also while a commit
+       is pending. Reads return [0] commit pending
    * - 0x021
      - ``STATUS``
      - RO, W1C
@@ -284,7 +285,7 @@ active configuration after a pixel reset.
      - 0x0000
      - a write starts an access: [0] 1 for a write, 0 for a read, [2:1]
        target (0 parameter table, 1 histogram, 2 load command, 3 reserved).
-       Reads return [0] access busy
+       Bit [0] is ignored for targets 2 and 3. Reads return [0] access busy
    * - 0x034
      - ``ACCESS_RDATA_LO``
      - RO
@@ -329,7 +330,10 @@ Status
 Level bits follow the state of the block. Sticky bits are set by an event and
 cleared by writing 1 to them, and a write of 0 leaves them unchanged. An event
 in the same cycle as the clearing write leaves the bit set. Level bits that
-come from the pixel domain are up to four ``clk_ring`` cycles old.
+come from the pixel domain are up to four ``clk_ring`` cycles old. Sticky bits
+set from the pixel domain (``late_sof``, ``table_swapped``, ``frame_skipped``)
+are set within four ``clk_ring`` cycles plus two ``clk_pix`` cycles of their
+event.
 
 .. list-table::
    :header-rows: 1
@@ -372,8 +376,10 @@ come from the pixel domain are up to four ``clk_ring`` cycles old.
      - ``write_ignored``
      - sticky
      - a write to a staging register or ``COMMIT`` while a commit was
-       pending, or to an ``ACCESS_*`` register while an access was busy, was
-       ignored
+       pending, or to ``ACCESS_ADDR``, ``ACCESS_WDATA_LO``,
+       ``ACCESS_WDATA_HI`` or ``ACCESS_GO`` while an access was busy, was
+       ignored. A write to ``ACCESS_RDATA_LO`` or ``ACCESS_RDATA_HI`` sets
+       nothing
    * - 9
      - ``reset_refused``
      - sticky
@@ -470,23 +476,28 @@ their values.
 
 Read data of a write and of a load command is 0. The solver counts as enabled
 when its active ``solver_enable`` copy is set, so a commit that changes
-``solver_enable`` acts on table writes and load commands from the SOF that
-takes it. The solver is due to solve from the end of a counted frame until its
-run starts. A table write is refused then as well, because the run uses the
-``solver_enable`` of the frame's SOF and would overwrite the bank.
+``solver_enable`` acts on table writes and load commands from the cycle in
+which the SOF pixel that takes it is in the histogram's input register. The
+solver is due to solve from the end of every counted frame, whatever its
+``solver_enable``, until its run starts, and from a late SOF until its clear
+starts. A table write is refused in these drains as well, because the run uses
+the ``solver_enable`` of the frame's SOF and would overwrite the bank.
 
 A table access and a load command complete within 10 ``clk_pix`` cycles of the
 ``clk_ring`` edge that applies the ``ACCESS_GO`` write, whether or not the
-load-only run has to wait. The load-only run waits until the solver is idle and
-no counted frame is in progress, and ``table_ready`` rises when it has run. When
-nothing holds the run back, ``table_ready`` rises within 8 ``clk_pix`` cycles of
-that ``clk_ring`` edge. Counting the ``clk_pix`` edges after it, a SOF sampled at
-the 1st edge or later then swaps the written bank in. A SOF sampled at the last
-``clk_pix`` edge before the ``clk_ring`` edge can take the swap or leave it to
-the next SOF, and an earlier one does not. A pixel reset drops a load-only run
-that still waits. A histogram access waits until the solver and the histogram
-update pipeline are idle and no counted frame is in progress. ``access_busy``
-clears within 4 ``clk_ring`` cycles of the completion.
+load-only run has to wait. A histogram access that does not wait completes
+within 16 ``clk_pix`` cycles of that edge, and one that waits within 10
+``clk_pix`` cycles of the end of the run that held it back. The load-only run
+waits until the solver is idle and no counted frame is in progress, and
+``table_ready`` rises when it has run. When nothing holds the run back,
+``table_ready`` rises within 8 ``clk_pix`` cycles of that ``clk_ring`` edge.
+Counting the ``clk_pix`` edges after it, a SOF sampled at the 1st edge or later
+then swaps the written bank in. A SOF sampled at the last ``clk_pix`` edge
+before the ``clk_ring`` edge can take the swap or leave it to the next SOF, and
+an earlier one does not. A pixel reset drops a load-only run that still waits.
+A histogram access waits until the solver and the histogram update pipeline are
+idle and no counted frame is in progress. ``access_busy`` clears within 4
+``clk_ring`` cycles of the completion.
 
 A pixel reset starts a clear of every histogram bin, which counts as a solver
 run, so ``solver_busy`` is set while it runs. The clear takes 128 ``clk_pix``
@@ -512,7 +523,8 @@ as follows.
      - ignored, ``write_ignored`` set
    * - ``COMMIT`` write while ``commit_pending``
      - ignored, ``write_ignored`` set, the pending commit goes on
-   * - ``ACCESS_*`` write while ``access_busy``
+   * - write to ``ACCESS_ADDR``, ``ACCESS_WDATA_LO``, ``ACCESS_WDATA_HI`` or
+       ``ACCESS_GO`` while ``access_busy``
      - ignored, ``write_ignored`` set, the busy access goes on
    * - table access and pixel traffic
      - the pixels read the active bank unchanged. A read of the active bank
@@ -530,6 +542,10 @@ as follows.
      - refused, ``access_refused`` set, ``table_ready`` unchanged
    * - load command while the solver is busy or a frame is counted
      - completes, and the load-only run follows when both have ended
+   * - load-only run ending on the edge of a swap (``table_ready`` already
+       high)
+     - the swap takes the shadow bank, which the run leaves unchanged.
+       ``table_ready`` stays set, so the next SOF swaps the same bank in again
    * - histogram access and pixel traffic or the solver
      - waits until the solver and update pipeline are idle and no counted
        frame is in progress
@@ -575,13 +591,14 @@ Pixel reset alone
 ~~~~~~~~~~~~~~~~~
 
 While the pixel logic is held in reset, no pixel is accepted, ``pix_out_de``,
-``pix_out_sof`` and ``pix_out_eol`` are low and ``pix_out_rgb`` is 0. A pixel
-reset clears DE, SOF, EOL and the commit flag in the pipeline, loads both
-table banks with the identity (knee and boundary 4095, slope 2048), returns
-every active configuration copy to the reset values of the register table,
-resets the solver and the histogram control, and starts a clear of every
-histogram bin. The ring keeps forwarding, and every register keeps its value,
-so after a pixel reset the staging registers may differ from the active
+``pix_out_sof`` and ``pix_out_eol`` are low and ``pix_out_rgb`` is 0, and
+``solver_busy`` reads 1 while ``table_ready``, ``frame_counted`` and
+``hist_held`` read 0. A pixel reset clears DE, SOF, EOL and the commit flag in
+the pipeline, loads both table banks with the identity (knee and boundary 4095,
+slope 2048), returns every active configuration copy to the reset values of the
+register table, resets the solver and the histogram control, and starts a clear
+of every histogram bin. The ring keeps forwarding, and every register keeps its
+value, so after a pixel reset the staging registers may differ from the active
 configuration until the next commit.
 
 Ring reset alone
@@ -648,6 +665,10 @@ shows this state in the ring domain.
 A pixel reset sets ``reset_hold`` no later than 5 ``clk_ring`` cycles after
 ``rst_pix_n`` falls, and ``reset_hold`` clears no later than 9 ``clk_ring``
 cycles after ``rst_pix_n`` rises. After a ring reset, ``reset_hold`` is clear
-by the time the ring logic leaves reset. Pixel-domain events (``late_sof``,
-``table_swapped``, ``frame_skipped``) that occur while ``reset_hold`` is set are
-not recorded.
+by the time the ring logic leaves reset. When the two resets overlap,
+``reset_hold`` is set while either holds it and clears by the later of these
+two points. Pixel-domain events (``late_sof``, ``table_swapped``,
+``frame_skipped``) that occur while ``reset_hold`` is set are not recorded. An
+event in the four ``clk_ring`` cycles before ``reset_hold`` rises, or in the
+four ``clk_pix`` cycles after it clears, may or may not be recorded (order
+free).

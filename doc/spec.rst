@@ -588,6 +588,10 @@ the histogram and all of the following hold:
 * the active ``stats_enable`` is set, with a commit taken at this SOF already
   applied.
 
+A counted frame is in progress from the cycle in which its SOF pixel is in the
+histogram's input register until its run, or the clear after a late SOF,
+starts.
+
 Every pixel with DE of a counted frame is counted, up to and including the pixel
 that carries the ``line_count``-th EOL. A ``line_count`` of 0 stands for 4096.
 Counting then stops, and the solver starts in the first cycle in which the
@@ -598,12 +602,17 @@ runs.
 A SOF pixel that arrives before the ``line_count``-th EOL of a counted frame is
 late. Counting stops, ``late_sof`` pulses for one cycle, and once the update
 pipeline is empty the histogram is cleared without a solve, so the table is left
-unchanged. The frame that the late SOF starts is not counted.
+unchanged. The frame that the late SOF starts is not counted. The clear starts
+in the first cycle in which the update pipeline is empty, 1 to 5 cycles after
+the late SOF pixel is in the input register, so a SOF that comes less than 133
+cycles after the late SOF is skipped, and one that comes 137 or more cycles
+after it is counted.
 
 A frame whose SOF arrives while the solver is busy is not counted, and
 ``frame_skipped`` pulses unless another rule refuses the frame (see Skipped
 frames). The solver holds ``table_ready`` low while it runs, so the frame causes
-no swap either.
+no swap either, unless ``table_ready`` was already high while its SOF pixel was
+in stage 8 (see Skipped frames).
 After a solve, ``table_ready`` stays high until the pixel path reports the swap
 at the next SOF (``table_swap``).
 
@@ -620,25 +629,35 @@ When ``hist_hold`` is set for a counted frame, its run skips the clear and sets
 ``hist_held``, whether or not the solver is enabled, so no further frame is
 counted. With the solver enabled the run solves as usual and the scan writes
 nothing. With the solver disabled ``hist_held`` is set on the edge that ends the
-``solve_start`` cycle, and the solver stays idle.
+``solve_start`` cycle, and the solver stays idle. If the active ``hist_hold`` is
+already clear when such a solve ends, ``hist_held`` is high for one cycle only
+and the clear run follows at once, so the bins are not held.
 
 The held bins can be read and written through the indirect access. When the
 active ``hist_hold`` is found clear while ``hist_held`` is set and no access is
 in flight, ``hist_held`` is cleared and a clear run follows. The frame during
-which this happens is not counted.
+which this happens is not counted. With no access in flight the release happens
+in the cycle in which the releasing SOF pixel is in the input register, where
+``hist_held`` is still high, so that SOF does not pulse ``frame_skipped``. The
+clear run starts in the next cycle, so a SOF less than 132 cycles after the
+releasing SOF is skipped and one 132 or more cycles after it is counted.
 
 A load-only run (``load_start``) writes nothing and raises ``table_ready``, so
 a shadow bank written through the indirect access is swapped in at the next SOF.
 It is taken when the solver is idle and no counted frame is in progress, and
-waits until then. A frame is in progress from the cycle in which its SOF pixel
-is counted, so a run that is waiting is not taken in that cycle.
+waits until then, so a run that is waiting is not taken in the cycle in which
+the SOF pixel of a counted frame is in the input register. A load-only run that
+had to wait runs in the second cycle after the one in which the run or the
+frame that held it back ended, so after a frame counted with the solver
+disabled and a waiting load command a SOF is skipped up to 139 cycles after the
+last counted EOL.
 
 A pixel reset starts a clear run at once. No frame is counted and no histogram
 access is served until it ends, 128 cycles after the reset. Table reads and
 load commands are served during the clear.
 
-Every indirect histogram access is served, none is refused, and it waits as
-follows.
+Every indirect histogram access to a sector below ``SECTORS`` is served, and it
+waits as follows.
 
 .. list-table::
    :header-rows: 1
@@ -706,11 +725,15 @@ pixel is in the input register of the histogram and all of the following hold:
   stage 8 up to the one in which it is in the input register.
 
 ``frame_skipped`` is high in the cycle after the one in which the SOF pixel is
-in the input register, as is ``late_sof``. The skipped frame is neither counted
-nor swapped. A SOF pixel that meets the first three conditions therefore either
-starts a counted frame or pulses ``frame_skipped``, never both. A late SOF, a SOF
-with ``stats_enable`` clear and a SOF while ``hist_held`` is high do not pulse
-it, whatever the solver is doing.
+in the input register, as is ``late_sof``. A skipped frame is not counted. It
+is swapped only when ``table_ready`` is already high while its SOF pixel is in
+stage 8, which happens when a load-only run waited for a solve. With the reset
+table and such a run, a SOF 1,466 or 1,467 cycles after the last counted EOL is
+skipped and swapped, and at 1,468 it is counted and swapped. A SOF pixel that
+meets the first three conditions therefore either starts a counted frame or
+pulses ``frame_skipped``, never both. A late SOF, a SOF with ``stats_enable``
+clear and a SOF while ``hist_held`` is high do not pulse it, whatever the
+solver is doing.
 
 Every kind of run counts, so the cases are these:
 
@@ -830,33 +853,34 @@ Stages
 
 The estimate is the worst arrival at the stage's registers at the slow corner
 (SS, 0.63 V, 100 C) from a synthesis of the pixel path alone with the flow's
-synthesis settings (Yosys with the slang front end, no ABC in the coarse steps,
-no adder map, the Kogge-Stone carry lookahead, then ABC with the speed script,
-LVT flops and LVT and SLVT logic). It is read by OpenSTA with ideal clocks,
-before placement, wires and sizing, and it is replaced by the placed figure of
-the stage report. The figures below are estimates made during design, at 16
-sectors at commit 50940c6 for every stage but 1, 3 and 12, whose figures were
-last taken at 24 sectors at commits aa10f27 and 6af5185. No recorded run made
-them. The 19-stage cut of commit aa10f27 that this one replaced arrived at 344
-to 813 ps in the same estimate at 24 sectors. The figures moved by up to 90 ps between
-syntheses of equivalent RTL during design (commit 6af5185), because ABC
-recovers area on any path that its own delay model places inside the period.
+synthesis settings of the time (Yosys with the slang front end, no ABC in the
+coarse steps, no adder map, the Kogge-Stone carry lookahead, then ABC with the
+speed script, LVT flops and LVT and SLVT logic). It is read by OpenSTA with
+ideal clocks, before placement, wires and sizing, and it is replaced by the
+placed figure of the stage report. The figures below are estimates made during
+design, at 16 sectors at commit 50940c6 for every stage but 1, 3 and 12, whose
+figures were last taken at 24 sectors at commits aa10f27 and 6af5185. No
+recorded run made them. The 19-stage cut of commit aa10f27 that this one
+replaced arrived at 344 to 813 ps in the same estimate at 24 sectors. The
+figures moved by up to 90 ps between syntheses of equivalent RTL during design
+(commit 6af5185), because ABC recovers area on any path that its own delay
+model places inside the period.
 
 =====  ==========================================================  ==========================================  ========
 Stage  Logic ending at the stage's registers                       Registers (bits)                            Estimate
 =====  ==========================================================  ==========================================  ========
-1      none (input port registers), SOF and EOL ANDed with DE      x (36, seven copies), DE, SOF, EOL, flag    369 [#]_
+1      none (input port registers), SOF and EOL ANDed with DE      x (36, three copies), DE, SOF, EOL, flag    369 [#]_
 2      nine products ``x * m + 2048`` in carry-save form, carry    sum and carry (9 x 2 x 15), carry (9)       661
        out of their low 12 bits
 3      final adds, rounded products                                p (9 x 14)                                  546
-4      I, A and B, ``|A|`` and ``|B|`` from sums and negated       I (16), ``|A|``, ``|B|`` (15, five copies   719
-       sums, exponents                                             each), signs, exponents (4, ten copies
-                                                                   each)
+4      I, A and B, ``|A|`` and ``|B|`` from sums and negated       I (16), ``|A|``, ``|B|`` (15, two copies    719
+       sums, exponents                                             each), signs, exponents (4, eight
+                                                                   copies each)
 5      swap, c, mantissas of ``|A|`` and ``|B|`` and their table   swap, c (12), nm (16), T, D, t of mx (17,   712
        reads, the read of mx selected by swap, mn shifted by the   10, 9)
        exponent of mx
-6      ``r_m``, mantissa of c and its table read                   ``r_m`` (17, two copies), nm (16, two       723
-                                                                   copies), T, D, t of c, ``e_c`` (4)
+6      ``r_m``, mantissa of c and its table read                   ``r_m`` (17), nm (16), T, D, t of c,        723
+                                                                   ``e_c`` (4)
 7      ``nm * r_m + 2^18`` in carry-save form, carry out of its    sum and carry (2 x 22), carry, ``r_c``      732
        low 10 bits, ``r_c``                                        (17)
 8      final add and limit of the ratio, arctangent table,         ``U[j]`` (11), sum and carry (2 x 12)       714
@@ -864,20 +888,19 @@ Stage  Logic ending at the stage's registers                       Registers (bi
 9      sum of ``64 * U[j]``, both vectors and 544, q8, quadrant    q8 (8), quadrant (2), direction (1),        647
        and direction of the octant fold, s from compares of q8,    one-hot s (four copies of ``SECTORS``)
        one-hot s
-10     AND-OR read of sectors s and s1, hi - lo, f and ``sn``      lo (12) and hi - lo (13) of K, S and G      578
-       from q8                                                     (two copies of K), f (eight copies),
-                                                                   histogram tap
+10     AND-OR read of sectors s and s1, hi - lo, f and ``sn``      lo (12) and hi - lo (13) of K, S and G, f   578
+       from q8                                                     (eight copies), histogram tap
 11     interpolation of K, S and G, and ``c - K_i``, in carry-     sum and carry (4 x 2 x 13), carries (4)     549
        save form, carry out of their low 10 bits
 12     final adds, below, force (below or bypass)                  ``K_i``, ``S_i``, ``G_i``, ``c - K_i`` (12  550
                                                                    each), force
 13     ``2048 K_i + (c - K_i) S_i + 1024`` in carry-save form,     sum and carry (2 x 14), carry, ``G_i``      523
        carry out of its low 11 bits
-14     final add, cc, clamp to ``G_i``                             c' (12, two copies)                         675
+14     final add, cc, clamp to ``G_i``                             c' (12)                                     675
 15     ``c' * r_c`` and the rounding bit in carry-save form,       sum and carry (2 x 26), carry, one-hot      521
        carry out of its low 4 bits, one-hot ``e_c``                ``e_c`` (12)
-16     final add, shift by ``e_c``, limit to 8191, d               g (13), d (16), two copies of each for      679
-                                                                   each channel
+16     final add, shift by ``e_c``, limit to 8191, d               g (13, a copy for each channel), d (16      679
+                                                                   for each channel)
 17     ``g * d + 4096 * I + 2048`` in carry-save form, carry out   sum and carry (3 x 2 x 18), carries (3),    550
        of its low 12 bits                                          force (three copies)
 18     final add, clamp, force select                              output pixel (36)                           697
@@ -927,44 +950,40 @@ stage 1 to 17, I from 4 to 16, c from 5 to 10, the octant bits from 6 to 8,
 The registers below are held in copies so that no copy drives more than 24
 loads, and synthesis keeps the copies apart. Loads are counted as the input
 pins that take a register's value, through the buffers that synthesis and
-repair put on large nets, with scan inputs left out. A copy serves a fixed
-group of rows of a carry-save product, or a fixed group of result bits of a
-shifter, so that its loads do not depend on how synthesis maps the rest.
+repair put on large nets and the inverter that synthesis may put on a QN
+output, with scan inputs left out. A copy serves a fixed group of rows of a
+carry-save product, or a fixed group of result bits of a shifter, so that its
+loads do not depend on how synthesis maps the rest.
 
 =========================================  =====  ======  ==============
 Register                                   Loads  Copies  Loads per copy
 =========================================  =====  ======  ==============
-x (each bit)                               73     7       15
-``|A|``, ``|B|``                           47     5       13
-exponents of ``|A|`` and ``|B|``           96     10      21
-nm                                         22     2       13
-``r_m``                                    27     2       16
-one-hot s (each bit)                       72     4       18
-f (each bit)                               93     8       14
-``K[s1] - K[s]``                           27     2       16
-c'                                         27     2       14
-``r_c`` in stage 14                        23     2       15
-g (each channel)                           36     2       20
-d (each channel)                           33     2       20
-force                                      36     3       12
+x (each bit)                               51     3       19
+``|A|``, ``|B|``                           30     2       16
+exponents of ``|A|`` and ``|B|``           112    8       19
+one-hot s (each bit)                       74     4       19
+f (each bit)                               87     8       13
+g (each bit)                               59     3       20
+force                                      39     3       13
 =========================================  =====  ======  ==============
 
 The figures are the largest of any bit, from the flow's synthesis of this RTL
-in run r19. The x copies are two for each matrix row, one for weight bits 0
-to 6 and one for the others, and one for the delay line. Copy 0 of ``|A|``
-and ``|B|`` feeds the compare and the shifters, copies 1 and 2 the two halves
-of ``30 x`` the major axis and copies 3 and 4 those of ``15 x`` the minor one.
-Each of the four shifters of stage 5 takes five exponent copies, for result
-bits 0 to 6, 7 to 9, 10 and 11, 12 and 13, and 14 and 15, because an upper bit
-selects among more shifts than a lower one. In the products of stages 7, 15
-and 17 one copy of the multiplier feeds the lower rows and the other the upper
-ones, and one copy of the multiplicand takes its low bits and the other the
-rest. In stage 11 each interpolation takes two copies of f, one for the low
-seven bits of its delta and one for the rest, and the knee's delta has one copy
-for the knee and one for the excess. Each bit of the one-hot ``s`` selects 36
-bits of ``K``, ``S`` and ``G`` for the read of sector ``s`` and 36 for the read
-of ``s1``, and each copy serves 18 of them. Each coefficient's sign bit has a
-second copy, which adds the sign row's upper bits and its one at ``2^13``.
+in run r21, which maps cells for area. Every other pixel-path register is
+single, among them nm (23 loads), ``r_m`` (18), ``K[s1] - K[s]`` (16), c'
+(20), ``r_c`` in stage 14 (14) and d (15). Each matrix row has its own x copy,
+and row 1's copy also starts the delay line. Copy 0 of ``|A|`` and ``|B|``
+feeds the compare and the shifters, and copy 1 the sums of ``30 x`` the major
+axis and ``15 x`` the minor one. The shifters of the two mantissas of stage 5
+each take seven copies of their own exponent, for result bits 0 to 6, 7 to 9,
+10, 11, 12, 13, and 14 and 15, because an upper bit selects among more shifts
+than a lower one. The shift of min by the other axis's exponent takes copy 7
+for its bits 0 to 6 and copy 0 for the rest, which have few loads. Each
+channel of stage 17 takes its own copy of g. In stage 11 each interpolation
+takes two copies of f, one for the low seven bits of its delta and one for the
+rest. Each bit of the one-hot ``s`` selects 36 bits of ``K``, ``S`` and ``G``
+for the read of sector ``s`` and 36 for the read of ``s1``, and each copy
+serves 18 of them. Each coefficient's sign bit has a second copy, which adds
+the sign row's upper bits and its one at ``2^13``.
 
 Control and clocking
 ~~~~~~~~~~~~~~~~~~~~
