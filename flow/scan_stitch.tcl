@@ -68,37 +68,13 @@ proc first_stage {inst clock_of} {
   return [string match rst_* $source]
 }
 
-# Only a flop with a synchronous reset is known after reset with scan_en low, so one of those ends each chain.
-# A flop without a reset behind a clock gate would leave scan_out unknown. Synthesis names a flop with a
-# synchronous set or clear after its cell type ($_SDFF_, $_SDFFE_, $_SDFFCE_), but a pixel-path register cleared by
-# its data has that name too, so the clear must also come from a reset tree output within three gates of D.
+# Only a flop that its own domain's reset makes known, with scan_en low, may end a chain, or scan_out stays unknown
+# after reset (flow/reset_values.tcl).
+source [file join [file dirname [info script]] reset_values.tcl]
+set ::reset_value [reset_values $domains]
+
 proc has_reset {inst} {
-  if {![string match {*$_SDFF*} [$inst getName]]} {
-    return 0
-  }
-  set nets [list [[$inst findITerm D] getNet]]
-  for {set level 0} {$level < 3} {incr level} {
-    set next {}
-    foreach net $nets {
-      set source [source_of $net]
-      if {$source eq "" || [catch {$source getName} name]} {
-        continue
-      }
-      if {[string match {*_reset_tree.rst*} $name]} {
-        return 1
-      }
-      if {[string match SDFH* [[$source getMaster] getName]]} {
-        continue
-      }
-      foreach iterm [$source getITerms] {
-        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-          lappend next [$iterm getNet]
-        }
-      }
-    }
-    set nets $next
-  }
-  return 0
+  return [expr {[dict get $::reset_value $inst] in {0 1}}]
 }
 
 proc chain_end {inst clock_of} {

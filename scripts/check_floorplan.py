@@ -6,6 +6,7 @@ Run as: openroad -no_splash -exit -python scripts/check_floorplan.py build/gce/r
 import math
 import os
 import re
+import subprocess
 import sys
 from pathlib import Path
 
@@ -246,24 +247,18 @@ def source_of(net):
     return None
 
 
-def has_reset(flop, depth=3):
-    """A flop that synthesis named for a synchronous set or clear, with a reset tree output within depth gates of D."""
-    if "$_SDFF" not in flop.getName():
-        return False
-    nets = [flop.findITerm("D").getNet()]
-    for _ in range(depth):
-        following = []
-        for net in nets:
-            source = source_of(net)
-            if source is None or isinstance(source, str):
-                continue
-            if re.search(r"_reset_tree\.rst", source.getName()):
-                return True
-            if source.getMaster().getName().startswith("SDFH"):
-                continue
-            following += [iterm.getNet() for iterm in source.getITerms() if iterm.isInputSignal() and iterm.getNet()]
-        nets = following
-    return False
+def reset_values(database, ends):
+    """D of each chain's last flop under its domain's reset with scan_en low, from the timer's constant propagation
+    (scripts/chain_end_values.tcl): 0, 1 or X by instance name."""
+    names = " ".join(f"{clock} {{{name}}}" for clock, name in ends)
+    run = subprocess.run(["openroad", "-no_splash", "-exit", "-threads", "2", str(ROOT / "scripts" / "chain_end_values.tcl")],
+                         env={**os.environ, "CHECK_DB": str(database), "CHAIN_ENDS": names},
+                         capture_output=True, text=True, timeout=1800)
+    values = dict(re.findall(r"^reset value (\S+) (\S+)$", run.stdout, re.M))
+    if run.returncode != 0 or len(values) != len(ends):
+        raise RuntimeError(f"chain_end_values.tcl gave {len(values)} of {len(ends)} values, exit {run.returncode}: "
+                           + (run.stderr or run.stdout)[-400:])
+    return values
 
 
 def loads_through_buffers(net):
@@ -284,13 +279,14 @@ def loads_through_buffers(net):
     return pins, ports
 
 
-def check_chains(block, config, findings):
+def check_chains(block, config, findings, database):
     count, longest = int(config["GCE_SCAN_CHAINS"]), int(config["GCE_SCAN_LENGTH"])
     flops = [inst for inst in block.getInsts() if inst.getMaster().getName().startswith("SDFH")]
     plain = [inst.getName() for inst in block.getInsts() if re.match(r"(DFF|DHL|DLL)", inst.getMaster().getName())]
     findings.check(not plain, f"every register is a scan flop ({len(plain)} are not)")
     clock = {inst.getName(): source_of(inst.findITerm("CLK").getNet()) for inst in flops}
     seen = set()
+    ends = []
     for index in range(count):
         wanted = "clk_ring" if index == count - 1 else "clk_pix"
         bterm = block.findBTerm(f"scan_in[{index}]")
@@ -323,8 +319,11 @@ def check_chains(block, config, findings):
             first = (isinstance(source, str) and source.startswith("rst_")) or (
                 source is not None and not isinstance(source, str) and clock.get(source.getName(), wanted) != clock[last.getName()])
             findings.check(not first, f"chain {index} ends on {last.getName()}, no synchronizer's first stage")
-            findings.check(has_reset(last),
-                           f"chain {index} ends on a flop with a synchronous reset, so scan_out is known after reset")
+            ends.append((index, clock[last.getName()], last.getName()))
+    values = reset_values(database, [(clock_name, name) for _, clock_name, name in ends])
+    for index, _, name in ends:
+        findings.check(values[name] in ("0", "1"), f"chain {index} ends on a flop that its domain's reset sets to "
+                       f"{values[name]}, so scan_out is known after reset")
     missing = [inst.getName() for inst in flops if inst.getName() not in seen]
     findings.check(not missing, f"every scan flop is on a chain ({len(missing)} are not)")
 
@@ -342,7 +341,7 @@ def main():
     check_macros(block, config, findings)
     check_pins(block, config, findings)
     check_layers(block, config, findings)
-    check_chains(block, config, findings)
+    check_chains(block, config, findings, sys.argv[1])
     if findings.failures:
         print(f"check_floorplan: {len(findings.failures)} failures")
         return 1
