@@ -251,9 +251,12 @@ def reset_values(database, ends):
     """D of each chain's last flop under its domain's reset with scan_en low, from the timer's constant propagation
     (scripts/chain_end_values.tcl): 0, 1 or X by instance name."""
     names = " ".join(f"{clock} {{{name}}}" for clock, name in ends)
+    # This check reads the placed database, so the settings of the checks on the final one are left out.
+    environment = {name: value for name, value in os.environ.items()
+                   if name not in ("CHECK_REQUIRE_FINAL", "CHECK_SPEF", "CHECK_SDC", "CHECK_EDIT", "CHECK_CORNER")}
+    environment.update(CHECK_DB=str(database), CHAIN_ENDS=names)
     run = subprocess.run(["openroad", "-no_splash", "-exit", "-threads", "2", str(ROOT / "scripts" / "chain_end_values.tcl")],
-                         env={**os.environ, "CHECK_DB": str(database), "CHAIN_ENDS": names},
-                         capture_output=True, text=True, timeout=1800)
+                         env=environment, capture_output=True, text=True, timeout=1800)
     values = dict(re.findall(r"^reset value (\S+) (\S+)$", run.stdout, re.M))
     if run.returncode != 0 or len(values) != len(ends):
         raise RuntimeError(f"chain_end_values.tcl gave {len(values)} of {len(ends)} values, exit {run.returncode}: "
