@@ -367,7 +367,10 @@ Crossings
 Every crossing path is bounded by ``set_max_delay -ignore_clock_latency`` of one
 ``clk_pix`` period, with hold not checked. Every source is a register, so no
 synchronizer samples a glitch. A qualified word is stable from before its
-toggle changes until the far end has loaded it, so the bound leaves it settled. No scan chain ends on a first synchronizer stage.
+toggle changes until the far end has loaded it, so the bound leaves it settled.
+No scan chain ends on a first synchronizer stage, and each ends on a flop that
+its own domain's reset sets, so ``scan_out`` is known once that reset has
+reached the logic.
 
 Clock gating
 ------------
@@ -1188,14 +1191,13 @@ constraints are then read again, so that the port budgets count from the built
 tree, and setup and hold are repaired.
 
 There are 16 scan chains. Chain 15 holds the clk_ring flops and chains 0 to 14
-hold the clk_pix flops, about 435 each. The clk_pix flops are grouped by the
+hold the clk_pix flops, about 407 each. The clk_pix flops are grouped by the
 leaf net that they sit on, the leaves are taken from west to east, and the
 sequence is cut into the 15 chains, so each chain walks a leaf whole before it
 moves to the next. With about ten registers a leaf, a chain changes leaf every
-ten flops or so, and those hops carry most of the scan hold buffers (227 of
-278 in run r20). Each chain
-ends on a flop with a synchronous reset, never on a first synchronizer stage,
-so that ``scan_out`` is known after reset. Each scan port has a buffer beside
+ten flops or so, and those hops carry most of the scan hold buffers (364 of
+416 in run r22). Each chain ends on a flop that its own domain's reset sets,
+never on a first synchronizer stage, so that ``scan_out`` is known after reset. Each scan port has a buffer beside
 its pin, put in when the chains are stitched, and the hold of each ``scan_in``
 path is repaired with the functional paths. The scan flop (SDFH) has only an
 inverted output, so the data invert at every flop. ``scan_en`` is buffered at

@@ -1,20 +1,20 @@
 name,figure,value
 gce,bench_latency_cycles,18
 gce,bench_pixels_per_cycle,1
-gce,cell_area_um2,6509.15
+gce,cell_area_um2,6508.26
 gce,core_area_um2,15827.8
 gce,die_area_um2,16391.6
 gce,excepted_endpoints,1076
 gce,exceptions,16
-gce,hold_slack_ns,0.001791
+gce,hold_slack_ns,0.009396
 gce,max_delays_ns,0.909
 gce,period_ns,0.909
 gce,pixel_rate_gpix_s,1.10011
-gce,power_mw,25.7921
-gce,setup_slack_ns,0.047693
+gce,power_mw,25.7705
+gce,setup_slack_ns,0.040845
 gce,synth_cells,44766
 gce,timed_endpoints,28172
-gce,wire_length_um,229350
+gce,wire_length_um,229359
 gce_eco,bench_latency_cycles,18
 gce_eco,bench_pixels_per_cycle,1
 gce_eco,cell_area_um2,6588.24
