@@ -434,7 +434,7 @@ on the run named.
        late-SOF rule would let through but that is refused, the drain states
        of the frame counter included (specification, Skipped frames).
      - bench ``test=frame_skipped``, its drain-window case
-     - passes on the RTL and on both netlists of run r20, the release run of
+     - passes on the RTL and on both netlists of run r22, the release run of
        1.3, as it did on the patched RTL and both netlists of run r18 (1.2)
    * - DR-40
      - The 1,850-cycle figure is the worst-case solve. With the reset table a
@@ -444,7 +444,7 @@ on the run named.
      - The bench measures the run's end in its own count of idle cycles and
        places the SOF one cycle before and one after it.
      - bench ``test=frame_skipped``, its solve, clear-run and load-only cases
-     - passes on the RTL and on both netlists of run r20, the release run of
+     - passes on the RTL and on both netlists of run r22, the release run of
        1.3, as it did on the patched RTL and both netlists of run r18 (1.2)
    * - DR-41
      - Release 1.1's routed database is filled, so a new cell or an upsized
@@ -474,7 +474,7 @@ on the run named.
      - The bit is defined by any solver run that has not ended, and each kind
        of run has its case in the bench.
      - bench ``test=frame_skipped``, its solve, clear-run and load-only cases
-     - passes on the RTL and on both netlists of run r20, the release run of
+     - passes on the RTL and on both netlists of run r22, the release run of
        1.3, as it did on the patched RTL and both netlists of run r18 (1.2)
    * - DR-44
      - A SOF driven with DE low, then an EOL with DE low, left the block 18 and
@@ -486,7 +486,7 @@ on the run named.
        clocking).
      - bench ``test=sof_without_de``
      - fails on release 1.2's RTL at cycles 144 and 145, passes on the RTL
-       and on both netlists of run r20
+       and on both netlists of run r22
    * - DR-45
      - A load command waiting for the solver was taken in the cycle in which a
        SOF pixel started a counted frame, because the solver looked only at
@@ -499,7 +499,7 @@ on the run named.
        the same frame state, is unchanged.
      - bench ``test=load_at_sof``
      - fails on release 1.2's RTL with the SOF 5 edges before the load
-       command, as above; passes on the RTL and on both netlists of run r20
+       command, as above; passes on the RTL and on both netlists of run r22
    * - DR-46
      - The register load check counted only the pins on a register's own net,
        after the flow's repair had put buffer trees on the large nets. The
@@ -507,12 +507,13 @@ on the run named.
        in run r16 while their own nets held 3 to 5 pins, and the check passed.
      - high
      - The check counts every input pin that takes the value through buffers
-       and lists every output over 24. The registers that it found over the
-       limit in the synthesized netlist are held in copies, each serving a
-       fixed group of rows or result bits (specification, Pixel pipeline).
+       and the inverters on QN outputs, and lists every output over 24. The
+       registers that it finds over the limit in the synthesized netlist are
+       held in copies, each serving a fixed group of rows or result bits
+       (specification, Pixel pipeline).
      - ``make check-fanout``
      - fails on release 1.2's database (run r18, rebuilt: 53 outputs over 24,
-       the worst 47 loads), passes on run r20 (worst 22)
+       the worst 47 loads), passes on run r22 (worst 23, through buffers and inverters)
    * - DR-47
      - The check of each macro's clock order compared late ``wclk`` with late
        ``rclk``. The hazard is an early ``wclk`` against a late ``rclk``, and
@@ -524,7 +525,35 @@ on the run named.
        below the read gate (ICGx4DC), where it was one.
      - ``make check-clocks`` at SS, TT and FF
      - fails on release 1.2's database (run r18, rebuilt: -1.6 to -1.2 ps at
-       every macro and corner), passes on run r20 (worst +1.3 ps, FF)
+       every macro and corner), passes on run r22 (worst +1.5 ps, FF)
+   * - DR-48
+     - The copies of DR-46, sized on the speed-mapped netlist (523 registers),
+       raised the utilization after global placement to 55.31% in run r20,
+       over the floorplan check's 1.5 points around 53% on the frozen outline.
+       On the area-mapped netlist an inverter on a QN output hid up to 27 loads
+       from the load count.
+     - high
+     - Cells are mapped for area, the load count follows inverters as well as
+       buffers, and only the copies that the area-mapped netlist needs remain
+       (specification, Pixel pipeline). The design has 412 registers fewer
+       than in run r20.
+     - ``check_floorplan.py``, ``make check-fanout``
+     - utilization 53.67% after global placement in runs r21 and r22, worst
+       register 23 loads
+   * - DR-49
+     - The scan stitcher and the floorplan check took as a chain end any flop
+       that synthesis named for a synchronous set or clear with a reset tree
+       output within three gates of D. In run r21 chain 6 ended on
+       ``pix_config.commit_seen``, which the ring domain's hold clears, so
+       ``scan_out[6]`` stayed unknown for 24 ``clk_pix`` cycles after the
+       pixel reset had reached the logic.
+     - medium
+     - A chain ends only on a flop whose D the timer's constant propagation
+       finds constant with its domain's reset tree held active and
+       ``scan_en`` low, in the stitcher and in the floorplan check alike.
+     - ``check_floorplan.py``, ``make check-xcheck-netlist``
+     - the floorplan check fails on run r21's placement (chain 6 X) and passes
+       on run r22's; the four-state netlist run fails on r21 and passes on r22
 
 The review also worked through the port budgets, the histogram increment
 loop, the macro paths, the pins per edge, the scan chain lengths and the

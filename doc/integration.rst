@@ -846,15 +846,6 @@ and FF, and the clock branch, hold buffer, macro activity and power reports.
 Open items
 ----------
 
-* Release 1.3 is not signed off. Sign-off passes on run r22, but the project's
-  floorplan check fails on it without judging it. The check reads the placed
-  database, and its step that finds each chain end's value under reset
-  refuses any database but the final one when the own checks run with the
-  final database required, as they did on run r22. Run without that rule on
-  the same placed database, the check passes every item, with a utilization
-  of 53.67% of the L-shaped core after global placement against 53% within
-  1.5 points. The outline, pins and straps that an SoC sees are those of
-  release 1.2, and run r22 routes with no overflow.
 * Sign-off's IR analysis charges each macro its Liberty power plus 3 mW, which
   came to 3.86 to 3.94 mW a macro in run r22 (estimate), where the
   specification sets 3 mW a macro. It stands in tb/pending as ``macro_power``.

@@ -1080,12 +1080,14 @@ configuration. Utilization at later stages is given for information only. The
 frozen RTL of run r6 gives 53.9% by the same count. The floorplan check
 computes the ratio on the globally placed database, after the scan swap and
 stitching, over every instance but the fillers (taps included), and holds it
-within 1.5 points of 53%. It measured 54.0% in run r6, 54.2% in run r7, and 54.05% in runs r8 to r10 and
-in runs r12 and r13. Release 1.3's register copies bring it to 55.31% in run r20 (55.2% on the synthesized
-netlist by the count above), over that band on the frozen outline. The
-clock trees, repair and hold buffers bring the routed run r6 to 60.6% by the
-same count. Sign-off reports 52.3% for the routed run r6, 49.2% for r10, 49.4% for r12 and 49.7% for r13, because it divides by
-the rectangular core (15,828 um2), notch included.
+within 1.5 points of 53%. It measured 54.0% in run r6, 54.2% in run r7, and
+54.05% in runs r8 to r10 and in runs r12 and r13. Release 1.3's first copies
+brought it to 55.31% in run r20, over that band. With cells mapped for area and
+the copies that this mapping needs, it is 53.67% in runs r21 and r22 (53.4% on
+the synthesized netlist by the count above). The clock trees, repair and hold
+buffers bring the routed run r6 to 60.6% by the same count. Sign-off reports
+52.3% for the routed run r6, 49.2% for r10, 49.4% for r12 and 49.7% for r13,
+because it divides by the rectangular core (15,828 um2), notch included.
 
 Pins
 ~~~~

@@ -242,13 +242,33 @@ Utilization counts cells, taps and macros over the L-shaped core, as scripts/che
      - 0 after the 7th iteration
      - 6,756 cells
      - 55.31% after global placement
+   * - :doc:`r21 <r21/record>`
+     - deeab64, clean clone, ``make final``; ``make signoff`` at 6199a06
+     - 6 final, SIGNOFF PASS; own check check-xcheck-netlist fails (scan chain 6 ends on a flop the hold clears)
+     - +47.7 (SS, extracted)
+     - 0
+     - +1.8 func and shift FF, 1,491 + 59 hold buffers
+     - 0 (global routing)
+     - 0 after the 7th iteration
+     - 6,509 cells
+     - 53.67% after global placement
+   * - :doc:`r22 <r22/record>`
+     - 036b1d9, r21's clone from global placement on, ``make final``; ``make signoff`` at 011de39, release 1.3
+     - 6 final, SIGNOFF PASS, every own check passed
+     - +40.8 (SS, extracted)
+     - 0
+     - +9.4 func and shift FF, 1,497 + 53 hold buffers
+     - 0 (global routing)
+     - 0 after the 5th iteration
+     - 6,508 cells
+     - 53.67% after global placement
 
 Overflow is the global placer's final density overflow, with its estimate of routing overflow (GPL-0041) in
 parentheses, or the global router's overflow from r6 routed on. The DRC count is the detailed placer's violation
 count up to r6 and the detailed router's after that. The routed r6 and r10 to r13 are timed by signoff with extracted
-parasitics, slow (SS), typical (TT) and fast (FF) corners and 5% OCV. runs/signoff.csv holds r19's sign-off figures
-for ``gce``, which ``signoff run signoff/gce.toml --record`` wrote on r19's database, and against which r20's record
-check passed; its ``gce_eco`` rows are release 1.2's.
+parasitics, slow (SS), typical (TT) and fast (FF) corners and 5% OCV. runs/signoff.csv holds r22's sign-off figures
+for ``gce``, which ``signoff run signoff/gce.toml --record`` wrote on r22's database, and against which the record
+check of r22's ``make signoff`` passed; its ``gce_eco`` rows are release 1.2's.
 
 The RTL copy and a run are made with the flow's own targets, and the analyses read the run's database::
 
