@@ -26,6 +26,11 @@ GDS. It ended::
 
    gce: SIGNOFF PASS gce: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, own checks passed
 
+Afterwards, in the same clone at 2866177 (documents and run records only)::
+
+   signoff run signoff/gce.toml --release -j 8 --out build/signoff/release
+   SIGNOFF PASS gce: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
 The own checks: check-scan, check-xcheck, check-xcheck-netlist, check-stage,
 check-fanout, check-slvt, check-clocks, report-scan-enable,
 check-hold-causes, check-clock-branches, views, check-views,
@@ -37,7 +42,7 @@ signoff``, the floorplan check could not run: its helper inherited
 database. Commit a230549 gives the helper
 the environment without the final-database settings; CI, which runs the check
 without them, had passed at 036b1d9 (a dry run of .ci/run in a clean clone
-with an empty HOME, exit 0).
+with an empty HOME, exit 0), and a dry run at a230549 passed as well.
 
 The design
 ----------

@@ -110,7 +110,9 @@ at 011de39, and no flow stage ran again but the GDS stream-out. It gave
     gce: SIGNOFF PASS gce: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, own checks passed
 
 runs/signoff.csv holds r22's figures from `signoff run --record` in the same
-clone, against which the record check of that `make signoff` passed. Run r21,
+clone, against which the record check of that `make signoff` passed, and
+`signoff run --release` in that clone at 2866177 gave `SIGNOFF PASS gce: 28
+passed`. Run r21,
 the first layout of this RTL, passed sign-off but failed the four-state
 netlist run on a scan chain end (runs/r21/record.rst).
 
