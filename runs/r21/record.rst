@@ -72,6 +72,13 @@ r21's placed database the check now fails on chain 6 alone, with X
 (chain_ends.txt), where the old rule had passed all 16 chains. Run r22 starts
 again from global placement with that stitcher.
 
+The routed r21 (scripts/layout_picture.py on its 6_final.odb):
+
+.. image:: final.png
+
+Its own checks' verdicts are in own_checks.txt, with the load count
+(fanout_report.txt) and the hold buffers by cause (hold_buffers.txt).
+
 Also here: release_1.2_port_skew.txt, ``signoff run signoff/gce_eco.toml
 --only clocks`` on release 1.2's database in run r18's clone, which gives each
 clock's own port register skew for the README (8.7 ps ``clk_pix`` against
