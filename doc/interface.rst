@@ -542,10 +542,12 @@ as follows.
      - refused, ``access_refused`` set, ``table_ready`` unchanged
    * - load command while the solver is busy or a frame is counted
      - completes, and the load-only run follows when both have ended
-   * - load-only run ending on the edge of a swap (``table_ready`` already
-       high)
-     - the swap takes the shadow bank, which the run leaves unchanged.
-       ``table_ready`` stays set, so the next SOF swaps the same bank in again
+   * - load-only run whose last edge is the swap edge, the one that writes
+       the SOF pixel into stage 9 (``table_ready`` already high)
+     - the swap takes the shadow bank, which the run leaves unchanged, and
+       ``table_ready`` ends clear. When the run's last edge is the one after
+       the swap edge, ``table_ready`` stays set, so the next SOF swaps the
+       same bank in again
    * - histogram access and pixel traffic or the solver
      - waits until the solver and update pipeline are idle and no counted
        frame is in progress
